@@ -42,7 +42,8 @@ SLICE_SETTINGS := \
   MACRO_Y_PITCH=0.048 \
   PIN_CONSTRAINTS=$(SCRIPTS_DIR)/pins_slice.tcl \
   PLACE_DENSITY=$(SLICE_PLACE_DENSITY) \
-  PLACE_REPAIR_TIMING=1
+  PLACE_REPAIR_TIMING=1 \
+  SCAN_CHAINS="core_clk 0 10 ring_clk 11 11"
 
 COMMON_TCL   := $(SCRIPTS_DIR)/platform.tcl $(SCRIPTS_DIR)/checks.tcl
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
@@ -91,7 +92,7 @@ $(SLICE_BUILD)/5_1_gpl.odb: $(SLICE_BUILD)/4_pdn.odb $(SLICE_STAMPS)/5_1_gpl.md5
 	$(call openroad_stage,$(SLICE),global_place.tcl,5_1_gpl,$(SLICE_SETTINGS))
 
 $(SLICE_STAMPS)/5_place.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/place.tcl $(SLICE_SDC) $(COMMON_TCL))
+	+$(call stamp,$(SCRIPTS_DIR)/place.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(SLICE_SDC) $(COMMON_TCL))
 
 $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/5_1_gpl.odb $(SLICE_STAMPS)/5_place.md5
 	$(call openroad_stage,$(SLICE),place.tcl,5_place,$(SLICE_SETTINGS))
@@ -111,6 +112,7 @@ slice-check: $(SLICE_BUILD)/5_place.odb
 # Abstract and one Liberty view per corner, each corner in a session of its
 # own; the SS session also writes the LEF
 ABSTRACT_SOURCE ?= 5_place
+ABSTRACT_ROUTED := $(if $(filter 6_%,$(ABSTRACT_SOURCE)),1,0)
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
 
 slice-abstract: $(SLICE_VIEWS)
@@ -119,7 +121,7 @@ $(SLICE_STAMPS)/abstract.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/abstract.tcl $(SLICE_SDC) $(COMMON_TCL))
 
 $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/$(ABSTRACT_SOURCE).odb $(SLICE_STAMPS)/abstract.md5
-	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< SDC_NO_DRIVERS=1)
+	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< ABSTRACT_ROUTED=$(ABSTRACT_ROUTED) SDC_NO_DRIVERS=1)
 
 $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/$(SLICE)_SS.lib
 	@test -f $@

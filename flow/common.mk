@@ -18,6 +18,7 @@ LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 VT_LIST       ?= LVT RVT SLVT
 SLVT_MAX_PCT  ?= 32
 SRAM_MASTERS  ?= fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+VT_TAGS       := $(foreach vt,$(VT_LIST),$(patsubst %VT,%,$(vt)))
 
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
@@ -36,7 +37,7 @@ YOSYS         ?= yosys
 OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 
-export FLOW_HOME PLATFORM_DIR LIB_DIR VT_LIST SLVT_MAX_PCT SRAM_MASTERS
+export FLOW_HOME PLATFORM_DIR LIB_DIR VT_LIST VT_TAGS SLVT_MAX_PCT SRAM_MASTERS PYTHON_EXE
 export DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER NUM_CORES
 export SCRIPTS_DIR ROOT
 

@@ -43,3 +43,26 @@ $(SLICE_STAMPS)/6_3_route.md5: FORCE
 
 $(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/6_2_grt.odb $(SLICE_STAMPS)/6_3_route.md5
 	$(call openroad_stage,$(SLICE),detail_route.tcl,6_3_route,$(SLICE_ROUTE_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+.PHONY: slice-final slice-gds
+
+slice-final: $(SLICE_BUILD)/6_final.odb
+slice-gds:   $(SLICE_BUILD)/6_final.gds
+
+$(SLICE_STAMPS)/6_final.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_final.md5
+	$(call openroad_stage,$(SLICE),final.tcl,6_final,$(SLICE_ROUTE_SETTINGS))
+
+$(SLICE_STAMPS)/6_gds.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/gds.sh)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(SLICE_STAMPS)/6_gds.md5
+	@echo "[$(SLICE)] gds.sh"
+	@$(SCRIPTS_DIR)/gds.sh $(SLICE) $(SLICE_BUILD) > $(SLICE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -n 3 $(SLICE_BUILD)/logs/6_gds.log

@@ -6,13 +6,18 @@
 
 source $::env(SCRIPTS_DIR)/platform.tcl
 load_checkpoint $::env(ABSTRACT_DB)
+
+# A routed slice is timed on its built tree and extracted wires
+set routed [expr {[info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED)}]
+set ::clock_tree_built $routed
 read_constraints $::env(SDC_FILE)
 
 # The top derates the slice's cell itself
 unset_timing_derate
 
-if {[info exists ::env(SPEF_FILE)]} {
-  read_spef $::env(SPEF_FILE)
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_parasitics -placement

@@ -7,6 +7,9 @@ source $::env(SCRIPTS_DIR)/checks.tcl
 load_checkpoint $build/5_1_gpl.odb
 read_constraints $::env(SDC_FILE)
 
+# Scan chains are stitched by location before the cells are legalized
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$max_layer
