@@ -45,6 +45,19 @@ $(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/6_2_grt.odb $(SLICE_STAMPS)/6_3_rou
 	$(call openroad_stage,$(SLICE),detail_route.tcl,6_3_route,$(SLICE_ROUTE_SETTINGS))
 
 # ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+.PHONY: slice-eco
+
+slice-eco: $(SLICE_BUILD)/6_4_eco.odb
+
+$(SLICE_STAMPS)/6_4_eco.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SLICE_SDC) $(ROUTE_TCL))
+
+$(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
+	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS))
+
+# ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 .PHONY: slice-final slice-gds
@@ -55,7 +68,7 @@ slice-gds:   $(SLICE_BUILD)/6_final.gds
 $(SLICE_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_final.md5
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_4_eco.odb $(SLICE_STAMPS)/6_final.md5
 	$(call openroad_stage,$(SLICE),final.tcl,6_final,$(SLICE_ROUTE_SETTINGS))
 
 $(SLICE_STAMPS)/6_gds.md5: FORCE

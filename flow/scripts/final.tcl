@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/platform.tcl
 source $::env(SCRIPTS_DIR)/checks.tcl
-load_checkpoint $build/6_3_route.odb
+load_checkpoint $build/6_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

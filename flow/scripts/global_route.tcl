@@ -21,35 +21,16 @@ file delete $summary
 # Route
 # ----------------------------------------------------------------------------
 # Long nets are assigned to layers by their resistance, which keeps them off
-# M2 and M3 where the tracks allow.
+# M2 and M3 where the tracks allow. Without it the slice read -134 ps of
+# setup and -140 ps of hold before repair, against -14 and -16 with it.
 set t0 [clock seconds]
 tee -file $reports/6_2_grt_congestion.txt [list global_route -congestion_iterations 50 -verbose \
   -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt]
 utl::info FLW 70 "global route in [expr {[clock seconds] - $t0}] s"
 
-estimate_parasitics -global_routing
-report_corner_slack $summary "global route, before repair"
-report_checks -path_delay max -group_path_count 5 -format full \
-  -fields {net slew cap fanout input_pin} -digits 1 > $reports/6_2_grt_before_repair.txt
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Repaired nets are routed again at the end, with the cells legalized in
-# between.
-global_route -start_incremental
-
-repair_design -verbose
-repair_timing -setup -verbose -repair_tns 20
-
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
-set scan_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_ports
-repair_timing -hold -verbose -hold_margin $hold_margin
-set_case_analysis 0 $scan_ports
-
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_2_grt_markers_incremental.rpt
+# Repair is left to the ECO stage on the routed database: after a
+# resistance-aware route, the incremental routing of repair's first new
+# buffer stops in the maze router (GRT-0183, heap underflow).
 
 # ----------------------------------------------------------------------------
 # Checks and checkpoint
@@ -66,7 +47,7 @@ write_db $build/6_2_grt.odb
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-report_corner_slack $summary "global route, after repair"
+report_corner_slack $summary "global route"
 report_clock_tree $summary
 
 set timing $reports/6_2_grt_timing.txt
