@@ -153,3 +153,4 @@ include checks/sim.mk
 # Murphi models (outside CI)
 # ----------------------------------------------------------------------------
 include formal/model.mk
+include checks/signoff_own.mk

@@ -62,3 +62,10 @@ output_pct = [0.0, 40.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Scan chains, stitched in the layout; the RTL ties scan_out low
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"

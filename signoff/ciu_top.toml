@@ -54,3 +54,10 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+# Scan chains, stitched in the layout; the RTL ties scan_out low
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
