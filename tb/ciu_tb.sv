@@ -160,6 +160,7 @@ module ciu_tb;
   bit         tag_free       [TAGS];
   longint     tag_hold_until [TAGS];
   bit         tag_late       [TAGS];
+  longint     tag_beat_cycle [TAGS];
   int         stream_queue   [STREAM_KEYS][$];
   int         stream_issued  [STREAM_KEYS];
   int         stream_released[STREAM_KEYS];
@@ -220,6 +221,7 @@ module ciu_tb;
       tag_free[t]       = 1'b1;
       tag_hold_until[t] = 0;
       tag_late[t]       = 1'b0;
+      tag_beat_cycle[t] = -1;
     end
     for (int key = 0; key < STREAM_KEYS; key++) begin
       stream_issued[key]   = 0;
@@ -435,9 +437,11 @@ module ciu_tb;
   function automatic void accept_beat(beat_t beat);
     int slice;
     int index;
+    bit reissued;
     slice = tag_slice(beat.tag);
     expected_count[slice][COUNT_BEATS]++;
     index = tag_issue[beat.tag];
+    tag_beat_cycle[beat.tag] = cycle;
     if (beat.kind == BEAT_NORMAL && beat.issue >= 0 && beat.issue == index && issues[index].live &&
         !issues[index].beat_sent) begin
       issues[index].beat_sent  = 1'b1;
@@ -451,7 +455,16 @@ module ciu_tb;
     end
     expected_count[slice][COUNT_BEAT_DROPS]++;
     if (verbose) note($sformatf("beat tag %0h dropped (kind %0d)", beat.tag, beat.kind));
-    if (beat.kind == BEAT_UNKNOWN || (beat.kind == BEAT_LATE && tag_late[beat.tag])) begin
+
+    // Old completion of a tag already issued again after a core reset. It
+    // counts as returned only up to the cycle of the new record.
+    reissued = beat.kind == BEAT_LATE && index >= 0 && index != beat.issue && issues[index].live;
+    if (reissued && issues[index].accept_cycle < cycle) begin
+      fail($sformatf("testbench: old completion of tag %0h sent after its reissue", beat.tag));
+    end
+    if (reissued) begin
+      tag_late[beat.tag] = 1'b0;
+    end else if (beat.kind == BEAT_UNKNOWN || (beat.kind == BEAT_LATE && tag_late[beat.tag])) begin
       tag_late[beat.tag] = 1'b0;
       release_tag(beat.tag, 16);
     end else begin

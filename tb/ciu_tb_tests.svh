@@ -209,6 +209,92 @@
     fail("core_reset: no slot without its beat");
   endfunction
 
+  // Old completion of a tag that a core reset left outstanding, and a new
+  // record for the same tag, taken at one edge or with the beat lead cycles
+  // ahead. Both must be the only traffic waiting at the ports.
+  task automatic reissue_with_old_beat(int tag, int tenant, int stream, int length, int lead);
+    beat_t beat;
+    if (!queues_empty()) fail("testbench: reissue pair behind other traffic");
+    beat.tag      = tag;
+    beat.issue    = tag_issue[tag];
+    beat.kind     = BEAT_LATE;
+    beat.reserved = 13'(random_word());
+    if (beat.issue < 0 || issues[beat.issue].beat_queued || issues[beat.issue].beat_sent) begin
+      fail($sformatf("testbench: tag %0h has no outstanding completion", tag));
+    end
+    issues[beat.issue].beat_queued = 1'b1;
+    for (int i = 0; i < late_tags.size(); i++) begin
+      if (late_tags[i] == tag) begin
+        late_tags.delete(i);
+        break;
+      end
+    end
+    tag_late[tag] = 1'b0;
+    beat_queue.push_back(beat);
+    if (lead > 0) wait_cycles(lead);
+    push_record(tag, tenant, stream, length);
+  endtask
+
+  function automatic void check_reissue_pair(int tag, int lead);
+    int index = tag_issue[tag];
+    if (index < 0 || tag_beat_cycle[tag] != issues[index].accept_cycle - lead) begin
+      fail($sformatf("testbench: old beat and new record of tag %0h not taken %0d cycles apart", tag, lead));
+    end
+  endfunction
+
+  // Reissue race after a core reset. Each old completion is accepted in the
+  // cycle of its tag's new record or one cycle before it, so it must be
+  // dropped and counted, and the new record must wait for its own beat.
+  // The first pair is offered during the reset and taken at the first edge
+  // that cpl_ready and iss_ready allow.
+  task automatic reissue_race();
+    int old_tags[$];
+    int behind[$];
+    int slices[2]  = '{2, 6};
+    int leads[6]   = '{0, 0, 0, 0, 1, 1};
+    int lengths[6] = '{40, 0, 63, 17, 33, 5};
+    int tenant;
+
+    // Missing heads with arrived slots behind them, in a south and a west slice
+    set_egress(EGRESS_HIGH);
+    for (int n = 0; n < 6; n++) begin
+      old_tags.push_back(issue_new(slices[n % 2], 14 + n, n % 2, 63));
+      behind.push_back(issue_new(slices[n % 2], 14 + n, n % 2, 31));
+    end
+    wait_sent();
+    foreach (behind[i]) push_beat(behind[i]);
+    wait_sent();
+    wait_cycles(30);
+
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    core_rst_n = 1'b1;
+    reissue_with_old_beat(old_tags[0], 14, 0, lengths[0], 0);
+    wait_core_ready();
+    wait_sent();
+
+    // Stream 0 of the tag's old tenant for even pairs, of another tenant for odd ones
+    for (int n = 1; n < 6; n++) begin
+      wait_cycles(3 + n);
+      tenant = n % 2 == 0 ? 14 + n : 30 + n;
+      reissue_with_old_beat(old_tags[n], tenant, 0, lengths[n], leads[n]);
+      wait_sent();
+    end
+    foreach (old_tags[n]) check_reissue_pair(old_tags[n], leads[n]);
+
+    // Nothing may leave for the new records until their own beats arrive
+    wait_cycles(40);
+    foreach (old_tags[n]) begin
+      if (issues[tag_issue[old_tags[n]]].chunks_out != 0 || issues[tag_issue[old_tags[n]]].released) begin
+        fail($sformatf("reissue race: tag %0h sent before its new beat", old_tags[n]));
+      end
+    end
+    foreach (old_tags[n]) push_beat(old_tags[n]);
+    drain();
+    note($sformatf("reissue race: %0d old beats met their new records", old_tags.size()));
+    compare_counters(8'h44);
+  endtask
+
   task automatic test_core_reset();
     int  status;
     int  data;
@@ -351,6 +437,8 @@
       drain();
     end
     compare_counters(8'h41);
+
+    reissue_race();
   endtask
 
   // ==========================================================================
@@ -369,6 +457,7 @@
     int status;
     int data;
     int resets_before;
+    int lost;
 
     weight_write(2, 3, 12);
     weight_write(6, 40, 0);
@@ -406,6 +495,27 @@
       weight_expect(6, 40, 0);
       weight_expect(7, TENANTS - 1, 63);
     end
+
+    // Reset at every ring cycle of an access to the last slice, so that it
+    // meets the flit in each ring register on its way out and back
+    lost = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      resets_before = ring_resets;
+      fork
+        ring_reset_pulse(offset, 3 + offset % 4);
+      join_none
+      ring_access(SLICES, 1'b0, TENANTS - 1, 0, status, data);
+      if (status == RING_ERROR) fail($sformatf("ring reset %0d cycles into an access gave an error", offset));
+      if (status == RING_OK && data != 63) fail("ring read before a ring reset returned wrong data");
+      if (status == RING_LOST) lost++;
+      wait (ring_resets > resets_before);
+      wait (ring_rst_n == 1'b1);
+      ring_access(SLICES, 1'b0, TENANTS - 1, 0, status, data);
+      if (status != RING_OK || data != 63) begin
+        fail($sformatf("first access after a ring reset at offset %0d: status %0d data %0d", offset, status, data));
+      end
+    end
+    note($sformatf("ring reset sweep: %0d of 48 accesses lost", lost));
     ring_expect(0, 'h080, (SLICES << 8) | TENANTS, "top identification after ring resets");
     traffic_stop = 1'b1;
     wait_cycles(2);
@@ -771,6 +881,43 @@
     end
   endtask
 
+  // By the end of the sweep every stream has had its head captured in the
+  // bypass register. Each slice must still meet the latency bound for a
+  // waiting head that arrives among back-to-back beats, so every capture
+  // has left the register free.
+  task automatic bypass_after_sweep();
+    int tags[$];
+    int order[$];
+    int head;
+    int other;
+    int latency;
+
+    for (int k = 0; k < SLICES; k++) begin
+      tags.delete();
+      order.delete();
+      head = issue_new(k, 2, 0, 63);
+      for (int n = 0; n < 32; n++) tags.push_back(issue_new(k, 2, 0, 63));
+      for (int n = 0; n < 8; n++) tags.push_back(issue_new(k, 4, n % 2, 63));
+      other = issue_new(k, 3, 1, 63);
+      wait_sent();
+      for (int n = 32; n < 36; n++) push_beat(tags[n]);
+      wait_sent();
+      wait_cycles(4);
+      for (int n = 0; n < 32; n++) order.push_back(n);
+      for (int n = 36; n < 40; n++) order.push_back(n);
+      shuffle(order);
+      foreach (order[n]) begin
+        if (n == 16) push_beat(other);
+        push_beat(tags[order[n]]);
+      end
+      measure_latency(other, latency);
+      if (latency > 12) fail($sformatf("slice %0d: latency %0d for a head among back-to-back beats", k, latency));
+      wait_sent();
+      push_beat(head);
+      wait_idle(2000);
+    end
+  endtask
+
   task automatic test_ordering();
     int tags[$];
     int tag;
@@ -893,6 +1040,7 @@
     end
 
     stream_sweep();
+    bypass_after_sweep();
     drain();
     compare_counters(8'h18);
   endtask
@@ -999,6 +1147,39 @@
     round_tenants[slice].delete();
     round_streams[slice].delete();
   endfunction
+
+  // Tenant 0 at weight 1 and the last tenant at weight 2, both streams
+  // backlogged, four slices at a time so the releases stay within the two
+  // lanes. The grant wraps from the last tenant to tenant 0 in every round,
+  // and the streams of each tenant take turns.
+  task automatic edge_tenant_rounds();
+    int tags[$];
+    int group_tenants[$] = '{0, TENANTS - 1};
+    int group_weights[$] = '{1, 2};
+    int group_even[$]    = '{16, 32};
+    int group_odd[$]     = '{16, 32};
+
+    for (int half = 0; half < 2; half++) begin
+      tags.delete();
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        weight_write(k, 0, 0);
+        weight_write(k, TENANTS - 1, 1);
+        egress_mode[k]  = EGRESS_LOW;
+        round_record[k] = 1'b1;
+        for (int n = 0; n < 8; n++) tags.push_back(issue_new(k, 0, n % 2, 63));
+        for (int n = 0; n < 16; n++) tags.push_back(issue_new(k, TENANTS - 1, n % 2, 63));
+      end
+      wait_sent();
+      foreach (tags[i]) push_beat(tags[i]);
+      wait_sent();
+      wait_cycles(20);
+      set_egress(EGRESS_HIGH);
+      wait_idle(2000);
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        check_rounds(k, group_tenants, group_weights, group_even, group_odd);
+      end
+    end
+  endtask
 
   task automatic test_fairness();
     int     tags[$];
@@ -1129,6 +1310,7 @@
       end
     end
     drain();
+    edge_tenant_rounds();
     compare_counters(8'h4c);
   endtask
 
@@ -1317,12 +1499,12 @@
       "smoke":        return 6000;
       "workload":     return 16000;
       "core_reset":   return 30000;
-      "ring_reset":   return 16000;
+      "ring_reset":   return 40000;
       "errors":       return 12000;
       "backpressure": return 12000;
       "registers":    return 56000;
       "ordering":     return 24000;
-      "fairness":     return 16000;
+      "fairness":     return 24000;
       "bursts":       return 10000;
       "random":       return 16000;
       default:        return 20000;
