@@ -5,8 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Mutants run with the bench, which passes on both levels
-BENCH_CHECKS=lock,design,bench,mutants
+# Coverage and mutants run with the bench, which passes on both levels
+BENCH_CHECKS=lock,design,bench,coverage,mutants
 
 # Threads: the model tests 1, each bench run SIGNOFF_THREADS, the flow
 # FLOW_THREADS: 15 in all with the defaults
