@@ -118,7 +118,8 @@ tree synthesis and flat timing have not yet been run.
        knowing.
      - minor
      - ring_in_ready and ring_out_valid are 0 during a ring reset.
-     - +test=ring_reset
+     - +test=ring_reset (a reset at each of 48 ring cycles of an access to
+       slice 7)
      - passes
    * - B1
      - Same case as O1.
@@ -181,7 +182,8 @@ tree synthesis and flat timing have not yet been run.
      - A beat for a slot that is not issued is dropped, and the requester
        reuses such a tag only once its old completion has returned.
      - make model (messages, pipeline, fault reuse_while_beat_in_flight),
-       +test=core_reset (late beats), +test=errors
+       +test=core_reset (late beats, and old beats taken in the cycle of
+       their tags' new records or one cycle before), +test=errors
      - passes
    * - C3
      - Beats to one slice in every cycle keep the write buffer full, so a
@@ -189,7 +191,9 @@ tree synthesis and flat timing have not yet been run.
      - serious
      - A bypass register for the first chunk of a waiting head, granted
        while the buffer is full.
-     - +test=bursts (head among back-to-back beats)
+     - +test=bursts (head among back-to-back beats), +test=ordering (the
+       same case in every slice after every stream has used the bypass
+       register)
      - passes
    * - C4
      - A short core reset during a ring access clears the acknowledge before

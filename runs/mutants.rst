@@ -13,6 +13,7 @@ Bench                                       Slice           Top              Tim
 =========================================== =============== ================ ========
 first passing bench (commit a505487)        28/30, 19/20    21/30, 12/20     7 and 31 min
 with the tests below                        30/30, 20/20    27/30, 17/20     7 and 31 min
+plus bypass reuse and edge-tenant checks    30/30, 20/20    28/30, 19/20     6 and 17 min
 =========================================== =============== ================ ========
 
 The first top run failed its bars. Its survivors sat in one slice's
@@ -27,16 +28,14 @@ flits are offered. The slice's ring input register reloading every cycle
 cannot be seen through ciu_top, where one flit at a time is on the ring;
 the slice ring bench catches it.
 
-Six top survivors remain, above the bars but listed here:
+The last row extended +test=ordering (the latency bound in every slice
+after each stream has used the bypass register), +test=fairness (tenant 0
+against tenant 47 in every slice) and +test=core_reset and +test=ring_reset.
+Three top survivors remain, above the bars but listed here:
 
 * Slice 3's ring_out_valid inverted and slice 4's ring node send stuck at 1
   matter only when a ring node's output is held back, which the top's ports
-  never do while one access is outstanding.
-* Slice 5's bypass_here[63] stuck at 0 and slice 0's bypass_valid reset to 1
-  leave the bypass register occupied, so only latency changes. A latency
-  check on a head that arrives among back-to-back beats in every slice
-  would catch them.
-* Slice 2's stream turn of tenant 47 flipping every cycle escapes because
-  that tenant's grants fell an odd number of cycles apart.
+  never do while one access is outstanding. The slice ring bench holds it.
 * Slice 0's check of the tail state of a next slot needs a link to land
-  while a refill of that stream is in flight.
+  while a refill of that stream is in flight. It is believed to change no
+  output, which has not been proved.
