@@ -68,8 +68,12 @@ slice-gds:   $(SLICE_BUILD)/6_final.gds
 $(SLICE_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_4_eco.odb $(SLICE_STAMPS)/6_final.md5
-	$(call openroad_stage,$(SLICE),final.tcl,6_final,$(SLICE_ROUTE_SETTINGS))
+# The routed database that is filled: the ECO's, or the detailed route's
+# while the ECO is left out
+SLICE_FINAL_SOURCE ?= 6_4_eco
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb $(SLICE_STAMPS)/6_final.md5
+	$(call openroad_stage,$(SLICE),final.tcl,6_final,$(SLICE_ROUTE_SETTINGS) FINAL_SOURCE=$(SLICE_FINAL_SOURCE))
 
 $(SLICE_STAMPS)/6_gds.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/gds.sh)

@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk: top-level stages through placement
+# top.mk: top-level stages from synthesis to GDS
 # ============================================================================
 
 TOP       := ciu_top
@@ -26,7 +26,9 @@ TOP_SETTINGS := \
   EXTRA_LIBS_FF=$(abspath $(SLICE_LIB_FF)) \
   EXTRA_LIBS_TT=$(abspath $(SLICE_LIB_TT)) \
   MAX_ROUTING_LAYER=M7 \
-  PLACE_DENSITY=0.55
+  PLACE_DENSITY=0.55 \
+  SCAN_CHAINS="core_clk 96 102 ring_clk 103 103" \
+  SCAN_BRANCHES=1
 
 # Four threads for every top stage
 $(TOP_BUILD)/%: NUM_CORES := 4
@@ -34,7 +36,7 @@ top%: NUM_CORES := 4
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-report clean-top
 
-top: top-place top-report
+top: top-final top-gds
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-scan:      $(TOP_BUILD)/2_scan.odb
@@ -43,19 +45,21 @@ top-pdn:       $(TOP_BUILD)/4_pdn.odb
 top-place:     $(TOP_BUILD)/5_place.odb
 top-report:    $(TOP_BUILD)/reports/congestion.txt
 
-# Each stage depends on a stamp of its own sources and on the stage before
+# Each stage depends on a stamp of its own sources and on the stage before.
+# The slice views count by content in the stamp of the first stage that
+# reads them, so that make never builds them from here.
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
 $(TOP_STAMPS)/1_synth.md5: FORCE
-	+$(call stamp,$(TOP_RTL) $(SCRIPTS_DIR)/synth.tcl)
+	+$(call stamp,$(TOP_RTL) $(SCRIPTS_DIR)/synth.tcl $(SLICE_LIB_SS))
 
-$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth.md5 $(SLICE_LIB_SS)
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth.md5
 	$(call yosys_stage,$(TOP),synth.tcl,1_synth,$(TOP_SETTINGS))
 
 $(TOP_STAMPS)/2_scan.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/scan.tcl $(COMMON_TCL))
+	+$(call stamp,$(SCRIPTS_DIR)/scan.tcl $(COMMON_TCL) $(SLICE_LEF))
 
-$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_synth.v $(TOP_STAMPS)/2_scan.md5 $(SLICE_LEF)
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_synth.v $(TOP_STAMPS)/2_scan.md5
 	$(call openroad_stage,$(TOP),scan.tcl,2_scan,$(TOP_SETTINGS))
 
 $(TOP_STAMPS)/3_floorplan.md5: FORCE
@@ -72,9 +76,11 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_floorplan.odb $(TOP_STAMPS)/4_pdn.md5
 
 # Global placement (5_1_gpl.odb), repair, legalization and timing
 $(TOP_STAMPS)/5_place.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/place_top.tcl $(TOP_SDC) $(COMMON_TCL))
+	+$(call stamp,$(SCRIPTS_DIR)/place_top.tcl $(SCRIPTS_DIR)/scan_stitch.tcl \
+	  $(SCRIPTS_DIR)/constraints_top.tcl $(SCRIPTS_DIR)/report_top.tcl $(TOP_SDC) $(COMMON_TCL) \
+	  $(SLICE_LIB_SS))
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb $(TOP_STAMPS)/5_place.md5 $(SLICE_LIB_SS)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb $(TOP_STAMPS)/5_place.md5
 	$(call openroad_stage,$(TOP),place_top.tcl,5_place,$(TOP_SETTINGS))
 
 # Trial global route and cell listing, shared with the slice
@@ -88,3 +94,74 @@ $(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/5_place.odb $(TOP_STAMPS)/5_re
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+# The slice's fast view is first read by the tree stage, and its layout only
+# by the GDS merge.
+TOP_HOLD_MARGIN   ?= 10
+TOP_ROUTE_TCL     := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL) $(SCRIPTS_DIR)/constraints_top.tcl \
+                     $(SCRIPTS_DIR)/clock_top.tcl $(SCRIPTS_DIR)/report_top.tcl $(SCRIPTS_DIR)/stage_top.tcl
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+
+top-cts:   $(TOP_BUILD)/6_1_cts.odb
+top-grt:   $(TOP_BUILD)/6_2_grt.odb
+top-route: $(TOP_BUILD)/6_3_route.odb
+top-eco:   $(TOP_BUILD)/6_4_eco.odb
+top-final: $(TOP_BUILD)/reports/6_final_summary.txt
+top-gds:   $(TOP_BUILD)/6_final.gds
+
+$(TOP_STAMPS)/6_1_cts.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/cts_top.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(SLICE_LIB_FF))
+
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_STAMPS)/6_1_cts.md5
+	$(call openroad_stage,$(TOP),cts_top.tcl,6_1_cts,$(TOP_ROUTE_SETTINGS))
+
+$(TOP_STAMPS)/6_2_grt.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/global_route_top.tcl $(SCRIPTS_DIR)/layers_top.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
+
+$(TOP_BUILD)/6_2_grt.odb: $(TOP_BUILD)/6_1_cts.odb $(TOP_STAMPS)/6_2_grt.md5
+	$(call openroad_stage,$(TOP),global_route_top.tcl,6_2_grt,$(TOP_ROUTE_SETTINGS))
+
+# Detailed route, the repair ECO on the routed database and fill are the
+# slice's own stages
+$(TOP_STAMPS)/6_3_route.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/detail_route.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
+
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_grt.odb $(TOP_STAMPS)/6_3_route.md5
+	$(call openroad_stage,$(TOP),detail_route.tcl,6_3_route,$(TOP_ROUTE_SETTINGS))
+
+$(TOP_STAMPS)/6_4_eco.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
+
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
+	$(call openroad_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS))
+
+$(TOP_STAMPS)/6_final.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_final.md5
+	$(call openroad_stage,$(TOP),final.tcl,6_final,$(TOP_ROUTE_SETTINGS) FINAL_SOURCE=6_4_eco)
+
+# Extracted timing at both corners, clock balance and cell counts
+$(TOP_STAMPS)/6_report.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/final_report_top.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
+
+$(TOP_BUILD)/reports/6_final_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_STAMPS)/6_report.md5
+	$(call openroad_stage,$(TOP),final_report_top.tcl,6_report,$(TOP_ROUTE_SETTINGS))
+
+# The slice's layout is merged by content, and a missing one stops the merge
+$(TOP_STAMPS)/6_gds.md5: FORCE
+	$(if $(wildcard $(SLICE_GDS)),,$(error $(SLICE_GDS) is missing: the top's GDS needs the routed slice's layout))
+	+$(call stamp,$(SCRIPTS_DIR)/gds.sh $(SLICE_GDS) $(SLICE_LEF))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_STAMPS)/6_gds.md5
+	@echo "[$(TOP)] gds.sh"
+	@cd $(ROOT) && env $(TOP_SETTINGS) $(SCRIPTS_DIR)/gds.sh $(TOP) $(TOP_BUILD) $(SLICE_GDS) \
+	  > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -n 3 $(TOP_BUILD)/logs/6_gds.log

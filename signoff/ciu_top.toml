@@ -40,20 +40,12 @@ name = "shift"
 sdc  = ["flow/ciu_top.sdc"]
 vars = { MODE = "shift" }
 
-# Scan ports outside shift: the budgets of the other ports of their clock
-[[timing.port]]
-name      = ["scan_in[11]", "scan_in[23]", "scan_in[35]", "scan_in[47]", "scan_in[59]", "scan_in[71]",
-             "scan_in[83]", "scan_in[95]", "scan_in[103]", "scan_out[11]", "scan_out[23]", "scan_out[35]",
-             "scan_out[47]", "scan_out[59]", "scan_out[71]", "scan_out[83]", "scan_out[95]", "scan_out[103]"]
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
+# Scan ports outside shift: held still, so the outside takes none of the period
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Scan chains, stitched in the layout; the RTL ties scan_out low
 [[inserted]]

@@ -8,6 +8,10 @@ load_checkpoint $build/6_2_grt.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$max_layer
+
 set summary $reports/6_3_route_summary.txt
 file delete $summary
 
@@ -16,9 +20,7 @@ file delete $summary
 # ----------------------------------------------------------------------------
 # The guides of the global route are kept in the database.
 set t0 [clock seconds]
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 utl::info FLW 80 "detailed route in [expr {[clock seconds] - $t0}] s"
 
 # The kit's LEF has no antenna rules, so this check can only report that.

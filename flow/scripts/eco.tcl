@@ -49,18 +49,69 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [$inst getLocation]
 }
 
+# The incremental router follows every edit from here on and gives the nets
+# whose pins change new guides
 global_route -start_incremental
 
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-repair_design -verbose
-repair_timing -setup -verbose -setup_margin $setup_margin -repair_tns 100
+# Setup repair only where setup fails. Each of repair's moves on the routed
+# database is followed by a legalization of every cell, so its hold repair
+# took 5 minutes for 50 of 1,115 endpoints; hold is mended below instead.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -verbose -repair_tns 100
+}
 
-# Hold is repaired with scan free, so that shift paths are repaired too.
+# Hold: delay buffers in front of each failing pin, on the extracted wires
+# and with scan free, so that shift paths are mended too. Added nets carry
+# no wire load until they are routed, which makes their delay look shorter
+# than it will be, never longer. A pin gets no more buffers than its setup
+# slack at the slow corner allows.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
-set scan_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_ports
-repair_timing -hold -verbose -hold_margin $hold_margin
-set_case_analysis 0 $scan_ports
+set delay_master BUFx2_ASAP7_75t_$first_tag
+set delay_fast   10.0
+set delay_slow   30.0
+set scan_ports   [get_ports {scan_en scan_mode}]
+set dbu          [expr {double([$block getDbUnitsPerMicron])}]
+set hold_buffers 0
+set hold_skipped {}
+
+for {set round 1} {$round <= 4} {incr round} {
+  unset_case_analysis $scan_ports
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+    lappend failing [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set_case_analysis 0 $scan_ports
+  utl::info FLW 112 "hold round $round: [llength $failing] pins below $hold_margin ps"
+  if {![llength $failing]} {
+    break
+  }
+
+  foreach item $failing {
+    lassign $item pin_name slack
+    set pin [get_pins $pin_name]
+    set count [expr {min(6, int(ceil(($hold_margin - $slack) / $delay_fast)))}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 1e6} {
+      set count [expr {min($count, int(floor(($setup - 20.0) / $delay_slow)))}]
+    }
+    if {$count < 1} {
+      lappend hold_skipped $pin_name
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [insert_buffer -buffer_cell $delay_master -load_pins $pin \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers]
+      [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+      incr hold_buffers
+    }
+  }
+}
+utl::info FLW 113 "$hold_buffers hold buffers added; [llength $hold_skipped] pins left for lack of setup slack"
+report_corner_slack $summary "after repair, changed nets unrouted"
 
 # Unchanged cells stay where they are while new and resized ones are
 # legalized.
@@ -77,28 +128,31 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed are routed again
-set rerouted 0
+# Changed nets
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    lappend changed $net
   }
 }
-utl::info FLW 110 "$rerouted nets changed by the ECO are routed again"
-
+utl::info FLW 110 "[llength $changed] nets changed by the ECO"
 global_route -end_incremental -congestion_report_file $reports/6_4_eco_markers.rpt
 
+# Every signal wire is routed again from the guides. Routing only the changed
+# nets around the old wires began with 876,800 violations, since the delay
+# buffers sit on M1 and M2 wires of their neighbours.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set t0 [clock seconds]
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $max_layer \
-  -output_drc $reports/6_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/6_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 utl::info FLW 111 "detailed route of the ECO in [expr {[clock seconds] - $t0}] s"
 
 # ----------------------------------------------------------------------------

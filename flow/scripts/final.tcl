@@ -4,14 +4,19 @@
 
 source $::env(SCRIPTS_DIR)/platform.tcl
 source $::env(SCRIPTS_DIR)/checks.tcl
-load_checkpoint $build/6_4_eco.odb
+load_checkpoint $build/$::env(FINAL_SOURCE).odb
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers only: decap cells added after routing can break spacing to
-# the signal wires on M1.
-set fill_cells [list FILLER_ASAP7_75t_$first_tag FILLERxp5_ASAP7_75t_$first_tag]
+# Plain fillers of every Vt, since the filler must match its neighbours'
+# implant. Decap cells added after routing can break spacing to the signal
+# wires on M1.
+set fill_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

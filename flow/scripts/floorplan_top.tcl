@@ -230,15 +230,14 @@ proc on_track {layer axis value direction} {
   return [expr {$origin + $n * $step}]
 }
 
-# One pin on an edge: south, west, notch_south (facing up into the notch)
-# or notch_west (facing east into the notch), centred on a track at along.
+# One pin on an edge: south, west or notch_west (facing east into the
+# notch), centred on a track at along.
 proc place_port {port edge layer along} {
   set tech_layer [$::tech findLayer $layer]
   set width  [$tech_layer getWidth]
   set length [expr {round(0.2 * $::dbu)}]
   switch $edge {
     south       { set x $along; set y [expr {$length / 2}] }
-    notch_south { set x $along; set y [expr {$::notch_y - $length / 2}] }
     west        { set x [expr {$length / 2}]; set y $along }
     notch_west  { set x [expr {$::notch_x - $length / 2}]; set y $along }
   }
@@ -251,7 +250,7 @@ proc place_port {port edge layer along} {
 }
 
 # Pins alternate over the layers and take every spacing-th track of each,
-# walking from start in direction. Returns where the first layer stopped.
+# walking from start in direction. Returns where the furthest layer stopped.
 proc place_ports {ports edge start direction layers spacing} {
   set axis [expr {$edge in {west notch_west} ? "y" : "x"}]
   set cursor {}
@@ -267,7 +266,13 @@ proc place_ports {ports edge start direction layers spacing} {
     dict set cursor $layer [expr {$along + $direction * $spacing * $step}]
     incr i
   }
-  return [dict get $cursor [lindex $layers 0]]
+  set furthest $start
+  foreach layer $layers {
+    if {$direction * ([dict get $cursor $layer] - $furthest) > 0} {
+      set furthest [dict get $cursor $layer]
+    }
+  }
+  return $furthest
 }
 
 # Slice pin on a top port's net, straight or through one buffer
@@ -303,10 +308,15 @@ proc slice_pin_of {port} {
 set elbow [expr {$notch_y + round(1.0 * $dbu)}]
 set cursor [place_ports {core_clk core_rst_n} notch_west $elbow 1 {M6} 4]
 
-# Issue and released tags above them, completions along the notch's south edge
-set cursor [place_ports [ports_matching {iss_*}] notch_west [expr {$cursor + round(1.0 * $dbu)}] 1 {M4 M6} 4]
-place_ports [ports_matching {rel_*}] notch_west [expr {$cursor + round(1.0 * $dbu)}] 1 {M4 M6} 4
-place_ports [ports_matching {cpl_*}] notch_south [expr {$notch_x + round(1.0 * $dbu)}] 1 {M5 M7} 8
+# Completions, issue records and released tags above them, on the notch's
+# west edge. Every completion bit feeds a trunk register on each leg, so
+# with its pins here only the south trunk turns the elbow, downward, and the
+# row spine east of the elbow carries the south trunk alone. From the notch's
+# south edge the column's copy crossed the row spine's trunk at the elbow,
+# and global routing overflowed there into the notch.
+foreach group {cpl_* iss_* rel_*} {
+  set cursor [place_ports [ports_matching $group] notch_west [expr {$cursor + round(1.0 * $dbu)}] 1 {M4 M6} 4]
+}
 
 # Ring, scan and the ring clock at the south-west corner, up the west edge
 set sw_ports [concat {ring_clk ring_rst_n} [ports_matching {ring_in_* ring_out_*}] [ports_matching {scan_*}]]

@@ -4,8 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/platform.tcl
 source $::env(SCRIPTS_DIR)/checks.tcl
+source $::env(SCRIPTS_DIR)/report_top.tcl
 load_checkpoint $build/4_pdn.odb
-read_constraints $::env(SDC_FILE)
+source $::env(SCRIPTS_DIR)/constraints_top.tcl
 
 # The flow times scan_en and scan_mode as ordinary inputs, so that repair
 # buffers their nets (scan_en reaches every scan flop). Sign-off holds them
@@ -13,22 +14,8 @@ read_constraints $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_mode scan_en}]
 set_input_delay -clock core_clk 0 [get_ports {scan_mode scan_en}]
 
-# Slice outputs that the slice ties off (egr_tenant[6] while TENANTS is 64,
-# and scan_out until its chains are stitched) have no arc in its timing view.
-# They are held at the slice's constant 0, so that the ports behind them are
-# not taken for unconstrained endpoints.
-foreach pin [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"] {
-  if {![llength [get_timing_edges -to $pin]]} {
-    set_case_analysis 0 $pin
-  }
-}
-
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-set max_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$max_layer
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -76,6 +63,10 @@ check_unconstrained
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 write_db $build/5_1_gpl.odb
+
+# The top's own flops go on chains 96 to 103 by location. The slices' chains
+# pass through on scan ports 0 to 95 with their port buffers only.
+source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 
 # Each port buffer goes into the rows right inside its pin, and detailed
 # placement then finds it a legal site there.
@@ -134,6 +125,7 @@ global_connect
 check_macros
 check_supplies
 check_unconstrained
+check_slice_scan_ports
 write_db $build/5_place.odb
 
 # ----------------------------------------------------------------------------
@@ -141,15 +133,9 @@ write_db $build/5_place.odb
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set timing $reports/5_place_timing.txt
-report_worst_slack -max -digits 1 > $timing
-report_tns -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $timing
-report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end \
-  -digits 1 > $reports/5_place_endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
-  > $reports/5_place_electrical.txt
-tee -file $reports/5_place_area.txt {report_design_area}
-
+set summary $reports/5_place_summary.txt
+file delete $summary
+tee -quiet -append -file $summary {report_worst_slack -max -digits 1}
+tee -quiet -append -file $summary {report_tns -digits 1}
+tee -quiet -append -file $summary {report_worst_slack -min -digits 1}
+report_stage $summary 5_place

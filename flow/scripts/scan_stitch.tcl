@@ -9,7 +9,9 @@
 # Each chain holds the flops of one clock only (gated branches count with
 # their clock). The flops of a clock are cut into strips of equal count
 # across the core, one strip a chain, and each strip is walked as a snake in
-# bands of SCAN_BAND_UM. A synchronizer's second stage is moved right behind
+# bands of SCAN_BAND_UM. With SCAN_BRANCHES = 1 each clock branch is walked
+# whole instead, branches in order from west to east, and the sequence is
+# cut into chains. A synchronizer's second stage is moved right behind
 # its first stage, so that the first stage feeds the second stage only and no
 # chain ends on a first stage.
 #
@@ -30,11 +32,28 @@ proc scan_port_buffer {bterm name} {
   return $buffer
 }
 
+# Flops {x y inst} in snake order through bands of the given height
+# (lsort is a stable merge sort)
+proc scan_snake {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
   set band  [expr {round([expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) : 5.0}] * $dbu)}]
   set spec  $::env(SCAN_CHAINS)
+  set by_branch [expr {[info exists ::env(SCAN_BRANCHES)] && $::env(SCAN_BRANCHES)}]
 
   # --------------------------------------------------------------------------
   # Clock of every scan flop
@@ -150,24 +169,44 @@ proc scan_stitch {} {
     }
     set chains [expr {$last - $first + 1}]
     set count  [llength $flops]
-    set flops  [lsort -integer -index 0 $flops]
+
+    # With SCAN_BRANCHES = 1 the flops of each clock branch (the clock net
+    # at their pins before the tree: the port's or a clock gate's) stay
+    # together, branches ordered west to east, so that few links of a chain
+    # join branches of different insertion delay. Otherwise each chain is a
+    # strip of the core.
+    if {$by_branch} {
+      set branches {}
+      foreach flop $flops {
+        set net [[[lindex $flop 2] findITerm CLK] getNet]
+        dict lappend branches [$net getName] $flop
+      }
+      set keyed {}
+      dict for {name members} $branches {
+        set sum 0
+        foreach flop $members {
+          incr sum [lindex $flop 0]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+      }
+      set sequence {}
+      foreach item [lsort -integer -index 0 $keyed] {
+        lappend sequence {*}[::scan_snake [lindex $item 1] $band]
+      }
+    } else {
+      set flops [lsort -integer -index 0 $flops]
+    }
 
     for {set c 0} {$c < $chains} {incr c} {
       set lo [expr {$c * $count / $chains}]
       set hi [expr {($c + 1) * $count / $chains - 1}]
-      # Snake through the strip in bands (lsort is a stable merge sort)
-      set keyed {}
-      foreach flop [lrange $flops $lo $hi] {
-        lassign $flop x y inst
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $key $inst]
+      if {$by_branch} {
+        set members [lrange $sequence $lo $hi]
+      } else {
+        set members [::scan_snake [lrange $flops $lo $hi] $band]
       }
-      set keyed [lsort -integer -index 1 $keyed]
-      set keyed [lsort -integer -index 0 $keyed]
       set order {}
-      foreach item $keyed {
-        set inst [lindex $item 2]
+      foreach inst $members {
         lappend order $inst
         if {[dict exists $second_of [$inst getName]]} {
           lappend order [dict get $second_of [$inst getName]]

@@ -1,0 +1,88 @@
+# ============================================================================
+# cts_top.tcl: top clock trees and timing repair after them
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/corners.tcl
+source $::env(SCRIPTS_DIR)/checks.tcl
+source $::env(SCRIPTS_DIR)/clock_top.tcl
+source $::env(SCRIPTS_DIR)/report_top.tcl
+source $::env(SCRIPTS_DIR)/stage_top.tcl
+load_checkpoint $build/5_place.odb
+source $::env(SCRIPTS_DIR)/constraints_top.tcl
+
+# The kit estimates clock wires at 51 ohm/um; the trees route on M4 to M7.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set summary $reports/6_1_cts_summary.txt
+file delete $summary
+
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+# The tree builder takes each slice's insertion delay from the clock tree
+# path of its view and balances the slice pins against the registers with
+# it. A view written from an unclocked slice carries a path of the bare
+# clock net while its arcs start at an ideal clock, so its pins are then
+# balanced as plain sinks.
+set insertion_ps  [slice_insertion]
+set tree_options  {}
+if {$insertion_ps eq ""} {
+  lappend tree_options -no_insertion_delay
+  utl::warn FLW 64 "slice view has no clock tree in its arcs: slice pins balanced without insertion delay"
+} else {
+  utl::info FLW 65 "slice insertion delay from its view: $insertion_ps ps"
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The tree builder skips a net that already holds one of its buffers, so
+# the clock port buffers (BUFx4) stay out of its list. The slices stand at
+# least 167 um apart, so a cluster diameter of 50 um gives each slice pin a
+# branch of its own: with the default of 311 um up to four slices hung on
+# one buffer, and ring_clk reached them between 487 and 865 ps. No
+# non-default rule on the trees: repair after the tree stops on them
+# (ODB-0445).
+set clock_buffers [list BUFx4f_ASAP7_75t_$first_tag BUFx8_ASAP7_75t_$first_tag \
+                        BUFx12f_ASAP7_75t_$first_tag]
+set t0 [clock seconds]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_tag -buf_list $clock_buffers \
+  -sink_clustering_enable -macro_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none \
+  {*}$tree_options
+utl::info FLW 60 "clock trees built in [expr {[clock seconds] - $t0}] s"
+
+detailed_placement -max_displacement $legal_reach
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC finds once the clocks are propagated.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/constraints_top.tcl
+estimate_parasitics -placement
+report_corner_slack $summary "after the tree, before repair"
+report_slice_balance $summary $insertion_ps
+centre_slice_offsets core_clk $insertion_ps
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+repair_corners
+detailed_placement -max_displacement $legal_reach
+optimize_mirroring
+check_checkpoint
+
+write_db $build/6_1_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_corner_slack $summary "after repair"
+report_slice_balance $summary $insertion_ps
+report_clock_tree $summary
+report_stage $summary 6_1_cts
+report_cts -out_file $reports/6_1_cts_tree.txt
