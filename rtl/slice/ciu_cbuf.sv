@@ -120,6 +120,7 @@ module ciu_cbuf
   // A capture is made only into a free register, and not while the grant
   // register holds a bypass grant whose data the read stage still needs.
   logic bypass_capture;
+  logic bypass_load;
   logic bypass_clock;
 
   assign bypass_capture = beat_accept & beat_head_hit & ~bypass_valid & ~(grant_valid & grant_bypass);
@@ -134,9 +135,14 @@ module ciu_cbuf
     end
   end
 
+  // The data register loads every accepted beat while it is free, so its
+  // clock gate waits for no head compare. Only bypass_valid marks the data
+  // as a capture.
+  assign bypass_load = beat_accept & ~bypass_valid & ~(grant_valid & grant_bypass);
+
   ciu_clock_gate u_bypass_gate (
     .clock       (clock),
-    .enable      (bypass_capture),
+    .enable      (bypass_load),
     .test_enable (scan_en),
     .gated_clock (bypass_clock)
   );

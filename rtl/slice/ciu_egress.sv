@@ -157,8 +157,23 @@ module ciu_egress
     .gated_clock (output_clock)
   );
 
+  logic [ENTRY_BITS-1:0] output_entry;
+
+  assign output_entry = entries[read_pointer[1:0]];
+
   always_ff @(posedge output_clock) begin
-    {egress_data, egress_tenant, egress_stream, egress_last, egress_bytes} <= entries[read_pointer[1:0]];
+    {egress_data, egress_tenant} <= output_entry[ENTRY_BITS-1:6];
+    egress_bytes <= output_entry[3:0];
+  end
+
+  // The one-bit flags are reset, so that they are never X at the port
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      egress_stream <= 1'b0;
+      egress_last <= 1'b0;
+    end else if (output_load) begin
+      {egress_stream, egress_last} <= output_entry[5:4];
+    end
   end
 
 endmodule
