@@ -69,3 +69,32 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Clock-domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.core_ready", "u_ring_node.request"]
+reason = "two-flop synchronizers of the ring handshake: request into core_clk, acknowledge and core_ready into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "node_out_data"]
+to     = ["reg_error", "reg_read_data", "u_dwrr.weight"]
+reason = "the ring flit is held from the request until the synchronized acknowledge, and core registers load it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.error_hold", "u_ring_node.read_hold"]
+to     = ["node_out_data", "u_ring_node.flit_error"]
+reason = "the core side holds the response until the request falls, and the ring side loads it only on the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["egr_tenant[6]"]
+reason = "48 tenants need six of the port's seven tenant bits; the top bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice's clock gates take scan_en as their test enable; scan_mode is kept for the top's port list and reaches nothing in the slice"
