@@ -112,7 +112,9 @@ slice-check: $(SLICE_BUILD)/5_place.odb
 # Abstract and one Liberty view per corner, each corner in a session of its
 # own; the SS session also writes the LEF
 ABSTRACT_SOURCE ?= 5_place
-ABSTRACT_ROUTED := $(if $(filter 6_%,$(ABSTRACT_SOURCE)),1,0)
+# A source after the tree times the built tree; a routed one is extracted
+ABSTRACT_TREE   := $(if $(filter 6_%,$(ABSTRACT_SOURCE)),1,0)
+ABSTRACT_ROUTED := $(if $(filter 6_3% 6_4% 6_final,$(ABSTRACT_SOURCE)),1,0)
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
 
 slice-abstract: $(SLICE_VIEWS)
@@ -121,7 +123,7 @@ $(SLICE_STAMPS)/abstract.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/abstract.tcl $(SLICE_SDC) $(COMMON_TCL))
 
 $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/$(ABSTRACT_SOURCE).odb $(SLICE_STAMPS)/abstract.md5
-	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< ABSTRACT_ROUTED=$(ABSTRACT_ROUTED) SDC_NO_DRIVERS=1)
+	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< ABSTRACT_TREE=$(ABSTRACT_TREE) ABSTRACT_ROUTED=$(ABSTRACT_ROUTED) SDC_NO_DRIVERS=1)
 
 $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/$(SLICE)_SS.lib
 	@test -f $@

@@ -9,7 +9,16 @@ ROUTE_TCL := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL)
 # Hold margin at both corners, in ps
 SLICE_HOLD_MARGIN ?= 10
 
-SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) HOLD_SLACK_MARGIN=$(SLICE_HOLD_MARGIN)
+# Global-route capacity: the share of tracks held back on every layer. The
+# inbound pins along the north edge bring about 400 port nets into a band a
+# few microns deep: at 0.25 the route of commit 3c0c685 overflowed there by
+# 1 to 3 tracks a cell (403 in all), at 0.15 by 2 in all, which the
+# detailed router is left to clear.
+SLICE_GRT_ADJUSTMENT       ?= 0.15
+SLICE_GRT_ALLOW_CONGESTION ?= 1
+
+SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) HOLD_SLACK_MARGIN=$(SLICE_HOLD_MARGIN) \
+  GRT_ADJUSTMENT=$(SLICE_GRT_ADJUSTMENT) GRT_ALLOW_CONGESTION=$(SLICE_GRT_ALLOW_CONGESTION)
 
 .PHONY: slice-cts slice-grt slice-route
 
@@ -51,11 +60,19 @@ $(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/6_2_grt.odb $(SLICE_STAMPS)/6_3_rou
 
 slice-eco: $(SLICE_BUILD)/6_4_eco.odb
 
+# SLICE_ECO_SPEF_DIR names a sign-off run's parasitics folder of the routed
+# database (SS.spef, FF.spef), on which the ECO then repairs; empty, it
+# extracts with the kit's rules. SLICE_ECO_REROUTE is changed or all.
+SLICE_ECO_SPEF_DIR ?=
+SLICE_ECO_REROUTE  ?= changed
+SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
+
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SLICE_SDC) $(ROUTE_TCL))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
 
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
-	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS))
+	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
+	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE))
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

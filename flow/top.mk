@@ -103,7 +103,12 @@ clean-top:
 TOP_HOLD_MARGIN   ?= 10
 TOP_ROUTE_TCL     := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL) $(SCRIPTS_DIR)/constraints_top.tcl \
                      $(SCRIPTS_DIR)/clock_top.tcl $(SCRIPTS_DIR)/report_top.tcl $(SCRIPTS_DIR)/stage_top.tcl
-TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN)
+# A route with a few overflowing cells goes on to the detailed router
+TOP_GRT_ALLOW_CONGESTION ?= 1
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+  GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION)
+# The routed database that is filled: the ECO's, or the detailed route's
+TOP_FINAL_SOURCE  ?= 6_4_eco
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds
@@ -144,8 +149,8 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
 $(TOP_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_final.md5
-	$(call openroad_stage,$(TOP),final.tcl,6_final,$(TOP_ROUTE_SETTINGS) FINAL_SOURCE=6_4_eco)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/$(TOP_FINAL_SOURCE).odb $(TOP_STAMPS)/6_final.md5
+	$(call openroad_stage,$(TOP),final.tcl,6_final,$(TOP_ROUTE_SETTINGS) FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 # Extracted timing at both corners, clock balance and cell counts
 $(TOP_STAMPS)/6_report.md5: FORCE

@@ -7,9 +7,11 @@
 source $::env(SCRIPTS_DIR)/platform.tcl
 load_checkpoint $::env(ABSTRACT_DB)
 
-# A routed slice is timed on its built tree and extracted wires
+# A slice after the tree is timed on its built tree, a routed one on
+# extracted wires too
 set routed [expr {[info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED)}]
-set ::clock_tree_built $routed
+set tree [expr {$routed || ([info exists ::env(ABSTRACT_TREE)] && $::env(ABSTRACT_TREE))}]
+set ::clock_tree_built $tree
 read_constraints $::env(SDC_FILE)
 
 # The top derates the slice's cell itself
@@ -20,6 +22,9 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {$tree} {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 }
 

@@ -21,9 +21,27 @@ file delete $summary
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_corner_slack $summary "routed, extracted, before the ECO"
+# The sign-off run's parasitics of the same routed database where they are
+# given (ECO_SPEF_DIR, SS.spef and FF.spef), else the kit's rules. On the
+# first routed slice, the kit's rules read hold at -48.6 ps at FF and
+# sign-off's at -17.9 ps, so the ECO repairs on sign-off's where it can.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+proc read_routed_parasitics {spef_dir} {
+  if {$spef_dir ne ""} {
+    foreach {scene kit_corner} {slow SS fast FF} {
+      if {![file exists $spef_dir/$kit_corner.spef]} {
+        utl::error FLW 114 "no $spef_dir/$kit_corner.spef"
+      }
+      read_spef -corner $scene $spef_dir/$kit_corner.spef
+    }
+    utl::info FLW 115 "parasitics from $spef_dir"
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  }
+}
+read_routed_parasitics $spef_dir
+report_corner_slack $summary "routed, before the ECO"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -59,6 +77,10 @@ global_route -start_incremental
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -verbose -repair_tns 100
 }
+
+# Slew and capacitance: the first sign-off run found 40 pins over the slow
+# corner's 320 ps.
+repair_design -verbose
 
 # Hold: delay buffers in front of each failing pin, on the extracted wires
 # and with scan free, so that shift paths are mended too. Added nets carry
@@ -142,14 +164,32 @@ foreach net [$block getNets] {
 utl::info FLW 110 "[llength $changed] nets changed by the ECO"
 global_route -end_incremental -congestion_report_file $reports/6_4_eco_markers.rpt
 
-# Every signal wire is routed again from the guides. Routing only the changed
-# nets around the old wires began with 876,800 violations, since the delay
-# buffers sit on M1 and M2 wires of their neighbours.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# ECO_REROUTE = changed routes only the changed nets and those of moved
+# cells again; all routes every signal wire again from the guides. With
+# 3,551 delay buffers, routing the changed nets around the old wires began
+# with 876,800 violations, and routing all did not converge in 7
+# iterations. The fixes on sign-off's parasitics are far fewer.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend moved $net
+      }
+    }
   }
 }
+set destroyed 0
+foreach net [expr {$reroute eq "all" ? [$block getNets] : [concat $changed $moved]}] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 116 "wires of $destroyed nets destroyed ($reroute)"
 
 set t0 [clock seconds]
 detailed_route -output_drc $reports/6_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
@@ -176,8 +216,11 @@ set out [open $summary a]
 puts $out "== ECO detailed route: $violations violations"
 close $out
 
+if {$spef_dir ne ""} {
+  define_process_corner -ext_model_index 0 X
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_corner_slack $summary "after the ECO, extracted"
+report_corner_slack $summary "after the ECO, extracted with the kit's rules"
 report_clock_tree $summary
 
 set timing $reports/6_4_eco_timing.txt

@@ -11,8 +11,13 @@ read_constraints $::env(SDC_FILE)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$max_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer 0.25
+set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer $adjustment
 set_wire_rc -clock -layer M5
+
+# GRT_ALLOW_CONGESTION = 1 keeps a route with a few overflowing cells for
+# the detailed router, which has the real tracks.
+set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
 
 set summary $reports/6_2_grt_summary.txt
 file delete $summary
@@ -25,7 +30,8 @@ file delete $summary
 # setup and -140 ps of hold before repair, against -14 and -16 with it.
 set t0 [clock seconds]
 tee -file $reports/6_2_grt_congestion.txt [list global_route -congestion_iterations 50 -verbose \
-  -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt]
+  -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt \
+  {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]]
 utl::info FLW 70 "global route in [expr {[clock seconds] - $t0}] s"
 
 # Repair is left to the ECO stage on the routed database: after a

@@ -25,7 +25,8 @@ file delete $summary
 # (GRT-0183, heap underflow).
 set t0 [clock seconds]
 tee -file $reports/6_2_grt_congestion.txt [list global_route -congestion_iterations 50 -verbose \
-  -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt]
+  -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt \
+  {*}[expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]]
 utl::info FLW 70 "global route in [expr {[clock seconds] - $t0}] s"
 
 # ----------------------------------------------------------------------------
