@@ -9,12 +9,13 @@ severity, its fix or the reason for none, the test or run that covers it,
 and the status from what has run.
 
 Bench runs are named by their plusargs (+test=NAME, random with +seed=1 and
-+seed=2). All twelve pass on the RTL in the sign-off bench check of both
-levels. make model runs the Murphi models messages, pipeline and
++seed=2). All sixteen pass on the frozen RTL (commit 3c0c685) in the sign-off
+bench check of both levels. make model runs the Murphi models messages, pipeline and
 pipeline_4slot, and passes. The placed slice and the placed top are the
 placement runs at TENANTS 48, and the floorplan check is
-flow/scripts/check_floorplan.tcl on the placed slice. Global routing, clock
-tree synthesis and flat timing have not yet been run.
+flow/scripts/check_floorplan.tcl on the placed slice. Clock trees and
+global routes of both levels and the detailed route of the slice have run
+(runs/index.rst); flat timing has not.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +142,10 @@ tree synthesis and flat timing have not yet been run.
      - serious, reduced
      - The core_clk tree balances slice clock pins against the top's
        registers within 5% of the period.
-     - skew and insertion script, flat timing across both levels
-     - not yet run
+     - skew and insertion script, flat timing across both levels; the top's
+       tree stage reports the offsets (runs/top_route.rst, T5)
+     - fails at T5: core_clk 59.5 ps against 58.8 before repair, ring_clk
+       279.3 ps against 250; flat timing and the skew script not yet run
    * - B4
      - A mirrored pair of banks put 534 pins into one channel too narrow for
        tracks, taps or hold buffers.
@@ -150,7 +153,9 @@ tree synthesis and flat timing have not yet been run.
      - Each pair faces a 20 um channel, and the pairs stand back to back.
      - floorplan check (channels, taps), global route of the placed slice
        with zero overflow
-     - check passes, global route not yet run
+     - check passes; the slice's global routes (S15, S21) show no
+       overflow at the bank channels, and S21's two overflows lie at the
+       north edge's inbound pins
    * - B5
      - The scan swap took a 140 um outline from 52.7% to 55.1%.
      - minor
@@ -165,7 +170,8 @@ tree synthesis and flat timing have not yet been run.
      - Ring pins on the slice's north edge, and a port-buffer strip along the
        west and south edges.
      - floorplan check (pin sides), placed top, top routing
-     - check passes, routing not yet run
+     - check passes; the top's global route stopped with 83 overflows
+       (T6), detailed routing not yet run
    * - C1
      - A stream advances to its last slot, whose link entry still holds a
        next slot from the slot's earlier use.
@@ -214,9 +220,10 @@ tree synthesis and flat timing have not yet been run.
 
 Three cases need a note.
 
-B3 and B4 rest on runs that have not been made. The placed figures use ideal
-clocks, and a trial global route of the placed slice gave 269 overflows, so
-the skew check and the zero-overflow route are for the next milestone.
+B3 rests on the estimated trees of T5: ring_clk is not balanced across the
+slices, and flat timing and the skew script wait for both levels' sign-off
+outputs. B4's channels routed clean in the first pass (S15 to S17); the
+frozen RTL's slice overflowed only at the north edge (runs/slice_route.rst).
 
 C4 leaves a residual weakness. No reset is too short to leave the handshake
 idle, but the error answer is not exact. If a core reset shorter than about

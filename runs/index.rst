@@ -6,8 +6,8 @@ Every run that decided something is listed below, with the stage it reached.
 Timing is at SS in ps (TNS in ns), hold is the worst hold slack at SS unless
 stated, overflow is that of a global route (a trial route at placement), and
 area is standard-cell area in um2 without macros. Every figure rests on
-placement or global-route parasitics, ideal or first clock trees and
-typical-only SRAM views, so all are estimates. A dash means not run or not
+placement or global-route parasitics (S17: the kit's extraction rules), ideal
+or first clock trees and typical-only SRAM views, so all are estimates. A dash means not run or not
 read. The record named in the last column holds the reports and the
 diagnosis.
 
@@ -26,15 +26,31 @@ S9   slice     S7, first clock tree with repair       clock tree   -8.1     -0.0
 S10  slice     S9, global route, repair stopped       global route -270     -152       -14       0          -     -        slice_route_trial.rst
 S11  slice     8 release credits (ed92251)            placement    +4.4     0          +10.7     0          -     6,212    slice_place.rst
 S12  slice     banks facing the logic (6e60f64)       global route -97.2    -2.6       -         0          -     -        slice_route_trial.rst
+S13  slice     scan stitched (8ba2ce1)                placement    +0.6     -          +10.9     -          -     -        slice_route.rst
+S14  slice     S13, clock trees, repair               clock tree   +3.9     -          +24.8     -          -     -        slice_route.rst
+S15  slice     S14, resistance-aware, no repair       global route -14.3    -          +2.6      0          -     -        slice_route.rst
+S16  slice     S14, without resistance awareness      global route -134.0   -          -140.5    0          -     -        slice_route.rst
+S17  slice     S15 detailed route, own extraction     routed       +131.8   -          -41.8     -          0     -        slice_route.rst
+S18  slice     frozen RTL (3c0c685)                   placement    +5.6     0          +10.9     11         -     -        slice_route.rst
+S19  slice     S18, clock trees, repair               clock tree   -2.2     -0.002     +22.1     -          -     -        slice_route.rst
+S20  slice     S19, 0.25 of tracks held back          global route -        -          -         403        -     -        slice_route.rst
+S21  slice     S19, 0.15 held back                    global route -228.2   -174.3     -14.6     2          -     -        slice_route.rst
 T1   top       64-tenant slice abstract               placement    +6.0     0          +21.1     17,975     -     3,432    top_place.rst
 T2   top       48-tenant slice abstract (ed92251)     placement    +17.1    0          +20.3     7,826      -     3,899    top_place.rst
 T3   top       S12 slice abstract (6e60f64)           placement    -3.5     -0.0035    +20.2     8,824      -     3,864    top_place.rst
+T4   top       frozen RTL, S19 slice views            placement    -0.4     -0.0004    +19.3     -          -     -        top_route.rst
+T5   top       T4, clock trees, repair                clock tree   -125.8   -0.294     -1.2      -          -     -        top_route.rst
+T6   top       T5, 50 iterations, stopped (GRT-0116)  global route -        -          -         83         -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
 the release credits were doubled. S11 and T2 are of commit ed92251. S12 is
 the bank row of commit 6e60f64, judged at a global route of 30 iterations
 (it placed at +11.0 ps), and T3 is the top placed on its abstract; the
-README gives their figures. Their trial routes ran ten congestion iterations:
-S11  slice     8 release credits (ed92251)            placement    +4.4     0          +10.7     0          -     6,212    slice_place.rst
-milestone must close (slice_route_trial.rst).
+README gives their figures.
+
+S13 to S17 are the first pass from scan stitching to the routed slice, on
+commit 8ba2ce1; S17 was filled, streamed and signed off (runs/
+slice_route.rst). S18 to S21 and T4 to T6 are the second pass on the
+frozen RTL of commit 3c0c685. S17's hold is at SS; its FF hold was -48.6
+ps with the kit's extraction rules and -17.9 ps in sign-off.

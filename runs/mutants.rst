@@ -14,6 +14,7 @@ Bench                                       Slice           Top              Tim
 first passing bench (commit a505487)        28/30, 19/20    21/30, 12/20     7 and 31 min
 with the tests below                        30/30, 20/20    27/30, 17/20     7 and 31 min
 plus bypass reuse and edge-tenant checks    30/30, 20/20    28/30, 19/20     6 and 17 min
+frozen RTL (commit 3c0c685)                 30/30, 19/20    28/30, 19/20     15 and 25 min
 =========================================== =============== ================ ========
 
 The first top run failed its bars. Its survivors sat in one slice's
@@ -39,3 +40,13 @@ Three top survivors remain, above the bars but listed here:
 * Slice 0's check of the tail state of a next slot needs a link to land
   while a refill of that stream is in flight. It is believed to change no
   output, which has not been proved.
+
+On the frozen RTL of commit 3c0c685 (signoff run --only
+lock,design,bench,coverage,mutants, three and four threads, beside the
+flow), the slice's control set has one survivor: the reset condition of the
+new egress flag register (rtl/slice/ciu_egress.sv, egress_stream) stuck at
+0. With the reset gone the flag is unknown until the first chunk loads it,
+and the bench reads egr_stream only while egr_valid is 1, so no bench run
+sees it. make check-xprop reads egr_stream after reset and should find
+it unknown under this mutant; that has not been run. The bench has not yet been given a check of its
+own for it. The top's three survivors are those listed above.

@@ -1,0 +1,120 @@
+#########################################
+Run record: slice from placement to GDS
+#########################################
+
+These runs took the slice of the S12 floorplan through scan stitching, the
+clock trees, global and detailed routing, the ECO stage and fill. They used
+make slice-place, slice-cts, slice-grt, slice-route and slice-eco with six or
+eight threads and the slow and fast corners loaded. Timing after detailed
+routing comes from OpenRCX with the kit's rules file, and the SRAMs have
+typical views only, so every figure is an estimate until sign-off reads it.
+
+Scan stitching
+==============
+
+flow/scripts/scan_stitch.tcl runs after global placement. It cuts each
+clock's scan flops into strips of equal count and walks each strip as a
+snake in 5 um bands, and every synchronizer's second stage is put right
+behind its first (found by structure, since synthesis names the second stage
+after the register it feeds). The summary is build/ciu_slice/reports/
+scan_chains.txt:
+
+=====  ========  =====  ==========================
+Chain  Clock     Flops  Wire between flops (um)
+=====  ========  =====  ==========================
+0-10   core_clk  638-639  1,262 to 1,774
+11     ring_clk  121    274
+=====  ========  =====  ==========================
+
+The kit's SDFH has QN only, so each stage inverts. Synthesis had tied
+scan_out low through tie cells, which the stitching replaces with a port
+buffer. The shift simulation (make check-scan-slice) passes through all
+twelve chains.
+
+Clock tree and global route (commit 8ba2ce1)
+============================================
+
+=====  =========================================  ============  ==================  ========
+Run    Stage and change                           Setup (ps)    Hold SS / FF (ps)   Overflow
+=====  =========================================  ============  ==================  ========
+S13    placed with stitched chains                +0.6          +10.9 / -           -
+S14    clock tree, repair                         +3.9          +24.8 / +7.8        -
+S15    global route, resistance-aware, no repair  -14.3         +2.6 / -16.0        0
+S16    global route without resistance awareness  -134.0        -140.5 / -141.7     0
+S17    detailed route of S15, extracted           +131.8        -41.8 / -48.6       0 DRC
+=====  =========================================  ============  ==================  ========
+
+Hold repair in the tree stage added 5,426 buffers, for shift paths between
+neighbouring flops of a chain (1,178 on SI pins), the bank write data
+(493 on wd_in) and flop data inputs. Repair after the global route stopped
+twice with GRT-0183 (heap underflow in the 3D maze router) at repair's first
+new buffer, with and without the incremental mode. Without resistance-aware
+layer assignment the route read 120 ps worse (S16), so the assignment stays
+and all repair after the tree moves to the ECO stage on the routed database,
+whose session routes without it.
+
+The detailed route of S15 took 2,127 s on eight threads (10.5 GB), starting
+from 23,387 violations and reaching 0 in the 17th iteration, with 408,193 um
+of wire and 593,991 vias. Extracted, setup gains 146 ps and the core clock's
+mean insertion falls from 378 ps (estimated at M5) to 241 ps. The gated
+branches gain less than the free ones, so hold moves the other way: -48.6 ps
+at FF with a total of -17.2 ns, which the ECO stage repairs.
+
+Worst path after the global route
+=================================
+
+S15's worst path (-14.3 ps) ran from the completion's slot register through
+a 450 ps fanout tree of beat_slot and the 128-way head compare into the
+enable of the bypass register's clock gate, whose clock arrived 160 ps
+before the registers' (194 against 357 ps). Commit 46d7ad4 loads the bypass
+data register on every accepted beat while it is free and keeps the compare
+for bypass_valid alone. The same commit resets egr_stream and egr_last,
+which the four-state check found unknown after reset.
+
+Second pass on the RTL of commit 3c0c685
+========================================
+
+Commit 3c0c685 restores the bypass and egress change of 46d7ad4, which the
+first sign-off run of the routed slice (S17 filled, without the ECO) called
+for: its worst setup path, -49.7 ps at SS in func, ended on the bypass
+register's clock-gate enable, and check-xprop found egr_stream and egr_last
+unknown after reset. On this RTL check-xprop passes on both levels (9 of 9
+control outputs known after reset). The whole slice was built again from
+synthesis with make slice-place, slice-cts, slice-grt and slice-route on
+eight threads; the build folder had been lost with the machine.
+
+=====  ==============================================  ==========  ==================  ========
+Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow
+=====  ==============================================  ==========  ==================  ========
+S18    placed, trial route of 10 iterations            +5.6        +10.9 / -           11
+S19    clock tree, repair                              -2.2        +22.1 / +9.2        -
+S20    global route, 0.25 of the tracks held back      -           -                   403
+S21    global route, 0.15 held back, -allow_congestion -228.2      -14.6 / -54.9       2
+=====  ==============================================  ==========  ==================  ========
+
+S20 overflowed by one to three tracks a cell in a band at the north edge
+(y above 147 um, x 100 to 117 um), where the nets of the inbound pins
+(cpl_data among them) run along the edge to their port buffers; the route
+stopped with GRT-0116 after 50 iterations (757 s), as the route of 46d7ad4
+had in the first pass (413 at 0.25). Two trials that kept all tracks in a
+10 or 12 um band at the north edge (set_global_routing_region_adjustment
+0.0) reported six times the resources and 3,025 and 8,795 overflows, so the
+region command did not do what was meant, and they were dropped. Holding
+back 0.15 of the tracks everywhere (S21) left two overflows, which the
+detailed router is left to clear (SLICE_GRT_ADJUSTMENT, flow/route.mk).
+
+S21's estimate is far worse than S15's: its worst path runs from the bypass
+register's stream field through the grant logic, with one 92 ps wire of
+277 ps slew between two placement buffers, and the total negative slack is
+-174 ns. Whether this is the estimate of detoured global routes or real is
+read after detailed routing and extraction below.
+
+The detailed route of S21 (make slice-route, eight threads) began with
+36,456 violations and stood at 3,434 after its twelfth iteration, about 70
+minutes in, falling by 50 to 100 an iteration; the first pass's route had
+reached 0 in its 17th. It was still running when this record was written,
+so there is no routed database, GDS or sign-off run of the frozen RTL yet.
+
+The picture runs/ciu_slice_route.png is of the first pass's routed slice
+(S17, commit 8ba2ce1), drawn from its GDS by flow/scripts/routed_image.py
+with M3 to M5 in colour.

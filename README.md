@@ -13,20 +13,31 @@ transaction layer's notch.
 
 ![Placed top level: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the spine along the notch](runs/ciu_top_place.png)
 
+![Routed slice of the first pass (S17, commit 8ba2ce1), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 [doc/design_review.rst](doc/design_review.rst), and the hand-off notes in
 [doc/integration.rst](doc/integration.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit 3c0c685, the RTL on which the second pass of
+both levels runs. It restores the bypass and egress change of commit
+46d7ad4, which the first sign-off run of the routed slice and the
+four-state reset check called for (runs/slice_route.rst). A later RTL
+change needs a reason from a report, a review case or a failing test, named
+in its commit message.
+
 ## Targets and results
 
-The design is **not signed off**: no level has been routed, and the sign-off
-command has run only its lock, design, bench, mutant and early checks.
-Figures below come from commit 6e60f64 on the runs named (the RTL has not
-changed since ed92251, where the size figures were first taken). Timing
-figures rest on placement parasitics, ideal clocks and typical-only SRAM
-views derated by 10%, so they are estimates. The run table is
-[runs/index.rst](runs/index.rst).
+The design is **not signed off**. The sign-off command has run whole on the
+slice of the first pass (SIGNOFF FAIL, below) and its function checks on
+both levels of the frozen RTL; the top has not been routed. Figures name the
+run that made them; runs S18 to S21 and T4 to T5 are of commit 3c0c685 with
+the flow of commit 4b163ae, and the run table is
+[runs/index.rst](runs/index.rst). Timing before detailed routing rests on
+estimated parasitics and typical-only SRAM views derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,41 +45,58 @@ views derated by 10%, so they are estimates. The run table is
 | Issue records accepted | at least 98% | 100% | bench, +test=workload |
 | Egress chunks per slice cycle in the drain | at least 95% | 100% | bench, +test=workload |
 | Latency, beat to first chunk | at most 12 cycles | 9 cycles | bench, +test=workload |
-| Cells per slice | about 24,000 (ceiling 72,000) | 39,898 after the scan swap (7,141 scan flops), TENANTS 48 | make slice-scan |
-| Cells of the top's own logic | about 14,000 (ceiling 42,000) | 16,568 after the scan swap (4,577 scan flops) | make top-scan |
-| Slice setup at placement, SS | WNS no worse than -0.059 ns | +11.0 ps, TNS 0 (+4.4 ps at ed92251) | make slice-place |
-| Top setup at placement, SS | WNS no worse than -0.059 ns | -3.5 ps, TNS -0.0035 ns (slice abstract from its placement) | make top-place |
-| Slice starting utilization | 53% | 53.0% (52.5% placed) | make slice-check |
-| SLVT share | at most 32% of cells | 15.8% (slice) | make slice-check |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff --only mutants |
-| Mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | signoff --only mutants |
-| Setup and hold, flat, both modes | met | not yet run | |
-| Static IR drop | 1% top, 2% slice | not yet run | |
+| Line and branch coverage, slice | 90% each | 100.0% lines, 99.2% branches | signoff --only coverage, 3c0c685 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff --only mutants, 3c0c685 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff --only mutants, 3c0c685 |
+| Line and branch coverage, top | 90% each | passes | signoff --only coverage, 3c0c685 |
+| Cells per slice | about 24,000 (ceiling 72,000) | 39,898 after the scan swap (first pass); 44,716 placed (S18) | make slice-place |
+| Cells of the top's own logic | about 14,000 (ceiling 42,000) | 16,568 after the scan swap | make top-scan |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +5.6 ps placed (S18), -2.2 ps after the tree (S19), -228.2 ps at global route (S21); -49.7 ps at sign-off of the first pass | runs/slice_route.rst |
+| Top setup, SS | as the slice | -0.4 ps placed (T4), -125.8 ps after the tree (T5) | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | core_clk 59.5 ps (limit 58.8), ring_clk 279.3 ps (limit 250), T5 before repair | runs/top_route.rst |
+| Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 3c0c685 |
+| Slice starting utilization | 53% | 53.0% | make slice-check |
+| Setup and hold, flat, both modes | met | not run: needs both levels' sign-off outputs | |
+| Static IR drop | 1% top, 2% slice | slice passed in the first pass's sign-off; top not run | |
 
 ## Status
 
 Closed:
-- RTL of both levels at full size, with all 48 SRAMs behind wrappers, clock
-  gates with test enable, scan ports and synchronous resets.
-- The self-checking testbench: twelve runs, all passing on both levels.
-- Murphi models of the tag protocol and the slice pipeline (make model).
-- The Python reference model and its tests.
-- The flow through placement for both levels, with its checks, and CI.
-- TENANTS fixed at 48 from the first synthesis (runs/slice_size.rst).
+- RTL of both levels at full size, frozen (above), with all 48 SRAMs behind
+  wrappers, clock gates with test enable, scan ports and synchronous resets.
+- The self-checking testbench (16 runs on both levels), with line and
+  branch coverage and mutant checks in CI (make ci).
+- Murphi models of the tag protocol and the slice pipeline (make model),
+  the Python reference model and its tests.
+- Scan chains stitched by location on both levels, with a shift simulation
+  of every chain (make check-scan-slice, check-scan-top) and a four-state
+  reset simulation (make check-xprop).
+- The slice of the first pass (RTL of commit 8ba2ce1) routed with no
+  violation, filled and streamed to GDS, and run through the whole
+  sign-off: SIGNOFF FAIL on slack (setup -49.7 ps, hold -17.9 ps at FF),
+  clocks (clock slew 112.9 ps at TT against 60), electrical (40 pins over
+  the slew limit), structure and crossings (both since given their
+  entries) and record; 22 checks passed (runs/slice_route.rst).
 
 Open:
-- Slice routing: the bank row now faces the logic, and a global route of the
-  placed slice reads -97 ps with no overflow, down from -340 ps
-  (runs/slice_route_trial.rst); repair after global routing is not run yet.
-- Top global route, clock trees at the top, scan stitching, routing, GDS,
-  flat timing, IR drop and the whole sign-off run on both levels.
-- The models' one counterexample (after a core reset, a tag reissued in the
-  same cycle as its old completion is accepted) is stated as a requester
-  rule in the specification but is not yet a bench case; the bench reissues
-  such tags 24 cycles after their old completions.
-- Six mutant survivors of the top, above the bars but listed in
-  runs/mutants.rst, and the known weakness of a very short core reset during
-  a ring access (doc/design_review.rst, case C4).
+- The slice of the frozen RTL: routing and everything after it. Its global
+  route at 0.15 of the tracks held back reads -228 ps at SS with two
+  overflows (S21); its detailed route stood at 3,434 violations after 12
+  iterations and was still running when these figures were taken.
+- The ECO stage on sign-off's parasitics (written, not yet run), the clock
+  slew of the bypass register's gated branch, and the slew misses.
+- The top: its global route stopped after 50 iterations (8,333 s) with 83
+  overflows, 42 of them on M6 (T6), so its detailed route, fill, GDS and
+  sign-off run are not done; ring_clk is not
+  balanced across the slices (279 ps against 250).
+- Flat timing across both levels (make check-flat), the budgets in the
+  eight placed contexts (make check-budgets) and skew across both levels
+  (make check-skew): written, with their fault tests, but waiting for the
+  sign-off outputs of both levels; they fail while those are missing.
+- One slice and three top mutant survivors (runs/mutants.rst), the
+  known weakness of a very short core reset during a ring access
+  (doc/design_review.rst, case C4), and the models' counterexample of a tag
+  reissued in the cycle of its old completion, which is a requester rule.
 
 ## Using the repository
 
@@ -93,8 +121,11 @@ Other targets:
 |---|---|
 | make slice | slice through placement, report and floorplan check |
 | make slice-abstract | the slice's LEF and one Liberty per corner |
-| make top | top through placement with the slice's abstract |
-| make slice-cts slice-grt slice-route | slice clock tree and routing (not converged) |
+| make top-place | top through placement with the slice's abstract |
+| make slice-cts slice-grt slice-route slice-eco slice-final slice-gds | slice clock trees, routing, ECO, fill and GDS |
+| make top-cts top-grt top-route top-final top-gds | the same stages of the top |
+| make check-scan-slice check-scan-top check-xprop | scan shift through every chain, four-state reset |
+| make check-own | the project's own timing and floorplan checks on the sign-off outputs |
 | make model | both Murphi models, outside CI (about 5 minutes) |
 
 Build results go to build/, which make rebuilds stage by stage from the
