@@ -133,16 +133,18 @@ if {$mode eq "func"} {
 
   # Scan ports, on the clock of their chain. Outside shift they are held
   # still, and scan_en = 0 deselects every scan input that scan_in reaches,
-  # so the outside takes none of the period: a 470 ps budget could not be
-  # met over the 1 mm from the south-west corner to slice 7.
-  set_input_delay  {*}$core_outside -max 0 $core_scan_in
-  set_input_delay  {*}$core_outside -min 0 $core_scan_in
-  set_output_delay {*}$core_outside -max 0 $core_scan_out
-  set_output_delay {*}$core_outside -min 0 $core_scan_out
-  set_input_delay  {*}$ring_outside -max 0 $ring_scan_in
-  set_input_delay  {*}$ring_outside -min 0 $ring_scan_in
-  set_output_delay {*}$ring_outside -max 0 $ring_scan_out
-  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
+  # so no data crosses them. The outside still takes a nominal 100 ps of
+  # the period, so that the paths stay timed against a budget above zero;
+  # the 470 ps of the transaction layer could not be met over the 1 mm from
+  # the south-west corner to slice 7.
+  set_input_delay  {*}$core_outside -max 100 $core_scan_in
+  set_input_delay  {*}$core_outside -min 0   $core_scan_in
+  set_output_delay {*}$core_outside -max 100 $core_scan_out
+  set_output_delay {*}$core_outside -min 0   $core_scan_out
+  set_input_delay  {*}$ring_outside -max 100 $ring_scan_in
+  set_input_delay  {*}$ring_outside -min 0   $ring_scan_in
+  set_output_delay {*}$ring_outside -max 100 $ring_scan_out
+  set_output_delay {*}$ring_outside -min 0   $ring_scan_out
 
 } else {
 

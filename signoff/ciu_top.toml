@@ -40,12 +40,13 @@ name = "shift"
 sdc  = ["flow/ciu_top.sdc"]
 vars = { MODE = "shift" }
 
-# Scan ports outside shift: held still, so the outside takes none of the period
+# Scan ports outside shift: held still, so no data crosses them; the outside
+# takes a nominal 0.1 ns so that the paths are timed against a budget above zero
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Scan chains, stitched in the layout; the RTL ties scan_out low
 [[inserted]]

@@ -90,8 +90,11 @@ flow_chain() {
   local slice_early=$!
   # The top takes the slice as a black box of its Liberty view, which the
   # abstract gives from the placed database that CI has made.
-  run_step top_synth make --no-print-directory -j "$SIDE_THREADS" NUM_CORES=1 \
-    ABSTRACT_SOURCE=5_1_gpl slice-abstract top-synth
+  # The views first, then the top: the top's first stamp reads the SS view,
+  # which a parallel make can reach before the view is written.
+  run_step top_synth bash -c "make --no-print-directory -j $SIDE_THREADS NUM_CORES=1 \
+    ABSTRACT_SOURCE=5_1_gpl slice-abstract && make --no-print-directory NUM_CORES=1 \
+    ABSTRACT_SOURCE=5_1_gpl top-synth"
   local top_synth=$?
   wait "$slice_early"
 
