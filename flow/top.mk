@@ -105,8 +105,10 @@ TOP_ROUTE_TCL     := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL) $(SCRIPTS_DIR)/con
                      $(SCRIPTS_DIR)/clock_top.tcl $(SCRIPTS_DIR)/report_top.tcl $(SCRIPTS_DIR)/stage_top.tcl
 # A route with a few overflowing cells goes on to the detailed router
 TOP_GRT_ALLOW_CONGESTION ?= 1
+# Congestion iterations of the top's global route: 50 took 8,333 s
+TOP_GRT_ITERATIONS ?= 12
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-  GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION)
+  GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
 # The routed database that is filled: the ECO's, or the detailed route's
 TOP_FINAL_SOURCE  ?= 6_4_eco
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds

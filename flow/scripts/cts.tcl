@@ -60,6 +60,49 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$first_tag -buf_list $clock_buf
   -sink_clustering_enable -macro_clustering_max_diameter 30 -repair_clock_nets -apply_ndr none
 utl::info FLW 60 "clock trees built in [expr {[clock seconds] - $t0}] s"
 
+# Leaf buffers go to the middle of their registers. On the bypass register's
+# gated branch, whose registers lie in two groups 40 um apart, the tree
+# builder left leaf buffers beside the gate, and 16 registers saw 146 ps of
+# clock slew at global route (S22). The wire to the leaf is then driven by
+# the level above, which has a single load there.
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {![string match "clknet_*leaf*" [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set box [$buffer getBBox]
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + \
+                      abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+  if {$distance > 10 * [$block getDbUnitsPerMicron]} {
+    $buffer setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_moves
+  }
+}
+utl::info FLW 72 "$leaf_moves leaf buffers moved to the middle of their registers"
+
 # Each SRAM gets a leaf buffer of its own next to its clock pin, driven from
 # the net that feeds the nearest leaf buffer of the register tree.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$first_tag]

@@ -66,6 +66,13 @@ estimate_parasitics -placement
 report_corner_slack $summary "after the tree, before repair"
 report_slice_balance $summary $insertion_ps
 centre_slice_offsets core_clk $insertion_ps
+# ring_clk reached the slices 139 ps before to 279 ps after its registers
+# (run T5), a spread within twice the limit of 250 ps, so centring it
+# brings every slice within the limit. Where no branch reaches the ring
+# registers alone the offsets stay as built, with a warning.
+if {[catch {centre_slice_offsets ring_clk $insertion_ps} message]} {
+  utl::warn FLW 71 "ring_clk offsets not centred: $message"
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -41,8 +41,12 @@ check_unconstrained
 set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
 
+# Pins stand at least three tracks apart. At two, the placer packed the
+# completion data pins into 17 um of the north edge, and the global route
+# overflowed there by up to three tracks a cell (403 in all at 0.25 of the
+# tracks held back); at three none overflowed at 0.15 (runs S20 to S22).
 source $::env(PIN_CONSTRAINTS)
-place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 0 -min_distance 2 \
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 0 -min_distance 3 \
   -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $density

@@ -23,8 +23,10 @@ file delete $summary
 # the routed database (the ECO stage that the slice shares): after such a
 # route, incremental routing of repair's new cells stops in the maze router
 # (GRT-0183, heap underflow).
+# Each congestion iteration over the whole top takes about three minutes, and
+# 50 of them (8,333 s) left 83 overflowing cells: the count comes from make.
 set t0 [clock seconds]
-tee -file $reports/6_2_grt_congestion.txt [list global_route -congestion_iterations 50 -verbose \
+tee -file $reports/6_2_grt_congestion.txt [list global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -resistance_aware -congestion_report_file $reports/6_2_grt_markers.rpt \
   {*}[expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]]
 utl::info FLW 70 "global route in [expr {[clock seconds] - $t0}] s"

@@ -42,9 +42,11 @@ proc report_stage {file stage} {
     }
   }
   puts $out [format "  %-14s %7d" total $total]
-  puts $out [format "== %s: max slew %d, max capacitance %d, max fanout %d violations" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  # No fanout limit is set, and the timer's fanout count crashed after the
+  # top's global route (signal 11 in CheckFanouts), so only slew and
+  # capacitance are counted.
+  puts $out [format "== %s: max slew %d, max capacitance %d violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $out
   tee -quiet -append -file $file {report_design_area}
 
@@ -55,7 +57,7 @@ proc report_stage {file stage} {
     -fields {slew cap fanout} -digits 1 >> $timing
   report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end \
     -digits 1 > $::reports/${stage}_endpoints.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  report_check_types -max_slew -max_capacitance -violators -digits 1 \
     > $::reports/${stage}_electrical.txt
 }
 
