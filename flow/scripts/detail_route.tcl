@@ -19,8 +19,15 @@ file delete $summary
 # Route
 # ----------------------------------------------------------------------------
 # The guides of the global route are kept in the database.
+# ROUTE_END_ITER bounds the router's iterations where it is set. On the
+# slice of run S23 the count fell to 535 in 14 iterations and then stood,
+# with each further iteration taking 7 to 11 minutes on one core.
+set route_limit {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 set t0 [clock seconds]
-detailed_route -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_limit
 utl::info FLW 80 "detailed route in [expr {[clock seconds] - $t0}] s"
 
 # The kit's LEF has no antenna rules, so this check can only report that.
