@@ -107,8 +107,12 @@ TOP_ROUTE_TCL     := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL) $(SCRIPTS_DIR)/con
 TOP_GRT_ALLOW_CONGESTION ?= 1
 # Congestion iterations of the top's global route: 50 took 8,333 s
 TOP_GRT_ITERATIONS ?= 12
+# Iterations of the detailed router: on run T9 its count stood at 216 from
+# the 11th to the 17th and rose to 1,534 in the 18th
+TOP_ROUTE_END_ITER ?= 17
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-  GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS)
+  GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
+  ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
 # The routed database that is filled: the ECO's, or the detailed route's
 TOP_FINAL_SOURCE  ?= 6_4_eco
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
