@@ -90,9 +90,11 @@ slice-gds:   $(SLICE_BUILD)/6_final.gds
 $(SLICE_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
 
-# The routed database that is filled: the ECO's, or the detailed route's
-# while the ECO is left out
-SLICE_FINAL_SOURCE ?= 6_4_eco
+# The routed database that is filled: the detailed route's, or the ECO's
+# (SLICE_FINAL_SOURCE=6_4_eco). The ECO has not yet run on a sign-off run's
+# parasitics, and with the kit's rules it repairs hold that sign-off does
+# not see (3,551 delay buffers on the first routed slice).
+SLICE_FINAL_SOURCE ?= 6_3_route
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb $(SLICE_STAMPS)/6_final.md5
 	$(call openroad_stage,$(SLICE),final.tcl,6_final,$(SLICE_ROUTE_SETTINGS) FINAL_SOURCE=$(SLICE_FINAL_SOURCE))

@@ -30,9 +30,12 @@ TOP_SETTINGS := \
   SCAN_CHAINS="core_clk 96 102 ring_clk 103 103" \
   SCAN_BRANCHES=1
 
-# Four threads for every top stage
+# Four threads for every top stage but the detailed route, which takes
+# eight: on four, its later iterations took 3 to 19 minutes each
+TOP_ROUTE_THREADS ?= 8
 $(TOP_BUILD)/%: NUM_CORES := 4
 top%: NUM_CORES := 4
+$(TOP_BUILD)/6_3_route.odb: NUM_CORES := $(TOP_ROUTE_THREADS)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-place top-report clean-top
 
@@ -107,14 +110,17 @@ TOP_ROUTE_TCL     := $(SCRIPTS_DIR)/corners.tcl $(COMMON_TCL) $(SCRIPTS_DIR)/con
 TOP_GRT_ALLOW_CONGESTION ?= 1
 # Congestion iterations of the top's global route: 50 took 8,333 s
 TOP_GRT_ITERATIONS ?= 12
-# Iterations of the detailed router: on run T9 its count stood at 216 from
-# the 11th to the 17th and rose to 1,534 in the 18th
-TOP_ROUTE_END_ITER ?= 17
+# Iterations of the detailed router. Unbounded on four threads (run T9),
+# its count fell from 14,231 to 216 by the 11th, rose to 1,534 in the 18th,
+# fell to 101 and rose again, while each iteration from the 20th took 3 to
+# 19 minutes; it was stopped in the 29th. The bound ends it at the 12th.
+TOP_ROUTE_END_ITER ?= 11
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
-# The routed database that is filled: the ECO's, or the detailed route's
-TOP_FINAL_SOURCE  ?= 6_4_eco
+# The routed database that is filled: the detailed route's, or the ECO's
+# (TOP_FINAL_SOURCE=6_4_eco), which has not run on the top
+TOP_FINAL_SOURCE  ?= 6_3_route
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds
