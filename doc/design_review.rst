@@ -14,8 +14,9 @@ bench check of both levels. make model runs the Murphi models messages, pipeline
 pipeline_4slot, and passes. The placed slice and the placed top are the
 placement runs at TENANTS 48, and the floorplan check is
 flow/scripts/check_floorplan.tcl on the placed slice. Clock trees and
-global routes of both levels and the detailed route of the slice have run
-(runs/index.rst); flat timing has not.
+global and detailed routes of both levels have run
+(runs/index.rst), and the slice has run through the whole sign-off
+(run S23); flat timing has not.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +145,10 @@ global routes of both levels and the detailed route of the slice have run
        registers within 5% of the period.
      - skew and insertion script, flat timing across both levels; the top's
        tree stage reports the offsets (runs/top_route.rst, T5)
-     - fails at T5: core_clk 59.5 ps against 58.8 before repair, ring_clk
-       279.3 ps against 250; flat timing and the skew script not yet run
+     - after the tree on estimated wires (T7) core_clk 58.4 ps against 58.8
+       and ring_clk 222.5 ps against 250; routed with the kit's extraction
+       (T10) fails: core_clk 195.6 ps, ring_clk 413.3 ps; flat timing and
+       the skew script not yet run
    * - B4
      - A mirrored pair of banks put 534 pins into one channel too narrow for
        tracks, taps or hold buffers.
@@ -153,9 +156,10 @@ global routes of both levels and the detailed route of the slice have run
      - Each pair faces a 20 um channel, and the pairs stand back to back.
      - floorplan check (channels, taps), global route of the placed slice
        with zero overflow
-     - check passes; the slice's global routes (S15, S21) show no
-       overflow at the bank channels, and S21's two overflows lie at the
-       north edge's inbound pins
+     - check passes; the global routes (S15, S21, S22, S23) show no
+       overflow at the bank channels; S23's detailed route leaves 442
+       violations, most at the north-west corner of the first bank's pin
+       edge, which sign-off's routing, drc and lvs checks fail
    * - B5
      - The scan swap took a 140 um outline from 52.7% to 55.1%.
      - minor
@@ -170,8 +174,8 @@ global routes of both levels and the detailed route of the slice have run
      - Ring pins on the slice's north edge, and a port-buffer strip along the
        west and south edges.
      - floorplan check (pin sides), placed top, top routing
-     - check passes; the top's global route stopped with 83 overflows
-       (T6), detailed routing not yet run
+     - check passes; the top's detailed route (T10) leaves 216 violations,
+       all at the inner corner of the L, none at the ports or slice pins
    * - C1
      - A stream advances to its last slot, whose link entry still holds a
        next slot from the slot's earlier use.
@@ -220,10 +224,12 @@ global routes of both levels and the detailed route of the slice have run
 
 Three cases need a note.
 
-B3 rests on the estimated trees of T5: ring_clk is not balanced across the
-slices, and flat timing and the skew script wait for both levels' sign-off
-outputs. B4's channels routed clean in the first pass (S15 to S17); the
-frozen RTL's slice overflowed only at the north edge (runs/slice_route.rst).
+B3 was met after the top's tree on estimated wires (T7) and is missed on
+the routed top (T10): the long wires to the slices are faster than the
+estimate. Flat timing and the skew script wait for the top's sign-off
+outputs. B4's channels routed clean in the first pass (S15 to S17); on the
+frozen RTL the slice's detailed route stops with violations at the first
+bank's north-west corner (runs/slice_route.rst).
 
 C4 leaves a residual weakness. No reset is too short to leave the handshake
 idle, but the error answer is not exact. If a core reset shorter than about

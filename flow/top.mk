@@ -169,7 +169,7 @@ $(TOP_STAMPS)/6_report.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final_report_top.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
 
 $(TOP_BUILD)/reports/6_final_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_STAMPS)/6_report.md5
-	$(call openroad_stage,$(TOP),final_report_top.tcl,6_report,$(TOP_ROUTE_SETTINGS))
+	$(call openroad_stage,$(TOP),final_report_top.tcl,6_report,$(TOP_ROUTE_SETTINGS) FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 # The slice's layout is merged by content, and a missing one stops the merge
 $(TOP_STAMPS)/6_gds.md5: FORCE

@@ -41,6 +41,13 @@ T3   top       S12 slice abstract (6e60f64)           placement    -3.5     -0.0
 T4   top       frozen RTL, S19 slice views            placement    -0.4     -0.0004    +19.3     -          -     -        top_route.rst
 T5   top       T4, clock trees, repair                clock tree   -125.8   -0.294     -1.2      -          -     -        top_route.rst
 T6   top       T5, 50 iterations, stopped (GRT-0116)  global route -        -          -         83         -     -        top_route.rst
+S22  slice     pins three tracks apart (3c17d55)      global route -45.7    -5.58      +16.4     0          -     -        slice_route.rst
+S23  slice     S22, leaf buffers at their registers   global route -52.1    -8.60      +13.4     0          -     -        slice_route.rst
+S23  slice     S23 routed in 17 iterations, sign-off  routed       -154.5   -115.1     -35.8 FF  -          442   6,776    slice_route.rst
+T7   top       S22 slice views, ring_clk centred      clock tree   -99.5    -0.885     +9.3      -          -     -        top_route.rst
+T8   top       T7, 12 iterations                      global route -168.9   -0.912     -44.6     916        -     -        top_route.rst
+T9   top       T7, 0.15 / 0.0 of the tracks held back global route -114.1   -0.932     -52.0     343        -     -        top_route.rst
+T10  top       T9 routed in 12 iterations, extracted  routed       -151.1   -0.367     -276.2    -          216   -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -54,3 +61,10 @@ commit 8ba2ce1; S17 was filled, streamed and signed off (runs/
 slice_route.rst). S18 to S21 and T4 to T6 are the second pass on the
 frozen RTL of commit 3c0c685. S17's hold is at SS; its FF hold was -48.6
 ps with the kit's extraction rules and -17.9 ps in sign-off.
+
+S22, S23 and T7 to T9 are the third pass on the same RTL, built again from
+synthesis. S23's routed row is its sign-off run (extracted parasitics,
+runs/ciu_slice_signoff.txt): setup at SS in func, hold at FF, DRC the
+detailed router's count; its area is sign-off's cell area. The top's rows
+rest on the slice views of S22's clock-tree database; T10's are of the
+route stage's extraction with the kit's rules, its DRC the router's count.

@@ -19,12 +19,12 @@ behind its first (found by structure, since synthesis names the second stage
 after the register it feeds). The summary is build/ciu_slice/reports/
 scan_chains.txt:
 
-=====  ========  =====  ==========================
-Chain  Clock     Flops  Wire between flops (um)
-=====  ========  =====  ==========================
+=====  ========  =======  ==========================
+Chain  Clock     Flops    Wire between flops (um)
+=====  ========  =======  ==========================
 0-10   core_clk  638-639  1,262 to 1,774
-11     ring_clk  121    274
-=====  ========  =====  ==========================
+11     ring_clk  121      274
+=====  ========  =======  ==========================
 
 The kit's SDFH has QN only, so each stage inverts. Synthesis had tied
 scan_out low through tie cells, which the stitching replaces with a port
@@ -83,14 +83,14 @@ control outputs known after reset). The whole slice was built again from
 synthesis with make slice-place, slice-cts, slice-grt and slice-route on
 eight threads; the build folder had been lost with the machine.
 
-=====  ==============================================  ==========  ==================  ========
-Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow
-=====  ==============================================  ==========  ==================  ========
-S18    placed, trial route of 10 iterations            +5.6        +10.9 / -           11
-S19    clock tree, repair                              -2.2        +22.1 / +9.2        -
-S20    global route, 0.25 of the tracks held back      -           -                   403
-S21    global route, 0.15 held back, -allow_congestion -228.2      -14.6 / -54.9       2
-=====  ==============================================  ==========  ==================  ========
+=====  ===================================================  ==========  ==================  ========
+Run    Stage and change                                     Setup (ps)  Hold SS / FF (ps)   Overflow
+=====  ===================================================  ==========  ==================  ========
+S18    placed, trial route of 10 iterations                 +5.6        +10.9 / -           11
+S19    clock tree, repair                                   -2.2        +22.1 / +9.2        -
+S20    global route, 0.25 of the tracks held back           -           -                   403
+S21    global route, 0.15 held back, -allow_congestion      -228.2      -14.6 / -54.9       2
+=====  ===================================================  ==========  ==================  ========
 
 S20 overflowed by one to three tracks a cell in a band at the north edge
 (y above 147 um, x 100 to 117 um), where the nets of the inbound pins
@@ -115,6 +115,65 @@ minutes in, falling by 50 to 100 an iteration; the first pass's route had
 reached 0 in its 17th. It was still running when this record was written,
 so there is no routed database, GDS or sign-off run of the frozen RTL yet.
 
-The picture runs/ciu_slice_route.png is of the first pass's routed slice
-(S17, commit 8ba2ce1), drawn from its GDS by flow/scripts/routed_image.py
-with M3 to M5 in colour.
+The picture runs/ciu_slice_route.png was then of the first pass's routed
+slice (S17, commit 8ba2ce1); it is now of S23 (below).
+
+Third pass: pins three tracks apart, leaf buffers at their registers
+====================================================================
+
+The build folder was lost again with the machine, so the slice was built
+once more from synthesis on the frozen RTL (commit 3c0c685) on eight
+threads. S18 was repeated first and gave the same figures (+5.6 ps placed,
++10.9 ps hold), which shows that the flow repeats at a fixed thread count.
+
+S20's overflow lay where the pin placer had packed the completion data pins
+into 17 um of the north edge, every other M3 track taken. S22 places the
+pins at least three tracks apart (flow/scripts/global_place.tcl), in the
+same region, and was judged at global route beside a repeat of S21 that
+was stopped once S22's route had ended.
+
+=====  ==============================================  ==========  ==================  ========  ==============
+Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow  Clock slew max
+=====  ==============================================  ==========  ==================  ========  ==============
+S22    placed, pins three tracks apart                 -3.0        +10.8 / -           -         -
+S22    clock tree, repair                              +2.2        +28.2 / +7.7        -         67.3
+S22    global route, 0.15 held back                    -45.7       +16.4 / -19.8       0         146.1
+S23    S22 with leaf buffers moved, clock tree         +1.5        +21.1 / +7.8        -         31.3
+S23    global route                                    -52.1       +13.4 / -16.7       0         72.1
+=====  ==============================================  ==========  ==================  ========  ==============
+
+Setup and hold are at SS and FF from the stage summaries
+(build/ciu_slice/reports/6_1_cts_summary.txt and 6_2_grt_summary.txt);
+clock slew is the worst register clock pin at either corner, in ps. With the
+pins spread the route has no overflow, where S21 had two at the same
+setting, and its estimate is -45.7 ps against S21's -228.2 ps (TNS -5.6 ns
+against -174 ns): S21's long detours at the north edge were the cause.
+
+S22's worst clock pins were the bypass data registers, behind the bypass
+register's clock gate, at 146 ps. Read in the database, their leaf buffer
+stood at x = 55 um beside the gate while its 16 registers lay at x = 95 to
+98 um, 40 um away, because that gate's registers lie in two groups. The
+tree stage now moves every leaf buffer that stands more than 10 um from
+the middle of its registers to that middle before legalization (21 moved
+in S23), and the worst clock pin fell to 31.3 ps after the tree and 72.1
+ps at global route.
+
+The detailed route of S23 (make slice-route, eight threads) fell from
+31,092 violations to 535 in 14 iterations, about 80 minutes in, and then
+stood (536, 509, 442), each iteration taking 7 to 18 minutes on about one
+core; an unbounded run rose to 2,425 in its 18th iteration and was stopped.
+The hotspots at the tenth iteration were at the north-west corner of the
+first completion bank (x 50 to 60 um, y 100 to 120 um), where that bank's
+pin edge meets the logic above it, and at the north edge (x 100 to 120 um);
+most were end-of-line keep-outs and shorts on M2 to M4. The stage now stops
+after its 17th iteration (SLICE_ROUTE_END_ITER = 16), and S23 was routed
+so: 442 violations are left in the routed database, which was filled and
+streamed to GDS (make slice-gds) and whose views were written from the
+final database, one session a corner.
+
+The route stage's own extraction with the kit's rules read setup +134.8 ps
+at SS, hold -24.4 ps at SS and -16.7 ps at FF (TNS -1.2 ns at FF), with the
+worst clock pin at 16.7 ps (build/ciu_slice/reports/6_3_route_summary.txt).
+
+runs/ciu_slice_route.png is now S23's routed slice, drawn from its GDS by
+flow/scripts/routed_image.py with M3 to M5 in colour.

@@ -37,3 +37,77 @@ passes -allow_congestion (TOP_GRT_ALLOW_CONGESTION, flow/top.mk), which has
 not run yet, and its 50 iterations take over two hours: fewer iterations
 and the cause of the M6 overflow are for the next run. Detailed routing,
 fill and GDS of the top were not run in this pass.
+
+Third pass: views of S22, ring_clk centred, fewer route iterations
+==================================================================
+
+The top was built again from synthesis with make top-grt on four threads,
+on views written from the slice's clock-tree database of S22 (one session
+a corner; insertion delay 298.3 ps at SS and 191.2 at FF for core_clk,
+75.8 and 49.6 for ring_clk). Everything below rests on those views and on
+placement or global-route parasitics, so every figure is an estimate.
+
+=====  ===================================================  ==========  ==================  ========
+Run    Stage and change                                     Setup (ps)  Hold SS / FF (ps)   Overflow
+=====  ===================================================  ==========  ==================  ========
+T7     placed, scan stitched                                -56.9       +19.3 / -           -
+T7     clock trees, before repair                           -164.8      -149.1 / -212.3     -
+T7     clock trees, after repair                            -99.5       +9.3 / -29.3        -
+T8     global route, 12 iterations, 0.25 / 0.10 held back   -168.9      -44.6 / -18.1       916
+T9     global route, 12 iterations, 0.15 / 0.0 held back    -114.1      -52.0 / -16.3       343
+=====  ===================================================  ==========  ==================  ========
+
+T7's placed miss is the scan_out[84] port in func, which now has a budget
+of 100 ps (the sign-off command wants every port budget above zero; the
+scan ports had none in func before). After the tree the misses are the
+egr_ready inputs of the slices (-64.9 ps at slice 0), scan_in of slice 7,
+1 mm from the scan ports at the south-west corner (-74.4 ps), and a counter
+register (-99.5 ps).
+
+The tree stage now centres ring_clk's slice pins on its registers, as it
+did core_clk's: six BUFx12f ahead of the ring registers' branch. The worst
+slice offset is 222.5 ps at SS for ring_clk, against 250 ps (5% of the
+period), down from 273.9 ps at FF before, and 58.4 ps for core_clk against
+58.8 (build/ciu_top/reports/6_1_cts_summary.txt).
+
+The global route now takes 12 congestion iterations (TOP_GRT_ITERATIONS).
+At the old layer settings (T8, 770 s) it overflowed 916 times, M4 517 and
+M6 288, at the elbow where the south trunk turns and in the column's
+channels, which carry each slice's 512 completion bits to its north edge;
+the channels are at the specification's 12 um limit. Holding back 0.15 of
+M2 to M5 and none of M6 and M7 (T9, 335 s) left 343 (M4 235, M6 90, M3 9,
+M5 9). T8's stage then crashed in the timer's fanout count (signal 11 in
+CheckFanouts) after the database was written; the stage report no longer
+counts fanout, for which no limit is set.
+
+Detailed route of T9 (T10)
+==========================
+
+The detailed route of T9 ran first unbounded on four threads. Its count
+fell from 14,231 to 216 by the 11th iteration, stood there to the 17th,
+rose to 1,534 in the 18th, fell to 101 and rose again, while iterations
+from the 20th took 3 to 19 minutes; it was stopped in its 29th. Every
+remaining violation lay at the inner corner of the L, x 184 to 185 um and
+y 184 to 186 um, on the nets of the south trunk (cpl_south_data,
+iss_south_slot, link_data) that turn there. T10 repeats the route on eight
+threads with a bound of 12 iterations (TOP_ROUTE_END_ITER = 11): the counts
+were the same as on four threads, and it ended at 216 after 2,656 s. It
+was filled (TOP_FINAL_SOURCE = 6_3_route, no ECO) and merged with S23's
+slice layout into build/ciu_top/6_final.gds.
+
+The route stage's own extraction with the kit's rules read setup -151.1 ps
+and hold -276.2 ps at SS (hold TNS -132 ns), and hold -167.5 ps at FF
+(build/ciu_top/reports/6_3_route_summary.txt). The clock arrivals explain
+the hold: the top's core_clk registers lie between 514 and 921 ps (mean
+768.6 ps), and the slices' core_clk pins between 194 and 553 ps (mean
+323.7 ps), while after the tree, on estimated wires (set_wire_rc -clock
+-layer M5), the registers' mean was 959.3 ps and the slice pins' 598 to
+714 ps. The long, upper-layer wires to the slices are much faster than the
+estimate, so the slices, with their own insertion, now launch well before
+the top's registers capture. The final stage's report (make top-final,
+build/ciu_top/reports/6_final_summary.txt, slice insertion from S22's
+views) puts the worst slice offset at 195.6 ps for core_clk (limit 58.8)
+and 413.3 ps for ring_clk (limit 250), all slices early for ring_clk, and
+the top's own core_clk registers 239.6 ps before to 143.7 ps after their
+mean at SS. Balancing the top against routed or extracted clock wires is
+the next step for B3.

@@ -54,3 +54,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Structure: port bits that the interface leaves unused
+[[allow]]
+what   = "constant_output"
+names  = ["egr_tenant[6]", "egr_tenant[13]", "egr_tenant[20]", "egr_tenant[27]", "egr_tenant[34]", "egr_tenant[41]", "egr_tenant[48]", "egr_tenant[55]"]
+reason = "48 tenants need six of each slice's seven egress tenant bits; bit 7k+6 of slice k's field is tied to 0 (Sanukite-CIU Ports and Registers, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cpl_header[11]", "cpl_header[12]", "cpl_header[13]", "cpl_header[14]", "cpl_header[15]", "cpl_header[16]", "cpl_header[17]", "cpl_header[18]", "cpl_header[19]", "cpl_header[20]", "cpl_header[21]", "cpl_header[22]", "cpl_header[23]",
+          "iss_record[25]", "iss_record[26]", "iss_record[27]", "iss_record[28]", "iss_record[29]", "iss_record[30]", "iss_record[31]"]
+reason = "cpl_header bits 23 to 11 and the issue record's bits 31 to 25 are ignored (Sanukite-CIU Ports and Registers, sections 4.1 and 4.2)"

@@ -17,12 +17,14 @@ check_slice_scan_ports
 # ----------------------------------------------------------------------------
 # Routing figures
 # ----------------------------------------------------------------------------
-# Violations left by the last detailed route, that of the ECO
-set channel [open $build/logs/6_4_eco.log]
+# Violations left by the last detailed route, that of the stage that was
+# filled (FINAL_SOURCE: 6_3_route or 6_4_eco)
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_4_eco"}]
+set channel [open $build/logs/$source_stage.log]
 set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
 close $channel
 if {![llength $counts]} {
-  utl::error FLW 85 "6_4_eco.log holds no count of routing violations"
+  utl::error FLW 85 "$source_stage.log holds no count of routing violations"
 }
 tee -variable antenna_log [list check_antennas -report_file $reports/6_final_antenna.txt]
 set out [open $summary a]

@@ -13,7 +13,7 @@ transaction layer's notch.
 
 ![Placed top level: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the spine along the notch](runs/ciu_top_place.png)
 
-![Routed slice of the first pass (S17, commit 8ba2ce1), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice of the third pass (S23), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -32,32 +32,37 @@ in its commit message.
 ## Targets and results
 
 The design is **not signed off**. The sign-off command has run whole on the
-slice of the first pass (SIGNOFF FAIL, below) and its function checks on
-both levels of the frozen RTL; the top has not been routed. Figures name the
-run that made them; runs S18 to S21 and T4 to T5 are of commit 3c0c685 with
-the flow of commit 4b163ae, and the run table is
-[runs/index.rst](runs/index.rst). Timing before detailed routing rests on
-estimated parasitics and typical-only SRAM views derated by 10%.
+routed slice of the frozen RTL (run S23: SIGNOFF FAIL, below and in
+runs/ciu_slice_signoff.txt). The top is routed (run T10) and its sign-off
+run had not ended when these figures were taken. Figures name the run that
+made them; S22, S23 and T7 to T10 are of commit 3c0c685's RTL with the flow
+of commit a80617d, and the run table is [runs/index.rst](runs/index.rst).
+Figures before sign-off rest on estimated or the kit's extracted parasitics
+and on typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | bench, +test=workload |
-| Issue records accepted | at least 98% | 100% | bench, +test=workload |
-| Egress chunks per slice cycle in the drain | at least 95% | 100% | bench, +test=workload |
-| Latency, beat to first chunk | at most 12 cycles | 9 cycles | bench, +test=workload |
-| Line and branch coverage, slice | 90% each | 100.0% lines, 99.2% branches | signoff --only coverage, 3c0c685 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff --only mutants, 3c0c685 |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S23 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S23 |
+| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S23 |
+| Latency, beat to first chunk | at most 12 cycles | 9 cycles | slice sign-off bench, S23 |
+| Line and branch coverage, slice | 90% each | passes (3 of 3 items) | slice sign-off, S23 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 100% and 90% | slice sign-off, S23 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff --only mutants, 3c0c685 |
 | Line and branch coverage, top | 90% each | passes | signoff --only coverage, 3c0c685 |
-| Cells per slice | about 24,000 (ceiling 72,000) | 39,898 after the scan swap (first pass); 44,716 placed (S18) | make slice-place |
+| Cells per slice | about 24,000 (ceiling 72,000) | 39,759 synthesized | slice sign-off, S23 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 16,568 after the scan swap | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +5.6 ps placed (S18), -2.2 ps after the tree (S19), -228.2 ps at global route (S21); -49.7 ps at sign-off of the first pass | runs/slice_route.rst |
-| Top setup, SS | as the slice | -0.4 ps placed (T4), -125.8 ps after the tree (T5) | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | core_clk 59.5 ps (limit 58.8), ring_clk 279.3 ps (limit 250), T5 before repair | runs/top_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -3.0 ps placed (S22), -52.1 ps at global route (S23); **-154.5 ps at sign-off** (S23, no ECO) | runs/slice_route.rst |
+| Slice hold | met | **-35.8 ps at FF, -23.0 ps at TT** (S23 sign-off) | runs/ciu_slice_signoff.txt |
+| Slice clock slew at TT | at most 60 ps | **80.4 ps**, 1 of 7,141 clock pins (S23 sign-off) | runs/ciu_slice_signoff.txt |
+| Slice power | - | 46.1 mW (S23 sign-off) | runs/ciu_slice_signoff.txt |
+| Top setup, SS | as the slice | -56.9 ps placed (T7), -99.5 ps after the tree, -114.1 ps at global route (T9), -151.1 ps routed with the kit's extraction (T10) | runs/top_route.rst |
+| Top hold | met | **-276.2 ps at SS** routed with the kit's extraction (T10) | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | after the tree (T7): core_clk 58.4 ps (limit 58.8), ring_clk 222.5 ps (limit 250); routed with the kit's extraction (T10): core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 3c0c685 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | not run: needs both levels' sign-off outputs | |
-| Static IR drop | 1% top, 2% slice | slice passed in the first pass's sign-off; top not run | |
+| Setup and hold, flat, both modes | met | not run: needs the top's sign-off outputs | |
+| Static IR drop | 1% top, 2% slice | slice passes (S23 sign-off); top not run | |
 
 ## Status
 
@@ -71,32 +76,38 @@ Closed:
 - Scan chains stitched by location on both levels, with a shift simulation
   of every chain (make check-scan-slice, check-scan-top) and a four-state
   reset simulation (make check-xprop).
-- The slice of the first pass (RTL of commit 8ba2ce1) routed with no
-  violation, filled and streamed to GDS, and run through the whole
-  sign-off: SIGNOFF FAIL on slack (setup -49.7 ps, hold -17.9 ps at FF),
-  clocks (clock slew 112.9 ps at TT against 60), electrical (40 pins over
-  the slew limit), structure and crossings (both since given their
-  entries) and record; 22 checks passed (runs/slice_route.rst).
+- The slice of the frozen RTL routed (S23), filled, streamed to GDS, its
+  views written from the final database one corner a session, and run
+  through the whole sign-off: SIGNOFF FAIL with 20 checks passed (among
+  them bench, coverage, mutants, gatesim, equiv, rtl, structure, macros,
+  grid, power, ir, placement, sdc, constrained, exceptions, corners and
+  parasitics); failed crossings, routing, drc and lvs; open slack, clocks
+  and electrical (runs/ciu_slice_signoff.txt, signoff/pending).
+- The top routed (T10) to 216 router violations.
 
 Open:
-- The slice of the frozen RTL: routing and everything after it. Its global
-  route at 0.15 of the tracks held back reads -228 ps at SS with two
-  overflows (S21); its detailed route stood at 3,434 violations after 12
-  iterations and was still running when these figures were taken.
-- The ECO stage on sign-off's parasitics (written, not yet run), the clock
-  slew of the bypass register's gated branch, and the slew misses.
-- The top: its global route stopped after 50 iterations (8,333 s) with 83
-  overflows, 42 of them on M6 (T6), so its detailed route, fill, GDS and
-  sign-off run are not done; ring_clk is not
-  balanced across the slices (279 ps against 250).
+- Slice: the detailed route leaves 442 violations at the first completion
+  bank's north-west corner and at the north edge, which the routing, drc
+  (32 markers) and lvs (26 shorts) checks report; setup -154.5 ps and hold
+  -35.8 ps at sign-off, with no ECO run; 58 slew misses; one clock pin at
+  80.4 ps. The weight table's reg_error register samples ring_clk data
+  with no enable from the synchronized request, which the crossings check
+  fails: an RTL change is due, with this report as its reason.
+- Top: 216 router violations at the inner corner of the L, where the south
+  trunk turns; hold -276 ps with the kit's extraction: routed, the slice
+  clock pins arrive up to 196 ps (core_clk) and 413 ps (ring_clk) before
+  the top's registers, and the top's own core_clk registers spread over
+  383 ps, against trees balanced on estimated wires; fill, GDS and the sign-off run of the
+  routed top were in progress when these figures were taken.
 - Flat timing across both levels (make check-flat), the budgets in the
   eight placed contexts (make check-budgets) and skew across both levels
   (make check-skew): written, with their fault tests, but waiting for the
-  sign-off outputs of both levels; they fail while those are missing.
-- One slice and three top mutant survivors (runs/mutants.rst), the
-  known weakness of a very short core reset during a ring access
-  (doc/design_review.rst, case C4), and the models' counterexample of a tag
-  reissued in the cycle of its old completion, which is a requester rule.
+  top's sign-off outputs; they fail while those are missing.
+- The slice's egress flag reset condition survives as a mutant, and three
+  top mutants survive (runs/mutants.rst); the known weakness of a very
+  short core reset during a ring access (doc/design_review.rst, case C4),
+  and the models' counterexample of a tag reissued in the cycle of its old
+  completion, which is a requester rule.
 
 ## Using the repository
 
