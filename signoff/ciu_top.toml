@@ -66,3 +66,35 @@ what   = "unread_input"
 names  = ["cpl_header[11]", "cpl_header[12]", "cpl_header[13]", "cpl_header[14]", "cpl_header[15]", "cpl_header[16]", "cpl_header[17]", "cpl_header[18]", "cpl_header[19]", "cpl_header[20]", "cpl_header[21]", "cpl_header[22]", "cpl_header[23]",
           "iss_record[25]", "iss_record[26]", "iss_record[27]", "iss_record[28]", "iss_record[29]", "iss_record[30]", "iss_record[31]"]
 reason = "cpl_header bits 23 to 11 and the issue record's bits 31 to 25 are ignored (Sanukite-CIU Ports and Registers, sections 4.1 and 4.2)"
+
+# Clock-domain crossings of the top's ring node and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.core_ready", "u_ring_node.request"]
+reason = "two-flop synchronizers of the ring handshake: request into core_clk, acknowledge and core_ready into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous and enters only through its two-flop reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1"]
+modes  = ["func"]
+reason = "ring_rst_n is asynchronous and enters only through its two-flop reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "link_data", "u_counters.half"]
+to     = ["reg_error", "reg_read_data", "u_counters.holding"]
+reason = "the ring flit is held from the request until the synchronized acknowledge, and the counter block loads these registers only on reg_valid, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.error_hold", "u_ring_node.read_hold"]
+to     = ["link_data", "u_ring_node.flit_error"]
+reason = "the core side holds the response until the request falls, and the ring side loads it only on the synchronized acknowledge"
