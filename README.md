@@ -33,8 +33,9 @@ in its commit message.
 
 The design is **not signed off**. The sign-off command has run whole on the
 routed slice of the frozen RTL (run S23: SIGNOFF FAIL, below and in
-runs/ciu_slice_signoff.txt). The top is routed (run T10) and its sign-off
-run had not ended when these figures were taken. Figures name the run that
+runs/ciu_slice_signoff.txt), and on the routed top (run T10, runs/ciu_top_signoff.txt), whose run had
+printed every check but routing, drc and mutants when these figures were
+taken, with failures among them. Figures name the run that
 made them; S22, S23 and T7 to T10 are of commit 3c0c685's RTL with the flow
 of commit a80617d, and the run table is [runs/index.rst](runs/index.rst).
 Figures before sign-off rest on estimated or the kit's extracted parasitics
@@ -56,13 +57,14 @@ and on typical-only SRAM views derated by 10%, so they are estimates.
 | Slice hold | met | **-35.8 ps at FF, -23.0 ps at TT** (S23 sign-off) | runs/ciu_slice_signoff.txt |
 | Slice clock slew at TT | at most 60 ps | **80.4 ps**, 1 of 7,141 clock pins (S23 sign-off) | runs/ciu_slice_signoff.txt |
 | Slice power | - | 46.1 mW (S23 sign-off) | runs/ciu_slice_signoff.txt |
-| Top setup, SS | as the slice | -56.9 ps placed (T7), -99.5 ps after the tree, -114.1 ps at global route (T9), -151.1 ps routed with the kit's extraction (T10) | runs/top_route.rst |
-| Top hold | met | **-276.2 ps at SS** routed with the kit's extraction (T10) | runs/top_route.rst |
+| Top setup, SS | as the slice | -56.9 ps placed (T7), -99.5 ps after the tree, -114.1 ps at global route (T9); **-252.0 ps at sign-off** (T10, no ECO) | runs/top_route.rst |
+| Top hold | met | **-157.0 ps at SS**, -69.8 ps at FF; output hold -85.3 ps at SS (T10 sign-off) | runs/ciu_top_signoff.txt |
+| Top clock slew at TT | at most 60 ps | **106.9 ps**, 14 of 4,577 clock pins (T10 sign-off) | runs/ciu_top_signoff.txt |
 | Slice clock pins against top registers | within 5% of the period | after the tree (T7): core_clk 58.4 ps (limit 58.8), ring_clk 222.5 ps (limit 250); routed with the kit's extraction (T10): core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 3c0c685 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | not run: needs the top's sign-off outputs | |
-| Static IR drop | 1% top, 2% slice | slice passes (S23 sign-off); top not run | |
+| Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10 sign-off outputs) | runs/flat_timing.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S23 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off) | runs/ciu_top_signoff.txt |
 
 ## Status
 
@@ -83,7 +85,12 @@ Closed:
   grid, power, ir, placement, sdc, constrained, exceptions, corners and
   parasitics); failed crossings, routing, drc and lvs; open slack, clocks
   and electrical (runs/ciu_slice_signoff.txt, signoff/pending).
-- The top routed (T10) to 216 router violations.
+- The top routed (T10) to 216 router violations, filled, merged with the
+  slice's GDS and run through the whole sign-off (routing, drc and mutants
+  still running when this was written), with bench,
+  coverage, gatesim, equiv, rtl, structure, crossings, macros, grid, power,
+  placement, corners, parasitics, sdc, constrained and exceptions passing
+  (runs/ciu_top_signoff.txt, signoff/pending).
 
 Open:
 - Slice: the detailed route leaves 442 violations at the first completion
@@ -94,15 +101,18 @@ Open:
   with no enable from the synchronized request, which the crossings check
   fails: an RTL change is due, with this report as its reason.
 - Top: 216 router violations at the inner corner of the L, where the south
-  trunk turns; hold -276 ps with the kit's extraction: routed, the slice
-  clock pins arrive up to 196 ps (core_clk) and 413 ps (ring_clk) before
-  the top's registers, and the top's own core_clk registers spread over
-  383 ps, against trees balanced on estimated wires; fill, GDS and the sign-off run of the
-  routed top were in progress when these figures were taken.
+  trunk turns (routing, lvs with 9 shorts); setup -252 ps and hold -157 ps
+  at sign-off: routed, the slice clock pins arrive up to 196 ps (core_clk)
+  and 413 ps (ring_clk) before the top's registers, and the top's own
+  core_clk registers spread over 383 ps, against trees balanced on
+  estimated wires (kit's extraction, make top-final); 701 slew misses;
+  14 clock pins over 60 ps; static IR drop 3.88% against 1%.
 - Flat timing across both levels (make check-flat), the budgets in the
   eight placed contexts (make check-budgets) and skew across both levels
-  (make check-skew): written, with their fault tests, but waiting for the
-  top's sign-off outputs; they fail while those are missing.
+  (make check-skew) ran on the sign-off outputs of S23 and T10 and fail:
+  setup -380.5 ps at the far end of the west trunk, 2,643 budget faults,
+  and core_clk registers across the slice boundaries spread by up to 167
+  ps against 58.8 (runs/flat_timing.rst).
 - The slice's egress flag reset condition survives as a mutant, and three
   top mutants survive (runs/mutants.rst); the known weakness of a very
   short core reset during a ring access (doc/design_review.rst, case C4),
