@@ -33,9 +33,10 @@ in its commit message.
 
 The design is **not signed off**. The sign-off command has run whole on the
 routed slice of the frozen RTL (run S23: SIGNOFF FAIL, below and in
-runs/ciu_slice_signoff.txt), and on the routed top (run T10, runs/ciu_top_signoff.txt), whose run had
-printed every check but routing, drc and mutants when these figures were
-taken, with failures among them. Figures name the run that
+runs/ciu_slice_signoff.txt), and on the routed top (run T10, runs/ciu_top_signoff.txt), whose first
+run printed every check but routing, drc and mutants before the kernel
+ended it for want of memory (three flat timing sessions ran beside it); a
+second whole run was going when these figures were taken. Figures name the run that
 made them; S22, S23 and T7 to T10 are of commit 3c0c685's RTL with the flow
 of commit a80617d, and the run table is [runs/index.rst](runs/index.rst).
 Figures before sign-off rest on estimated or the kit's extracted parasitics
@@ -86,8 +87,8 @@ Closed:
   parasitics); failed crossings, routing, drc and lvs; open slack, clocks
   and electrical (runs/ciu_slice_signoff.txt, signoff/pending).
 - The top routed (T10) to 216 router violations, filled, merged with the
-  slice's GDS and run through the whole sign-off (routing, drc and mutants
-  still running when this was written), with bench,
+  slice's GDS and run through the sign-off (routing, drc and mutants not
+  printed: the run was ended for want of memory), with bench,
   coverage, gatesim, equiv, rtl, structure, crossings, macros, grid, power,
   placement, corners, parasitics, sdc, constrained and exceptions passing
   (runs/ciu_top_signoff.txt, signoff/pending).
