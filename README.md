@@ -33,10 +33,11 @@ in its commit message.
 
 The design is **not signed off**. The sign-off command has run whole on the
 routed slice of the frozen RTL (run S23: SIGNOFF FAIL, below and in
-runs/ciu_slice_signoff.txt), and on the routed top (run T10, runs/ciu_top_signoff.txt), whose first
-run printed every check but routing, drc and mutants before the kernel
-ended it for want of memory (three flat timing sessions ran beside it); a
-second whole run was going when these figures were taken. Figures name the run that
+runs/ciu_slice_signoff.txt). On the routed top (run T10,
+runs/ciu_top_signoff.txt) its first run printed every check but routing,
+drc and mutants before the kernel ended it for want of memory (three flat
+timing sessions ran beside it); a second whole run was going when these
+figures were taken. Figures name the run that
 made them; S22, S23 and T7 to T10 are of commit 3c0c685's RTL with the flow
 of commit a80617d, and the run table is [runs/index.rst](runs/index.rst).
 Figures before sign-off rest on estimated or the kit's extracted parasitics
@@ -61,7 +62,7 @@ and on typical-only SRAM views derated by 10%, so they are estimates.
 | Top setup, SS | as the slice | -56.9 ps placed (T7), -99.5 ps after the tree, -114.1 ps at global route (T9); **-252.0 ps at sign-off** (T10, no ECO) | runs/top_route.rst |
 | Top hold | met | **-157.0 ps at SS**, -69.8 ps at FF; output hold -85.3 ps at SS (T10 sign-off) | runs/ciu_top_signoff.txt |
 | Top clock slew at TT | at most 60 ps | **106.9 ps**, 14 of 4,577 clock pins (T10 sign-off) | runs/ciu_top_signoff.txt |
-| Slice clock pins against top registers | within 5% of the period | after the tree (T7): core_clk 58.4 ps (limit 58.8), ring_clk 222.5 ps (limit 250); routed with the kit's extraction (T10): core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | after the tree (T7): core_clk 58.4 ps (limit 58.8), ring_clk 222.5 ps (limit 250); routed with the kit's extraction (T10): core_clk 195.6 ps, ring_clk 413.3 ps; flat with sign-off's parasitics, registers across a slice boundary spread by up to 167 ps (core_clk) and 355 ps (ring_clk) | runs/top_route.rst, runs/flat_timing.rst |
 | Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 3c0c685 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10 sign-off outputs) | runs/flat_timing.rst |
