@@ -50,3 +50,9 @@ and the bench reads egr_stream only while egr_valid is 1, so no bench run
 sees it. make check-xprop reads egr_stream after reset and should find
 it unknown under this mutant; that has not been run. The bench has not yet been given a check of its
 own for it. The top's three survivors are those listed above.
+
+The whole sign-off run of the routed slice (S23, runs/ciu_slice_signoff.txt)
+drew the same mutants and gave the same result: all mutants 100% and the
+control set 90% by the design's own bench, the one survivor again the
+egress flag's reset condition stuck at 0. No bench check for it was added
+in this pass.
