@@ -52,7 +52,7 @@ it unknown under this mutant; that has not been run. The bench has not yet been 
 own for it. The top's three survivors are those listed above.
 
 The whole sign-off run of the routed slice (S23, runs/ciu_slice_signoff.txt)
-drew the same mutants and gave the same result: all mutants 100% and the
+gave the same result: all mutants 100% and the
 control set 90% by the design's own bench, the one survivor again the
 egress flag's reset condition stuck at 0. No bench check for it was added
 in this pass.
