@@ -33,11 +33,10 @@ in its commit message.
 
 The design is **not signed off**. The sign-off command has run whole on the
 routed slice of the frozen RTL (run S23: SIGNOFF FAIL, below and in
-runs/ciu_slice_signoff.txt). On the routed top (run T10,
-runs/ciu_top_signoff.txt) its first run printed every check but routing,
-drc and mutants before the kernel ended it for want of memory (three flat
-timing sessions ran beside it); a second whole run was going when these
-figures were taken. Figures name the run that
+runs/ciu_slice_signoff.txt). It has also run whole on the routed top
+(run T10: SIGNOFF OPEN, 21 checks passed, every miss on the pending list;
+runs/ciu_top_signoff.txt). A first run of the top was ended by the kernel
+for want of memory while three flat timing sessions ran beside it. Figures name the run that
 made them; S22, S23 and T7 to T10 are of commit 3c0c685's RTL with the flow
 of commit a80617d, and the run table is [runs/index.rst](runs/index.rst).
 Figures before sign-off rest on estimated or the kit's extracted parasitics
@@ -51,8 +50,8 @@ and on typical-only SRAM views derated by 10%, so they are estimates.
 | Latency, beat to first chunk | at most 12 cycles | 9 cycles | slice sign-off bench, S23 |
 | Line and branch coverage, slice | 90% each | passes (3 of 3 items) | slice sign-off, S23 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 100% and 90% | slice sign-off, S23 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff --only mutants, 3c0c685 |
-| Line and branch coverage, top | 90% each | passes | signoff --only coverage, 3c0c685 |
+| Mutants caught, top | 85% of 30, 70% of 20 | passes, three survivors (T10 sign-off) | runs/ciu_top_signoff.txt |
+| Line and branch coverage, top | 90% each | passes | top sign-off, T10 |
 | Cells per slice | about 24,000 (ceiling 72,000) | 39,759 synthesized | slice sign-off, S23 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 16,568 after the scan swap | make top-scan |
 | Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -3.0 ps placed (S22), -52.1 ps at global route (S23); **-154.5 ps at sign-off** (S23, no ECO) | runs/slice_route.rst |
@@ -88,11 +87,12 @@ Closed:
   parasitics); failed crossings, routing, drc and lvs; open slack, clocks
   and electrical (runs/ciu_slice_signoff.txt, signoff/pending).
 - The top routed (T10) to 216 router violations, filled, merged with the
-  slice's GDS and run through the sign-off (routing, drc and mutants not
-  printed: the run was ended for want of memory), with bench,
-  coverage, gatesim, equiv, rtl, structure, crossings, macros, grid, power,
-  placement, corners, parasitics, sdc, constrained and exceptions passing
-  (runs/ciu_top_signoff.txt, signoff/pending).
+  slice's GDS and run through the whole sign-off: SIGNOFF OPEN with 21
+  checks passed, among them bench, coverage, mutants, gatesim, equiv, rtl,
+  structure, crossings, macros, grid, power, placement, corners,
+  parasitics, sdc, constrained, exceptions and goals; open routing, ir,
+  drc, lvs, slack, clocks, electrical and levels (runs/ciu_top_signoff.txt,
+  signoff/pending).
 
 Open:
 - Slice: the detailed route leaves 442 violations at the first completion
@@ -108,7 +108,10 @@ Open:
   and 413 ps (ring_clk) before the top's registers, and the top's own
   core_clk registers spread over 383 ps, against trees balanced on
   estimated wires (kit's extraction, make top-final); 701 slew misses;
-  14 clock pins over 60 ps; static IR drop 3.88% against 1%.
+  14 clock pins over 60 ps; static IR drop 3.88% against 1%; the drc
+  check also finds 1,344 M6 shapes wider than 640 nm along the spine,
+  where the grid's M5-to-M8 via stacks leave M6 pads as tall as the M8
+  straps.
 - Flat timing across both levels (make check-flat), the budgets in the
   eight placed contexts (make check-budgets) and skew across both levels
   (make check-skew) ran on the sign-off outputs of S23 and T10 and fail:
