@@ -109,9 +109,9 @@ Open:
   core_clk registers spread over 383 ps, against trees balanced on
   estimated wires (kit's extraction, make top-final); 701 slew misses;
   14 clock pins over 60 ps; static IR drop 3.88% against 1%; the drc
-  check also finds 1,344 M6 shapes wider than 640 nm along the spine,
-  where the grid's M5-to-M8 via stacks leave M6 pads as tall as the M8
-  straps.
+  check also finds 1,344 M6 shapes wider than 640 nm along the spine, on
+  the row of an M8 strap, which points to the M6 pads of the grid's via
+  stacks (not yet confirmed in the layout).
 - Flat timing across both levels (make check-flat), the budgets in the
   eight placed contexts (make check-budgets) and skew across both levels
   (make check-skew) ran on the sign-off outputs of S23 and T10 and fail:
