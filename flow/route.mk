@@ -67,9 +67,11 @@ slice-eco: $(SLICE_BUILD)/6_4_eco.odb
 
 # SLICE_ECO_SPEF_DIR names a sign-off run's parasitics folder of the routed
 # database (SS.spef, FF.spef), on which the ECO then repairs; empty, it
-# extracts with the kit's rules. SLICE_ECO_REROUTE is changed or all.
+# extracts with the kit's rules. SLICE_ECO_REROUTE is changed (the changed
+# nets, those of moved cells and those of their neighbours) or all. S24's
+# ECO, rerouting all, lost 40 ps of setup at sign-off (-90.2 to -130.3 ps).
 SLICE_ECO_SPEF_DIR ?=
-SLICE_ECO_REROUTE  ?= all
+SLICE_ECO_REROUTE  ?= changed
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE

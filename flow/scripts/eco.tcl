@@ -249,8 +249,64 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# An untouched cell beside a new or moved one can lose its pins' access
+# points to the new cell's shapes (DRT-1231 on S24's slice), so the nets of
+# every cell within ECO_NEIGHBOUR_UM of a new or moved cell are routed again
+# too.
+set neighbour_um [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.0}]
+set neighbour_nets {}
+if {$reroute ne "all"} {
+  set reach [expr {int($neighbour_um * $dbu)}]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [$inst getLocation]
+        || [dict get $master_before $name] ne [[$inst getMaster] getName]} {
+      lappend touched [$inst getBBox]
+    }
+  }
+  # Cells binned by row band, so that each touched cell looks at its own
+  # band and the two beside it
+  set band [expr {max($reach, 1) * 4}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box yMin] / $band}] $inst
+  }
+  set near {}
+  foreach box $touched {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set b [expr {$y0 / $band - 1}]} {$b <= $y1 / $band + 1} {incr b} {
+      if {![dict exists $bins $b]} {
+        continue
+      }
+      foreach inst [dict get $bins $b] {
+        set other [$inst getBBox]
+        if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
+          dict set near [$inst getName] $inst
+        }
+      }
+    }
+  }
+  dict for {name inst} $near {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend neighbour_nets $net
+      }
+    }
+  }
+  utl::info FLW 118 "[dict size $near] cells within $neighbour_um um of [llength $touched] new, moved or resized cells"
+}
 set destroyed 0
-foreach net [expr {$reroute eq "all" ? [$block getNets] : [concat $changed $moved]}] {
+set reroute_nets [expr {$reroute eq "all" ? [$block getNets] : [concat $changed $moved $neighbour_nets]}]
+foreach net $reroute_nets {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed

@@ -115,11 +115,10 @@ module ciu_dwrr
     assign class_read[s] = stream_ready[s] & ~bypass_here[s] & ~stream_last[s];
     assign class_release[s] = stream_ready[s] & bypass_here[s] & stream_last[s] & stream_next_known[s];
     assign class_both[s] = stream_ready[s] & ~bypass_here[s] & stream_last[s] & stream_next_known[s];
-    assign stream_eligible[s] = egress_ok
-                              & (class_free[s]
-                                 | (read_allowed & class_read[s])
-                                 | (release_ok & class_release[s])
-                                 | (read_release_ok & class_both[s]));
+    assign stream_eligible[s] = class_free[s]
+                              | (read_allowed & class_read[s])
+                              | (release_ok & class_release[s])
+                              | (read_release_ok & class_both[s]);
   end
 
   // ==========================================================================
@@ -127,6 +126,7 @@ module ciu_dwrr
   // ==========================================================================
 
   logic [TENANTS-1:0]            tenant_base;
+  logic [TENANTS-1:0]            tenant_pick;
   logic [TENANTS-1:0]            tenant_credit;
   logic [TENANTS-1:0]            tenant_funded;
   logic [TENANTS-1:0]            tenant_second;
@@ -136,17 +136,27 @@ module ciu_dwrr
   // The shared terms enter once per tenant, after the classes of its two
   // streams are merged, to keep their fanout and depth small.
   for (genvar t = 0; t < TENANTS; t++) begin : g_tenant
-    assign tenant_base[t] = egress_ok
-                          & ((class_free[2*t] | class_free[2*t+1])
-                             | (read_allowed & (class_read[2*t] | class_read[2*t+1]))
-                             | (release_ok & (class_release[2*t] | class_release[2*t+1]))
-                             | (read_release_ok & (class_both[2*t] | class_both[2*t+1])));
+    assign tenant_base[t] = (class_free[2*t] | class_free[2*t+1])
+                          | (read_allowed & (class_read[2*t] | class_read[2*t+1]))
+                          | (release_ok & (class_release[2*t] | class_release[2*t+1]))
+                          | (read_release_ok & (class_both[2*t] | class_both[2*t+1]));
     assign tenant_credit[t] = ~deficit_less_one[t][6];
     assign tenant_second[t] = stream_eligible[2*t+1] & (~stream_eligible[2*t] | turn[t]);
   end
 
+  // The egress credit enters after the search, not ahead of it: with no
+  // credit the search's result is dropped, so no grant is made and no state
+  // changes, as if no tenant were eligible. Ahead of the search the credit
+  // term reached all 48 tenants through a buffer chain across the slice, on
+  // the path that set the slice's worst setup slack at sign-off (run S24,
+  // u_dwrr.egress_credits to refill_request_slot). The granted fields are
+  // still selected without the credit: every register that takes them is
+  // read only under grant_valid or refill_valid, which carry it.
+  logic any_eligible;
+
   assign tenant_funded = tenant_base & tenant_credit;
-  assign any_base = |tenant_base;
+  assign any_eligible = |tenant_base;
+  assign any_base = egress_ok & any_eligible;
   assign any_deficit = |tenant_funded;
 
   // ==========================================================================
@@ -226,11 +236,18 @@ module ciu_dwrr
   assign found_base_high = prefix[2][LEVELS][TENANTS-1];
   assign funded_pick = found_funded_high ? first[0] : first[1];
   assign base_pick = found_base_high ? first[2] : first[3];
-  assign grant_tenant_onehot = any_deficit ? funded_pick : base_pick;
+  assign tenant_pick = any_deficit ? funded_pick : base_pick;
+  assign grant_tenant_onehot = tenant_pick & {TENANTS{egress_ok}};
+
+  // pick_stream selects the granted fields; grant_stream, which changes the
+  // streams' state, carries the credit.
+  logic [STREAMS-1:0] pick_stream;
 
   for (genvar t = 0; t < TENANTS; t++) begin : g_grant
-    assign grant_stream[2*t] = grant_tenant_onehot[t] & ~tenant_second[t];
-    assign grant_stream[2*t+1] = grant_tenant_onehot[t] & tenant_second[t];
+    assign pick_stream[2*t] = tenant_pick[t] & ~tenant_second[t];
+    assign pick_stream[2*t+1] = tenant_pick[t] & tenant_second[t];
+    assign grant_stream[2*t] = pick_stream[2*t] & egress_ok;
+    assign grant_stream[2*t+1] = pick_stream[2*t+1] & egress_ok;
   end
 
   // ==========================================================================
@@ -260,7 +277,7 @@ module ciu_dwrr
                     stream_last[s], stream_next_linked[s], bypass_here[s]};
 
     for (genvar b = 0; b < FIELD_BITS; b++) begin : g_bit
-      assign field_masked[b][s] = field[b] & grant_stream[s];
+      assign field_masked[b][s] = field[b] & pick_stream[s];
     end
   end
 
@@ -269,10 +286,10 @@ module ciu_dwrr
   end
 
   for (genvar t = 0; t < TENANTS; t++) begin : g_encode
-    assign second_granted[t] = grant_stream[2*t+1];
+    assign second_granted[t] = pick_stream[2*t+1];
 
     for (genvar b = 0; b < TENANT_BITS; b++) begin : g_bit
-      assign tenant_masked[b][t] = ((t >> b) & 1) == 1 ? grant_tenant_onehot[t] : 1'b0;
+      assign tenant_masked[b][t] = ((t >> b) & 1) == 1 ? tenant_pick[t] : 1'b0;
     end
   end
 
