@@ -34,7 +34,7 @@ module ciu_cbuf
   // Bypass
   input  logic                      bypass_used,
   output logic                      bypass_valid,
-  output logic [STREAM_BITS-1:0]    bypass_stream,
+  output logic [STREAMS-1:0]        bypass_line,
   output logic [127:0]              bypass_data
 );
 
@@ -148,8 +148,20 @@ module ciu_cbuf
   );
 
   always_ff @(posedge bypass_clock) begin
-    bypass_stream <= beat_head_stream;
     bypass_data <= beat_data[127:0];
+  end
+
+  // The captured stream, as one line per stream, loads with the data on the
+  // ungated clock, so that the grant loop takes it without a decoder and
+  // without the gated branch's later clock. Sign-off of run S25 (routed,
+  // before any ECO) read -97.6 ps at SS from the encoded stream register,
+  // on the gated clock, through its decode and the tenant search.
+  always_ff @(posedge clock) begin
+    if (bypass_load) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        bypass_line[s] <= beat_head_stream == STREAM_BITS'(s);
+      end
+    end
   end
 
 endmodule

@@ -26,7 +26,7 @@ module ciu_dwrr
   // Shared resources
   input  logic                      read_allowed,
   input  logic                      bypass_valid,
-  input  logic [STREAM_BITS-1:0]    bypass_stream,
+  input  logic [STREAMS-1:0]        bypass_line,
   output logic                      bypass_used,
   input  logic                      egress_credit_return,
   input  logic                      release_credit_return,
@@ -84,20 +84,8 @@ module ciu_dwrr
   // A returning release credit can be spent in the cycle it arrives
   assign release_ok = (release_credits != 4'd0) | release_credit_return;
 
-  // The bypass entry always belongs to a head at chunk 0, so only the stream
-  // index is decoded.
-  localparam int HIGH_LINES = (STREAMS + 7) / 8;
-
-  logic [7:0]            bypass_low;
-  logic [HIGH_LINES-1:0] bypass_high;
-
-  for (genvar i = 0; i < 8; i++) begin : g_bypass_low
-    assign bypass_low[i] = bypass_valid & (bypass_stream[2:0] == 3'(i));
-  end
-
-  for (genvar i = 0; i < HIGH_LINES; i++) begin : g_bypass_high
-    assign bypass_high[i] = bypass_stream[STREAM_BITS-1:3] == (STREAM_BITS-3)'(i);
-  end
+  // The bypass entry always belongs to a head at chunk 0, so only its
+  // stream is compared; the buffer holds it decoded, one line per stream.
 
   // Each stream falls in one class by the shared terms that it needs: none,
   // a bank read, a release credit, or both.
@@ -110,7 +98,7 @@ module ciu_dwrr
   assign read_release_ok = read_allowed & release_ok;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_eligible
-    assign bypass_here[s] = bypass_high[s/8] & bypass_low[s%8];
+    assign bypass_here[s] = bypass_valid & bypass_line[s];
     assign class_free[s] = stream_ready[s] & bypass_here[s] & ~stream_last[s];
     assign class_read[s] = stream_ready[s] & ~bypass_here[s] & ~stream_last[s];
     assign class_release[s] = stream_ready[s] & bypass_here[s] & stream_last[s] & stream_next_known[s];

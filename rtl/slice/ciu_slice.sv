@@ -156,7 +156,7 @@ module ciu_slice
   logic                     read_allowed;
   logic [3:0][127:0]        bank_data;
   logic                     bypass_valid;
-  logic [STREAM_BITS-1:0]   bypass_stream;
+  logic [STREAMS-1:0]       bypass_line;
   logic [127:0]             bypass_data;
   logic                     bypass_used;
 
@@ -232,7 +232,7 @@ module ciu_slice
     .bank_data        (bank_data),
     .bypass_used      (bypass_used),
     .bypass_valid     (bypass_valid),
-    .bypass_stream    (bypass_stream),
+    .bypass_line      (bypass_line),
     .bypass_data      (bypass_data)
   );
 
@@ -285,7 +285,7 @@ module ciu_slice
     .grant_stream          (grant_stream),
     .read_allowed          (read_allowed),
     .bypass_valid          (bypass_valid),
-    .bypass_stream         (bypass_stream),
+    .bypass_line           (bypass_line),
     .bypass_used           (bypass_used),
     .egress_credit_return  (egress_credit_return),
     .release_credit_return (release_credit),
