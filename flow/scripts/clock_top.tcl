@@ -180,3 +180,177 @@ proc centre_slice_offsets {clock insertion} {
   utl::info FLW 69 [format "%s: %d buffers ahead of the register branch, slice offsets centred at %.1f ps" \
     $clock $added $centre]
 }
+
+# ----------------------------------------------------------------------------
+# Sink balance
+# ----------------------------------------------------------------------------
+# The tree builder leaves the top's registers spread over about 230 ps and
+# the slice pins (with their insertion delay) over about 140 ps (run T14
+# after the tree, at SS), while check-skew wants every register on a path
+# across a slice's ports within 5% of the period. Each sink that arrives
+# early against a target is delayed by buffers in front of it: a register
+# alone, the registers behind one clock gate together (in front of the
+# gate), and a slice by its clock pin. The target is a high percentile of
+# the sinks' latencies at the slow corner, so that a few late sinks do not
+# set it. Sinks later than the target are left as they are.
+
+# Sink groups of a clock: {pin_name {latency_slow ps latency_fast ps count n}}
+proc clock_sink_groups {clock insertion} {
+  lassign [::clock_arrival::measure $clock] name registers means
+  if {![dict size $means]} {
+    return {}
+  }
+  set groups {}
+  dict for {pin corners} $registers {
+    # Keys are the timer's pin objects: a clock gate's CLK pin stands for
+    # the registers behind it
+    set key $pin
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set iterm [sta::sta_to_db_pin $other]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] &&
+          [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set key [[$other instance] find_pin CLK]
+      }
+    }
+    foreach scene {slow fast} {
+      dict set groups $key sum_$scene [expr {([dict exists $groups $key sum_$scene] ? \
+        [dict get $groups $key sum_$scene] : 0.0) + 1e12 * [dict get $corners $scene]}]
+    }
+    dict set groups $key count [expr {[dict exists $groups $key count] ? [dict get $groups $key count] + 1 : 1}]
+  }
+  set found {}
+  dict for {key values} $groups {
+    set count [dict get $values count]
+    dict set found $key [list slow [expr {[dict get $values sum_slow] / $count}] \
+                              fast [expr {[dict get $values sum_fast] / $count}] count $count]
+  }
+  for {set k 0} {$k < 8} {incr k} {
+    set pin [get_pins u_slice$k/$clock]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set entry [list count 1]
+    foreach scene {slow fast} {
+      set extra [expr {[dict exists $insertion $clock $scene] ? [dict get $insertion $clock $scene] : 0.0}]
+      lappend entry $scene [expr {1e12 * [dict get $arrival $name $scene] + $extra}]
+    }
+    dict set found $pin $entry
+  }
+  return $found
+}
+
+# Latency at the given share of the sinks, weighted by their registers
+proc sink_percentile {groups scene share} {
+  set pairs {}
+  set total 0
+  dict for {key values} $groups {
+    lappend pairs [list [dict get $values $scene] [dict get $values count]]
+    incr total [dict get $values count]
+  }
+  set seen 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    incr seen [lindex $pair 1]
+    if {$seen >= $share * $total} {
+      return [lindex $pair 0]
+    }
+  }
+  return [lindex [lindex [lsort -real -index 0 $pairs] end] 0]
+}
+
+proc balance_clock_sinks {clock insertion summary {share 0.9} {rounds 3}} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set step 20.0
+  set added 0
+  set out [open $summary a]
+  puts $out "== sink balance of $clock (ps, slow corner; target at [expr {int(100 * $share)}]% of the registers)"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups [clock_sink_groups $clock $insertion]
+    if {![dict size $groups]} {
+      puts $out "$clock: ideal clock, no balance"
+      break
+    }
+    set target [sink_percentile $groups slow $share]
+    set latencies [lmap {key values} $groups {dict get $values slow}]
+    puts $out [format "round %d: %d sinks, %.1f to %.1f, target %.1f, step %.1f" $round [dict size $groups] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target $step]
+    # Sinks by driving net and buffer count
+    set chains {}
+    dict for {key values} $groups {
+      # Rounded in the first round, then rounded down: a sink pushed past
+      # the target cannot be brought back
+      set need [expr {($target - [dict get $values slow]) / $step}]
+      set count [expr {min(8, $round == 1 ? int(round($need)) : int(floor($need)))}]
+      if {$count < 1} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $key] getNet]
+      dict lappend chains [list [$net getName] $count] $key
+    }
+    if {![dict size $chains]} {
+      break
+    }
+    set before_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set inserted 0
+    dict for {chain pins} $chains {
+      lassign $chain net_name count
+      set xs 0.0
+      set ys 0.0
+      foreach name $pins {
+        set inst [[sta::sta_to_db_pin $name] getInst]
+        set box [$inst getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {$xs / [llength $pins] / $dbu}]
+      set y [expr {$ys / [llength $pins] / $dbu}]
+      set master [expr {[llength $pins] > 12 ? "BUFx12f" : ([llength $pins] > 4 ? "BUFx8" : "BUFx4f")}]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [insert_buffer -buffer_cell ${master}_ASAP7_75t_$::first_tag -load_pins $pins \
+          -location [list $x $y] -buffer_name skew_${clock}_$added -net_name skew_${clock}_net_$added]
+        [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+        incr added
+        incr inserted
+      }
+    }
+    estimate_parasitics_for_balance
+    # Delay per buffer, from the sinks that got buffers this round
+    set moved 0.0
+    set buffers 0
+    set after [clock_sink_groups $clock $insertion]
+    dict for {chain pins} $chains {
+      lassign $chain net_name count
+      foreach name $pins {
+        if {[dict exists $after $name]} {
+          set moved [expr {$moved + [dict get $after $name slow] - [dict get $groups $name slow]}]
+          incr buffers $count
+        }
+      }
+    }
+    if {$buffers > 0 && $moved > 0} {
+      set step [expr {max(8.0, $moved / $buffers)}]
+    }
+    puts $out [format "round %d: %d buffers in %d chains" $round $inserted [dict size $chains]]
+  }
+  set groups [clock_sink_groups $clock $insertion]
+  if {[dict size $groups]} {
+    foreach scene {slow fast} {
+      set latencies [lmap {key values} $groups {dict get $values $scene}]
+      set middle [sink_percentile $groups $scene 0.5]
+      set outside [llength [lmap value $latencies {expr {abs($value - $middle) > 29.4 ? 1 : [continue]}}]]
+      puts $out [format "after: %s %.1f to %.1f (10%% %.1f, 50%% %.1f, 90%% %.1f; %d sinks beyond 29.4 ps of the median)" \
+        $scene [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+        [sink_percentile $groups $scene 0.1] $middle [sink_percentile $groups $scene 0.9] $outside]
+    }
+  }
+  close $out
+  utl::info FLW 72 "$clock: $added buffers in front of early sinks"
+  return $added
+}
+
+# Placement estimate, or where routed parasitics were read, the kit's
+# extraction is not repeated: only the new nets then lack wires, which
+# makes them look faster, never slower.
+proc estimate_parasitics_for_balance {} {
+  if {![info exists ::balance_routed] || !$::balance_routed} {
+    estimate_parasitics -placement
+  }
+}

@@ -71,6 +71,12 @@ centre_slice_offsets core_clk $insertion_ps
 if {[catch {centre_slice_offsets ring_clk $insertion_ps} message]} {
   utl::warn FLW 71 "ring_clk offsets not centred: $message"
 }
+# Early sinks of both clocks delayed to a common latency (run T14's tree
+# left the core_clk registers between 760 and 994 ps at SS, and the slices
+# between 822 and 961 ps with their insertion delay)
+foreach clock {core_clk ring_clk} {
+  balance_clock_sinks $clock $insertion_ps $summary
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -196,6 +196,40 @@ for {set round 1} {$round <= 4} {incr round} {
 utl::info FLW 113 "$hold_buffers hold buffers added; [llength $hold_skipped] pins left for lack of setup slack"
 report_corner_slack $summary "after repair, changed nets unrouted"
 
+# Router violations left by the detailed route: the cells around each are
+# given two sites of padding on either side and legalized again, so that
+# the router finds room there. On S25's slice, all 15 stood under M5
+# supply straps where hold buffers and logic were packed side by side.
+set spot_cells {}
+set spot_file $reports/6_3_route_drc.rpt
+if {[file exists $spot_file]} {
+  set channel [open $spot_file]
+  set text [read $channel]
+  close $channel
+  set reach [expr {int(0.5 * $dbu)}]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set bx0 [expr {int($x0 * $dbu) - $reach}]
+    set by0 [expr {int($y0 * $dbu) - $reach}]
+    set bx1 [expr {int($x1 * $dbu) + $reach}]
+    set by1 [expr {int($y1 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      if {[$box xMax] >= $bx0 && [$box xMin] <= $bx1 && [$box yMax] >= $by0 && [$box yMin] <= $by1} {
+        dict set spot_cells [$inst getName] $inst
+      }
+    }
+  }
+  if {[dict size $spot_cells]} {
+    foreach inst [dict values $spot_cells] {
+      dpl::set_padding_inst $inst 2 2
+    }
+  }
+  utl::info FLW 119 "[dict size $spot_cells] cells around the detailed route's violations padded"
+}
+
 # Unchanged cells stay where they are while new and resized ones are
 # legalized. A resized cell keeps its name, so its master tells it apart:
 # locked with the rest, S24's upsized buffers were left overlapping their
@@ -204,7 +238,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $master_before $name] eq [[$inst getMaster] getName]} {
+      [dict get $master_before $name] eq [[$inst getMaster] getName] && ![dict exists $spot_cells $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -24,13 +24,15 @@ in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 
 The RTL was frozen at commit 3c0c685, the RTL on which the second pass of
 both levels ran. A later RTL change needs a reason from a report, a review
-case or a failing test, named in its commit message. Two changes have been
+case or a failing test, named in its commit message. Four changes have been
 made since, each for a report:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 36a71b7 | the slice's weight table loads its read data and error only on the synchronized request | S23's sign-off crossings check (reg_error loaded ring_clk fields every cycle) |
 | 693a579 | a stage register per slice on the top's completion and issue paths (latency 9 to 10 cycles) | flat timing of S23 and T10: -380.5 ps into slice 7's completion inputs (runs/flat_timing.rst) |
+| 9dfd51d | the slice's egress credit gates the grant after the tenant search instead of every tenant's eligibility ahead of it; function unchanged | S24's sign-off slack report: -90.2 ps at SS from u_dwrr.egress_credits to refill_request_slot, 245 ps of it in the credit term's buffer chain across the slice |
+| 367fd91 | the slice's bypass entry holds its stream as one line per stream, on the ungated clock; function unchanged | S25's sign-off slack report (routed, before the ECO): -97.6 ps at SS from the bypass stream register through its decode and the tenant search |
 
 The second changed the plan after its review, so it had one more review
 of its own (doc/design_review.rst, section Stage register per slice).
