@@ -55,6 +55,11 @@ T11  top       stages (693a579), S24 tree views       placement    +1.7     0   
 T12  top       T11, slice 7's stage at its corner     global route -123.6   -11.96     -36.2 FF  900        -     -        top_route.rst
 T13  top       slice 7's stage spread, new grid       global route -91.8    -1.90      -45.7 FF  0          -     -        top_route.rst
 T13  top       T13 routed in 12 iterations, extracted routed       -68.3    -0.068     -149.0    -          2,480 -        top_route.rst
+S25  slice     credit after the search                placement    +1.8     0.0        +11.0     0 trial    -     -        slice_route.rst
+S25  slice     S25, clock tree and global route       global route -29.7    -1.55      -12.2 FF  0          -     -        slice_route.rst
+S25  slice     S25 routed in 17 iterations, sign-off  routed       -97.6    -13.45     -14.0 FF  -          15    -        slice_route.rst
+T14  top       column stages spread, S25 views        global route -154.3   -3.45      -35.8     1,014      -     -        top_route.rst
+T15  top       T14 with the sink balance              global route -143.5   -1.42      -66.5 FF  796        -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -82,3 +87,11 @@ stage registers, the trees on M6 and M7 and, from T13, the grid of
 runs/top_grid.rst, built on S24's clock-tree views. S24's routed row is its
 sign-off run before any ECO, its DRC the detailed router's count; T13's is
 the route stage's extraction with the kit's rules.
+
+S25, T14 and T15 are the fifth pass, built again from synthesis on a new
+machine: S25 on commit 9dfd51d's slice RTL (the egress credit after the
+tenant search), T14 and T15 on commit 693a579's top RTL with the column's
+stages spread (commit 24baae2) and S25's clock-tree views, T15 with the
+tree stage's sink balance of commit 246b8d3. S25's routed row is its
+sign-off run before any ECO, its DRC the detailed router's count. T14's
+detailed route was stopped in its first iteration in favour of T15.

@@ -318,3 +318,53 @@ parasitics: the grant loop's long wires were routed anew. The ECO is
 therefore not used for the final database; the next ECO should reroute
 only the changed nets once the pin access failure (DRT-1231) is handled,
 and repair setup on the new wires.
+
+Fifth pass: the credit after the search (S25)
+=============================================
+
+S25 is commit 9dfd51d's slice RTL (the egress credit gates the grant loop's
+result instead of every tenant's eligibility), built again from synthesis
+on a new machine with the flow of the same commit: 40,128 cells after
+synthesis (S24 39,789).
+
+=====  ==============================================  ==========  ==================  ========  ==============
+Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow  Clock slew max
+=====  ==============================================  ==========  ==================  ========  ==============
+S25    placed, credit after the search                 +1.8        +11.0 / -           0 trial   -
+S25    clock tree, repair                              +2.8        +13.3 / +7.8        -         38.7
+S25    global route                                    -29.7       +12.5 / -12.2       0         40.1
+=====  ==============================================  ==========  ==================  ========  ==============
+
+The detailed route (make slice-route, eight threads) fell from 28,913
+violations after its first iteration to 59 after the twelfth and ended at
+15 after 3,955 s. The 15 stand in two places, both under M5 supply straps
+(read from the database around each marker):
+
+* x 97.3 to 97.9 um, y 65.6 to 74.3 um, where bank 1's column of chunk
+  registers ends: seven BUFx2 hold buffers of the flow's repair and two
+  NAND2 cells sit side by side under the VDD strap at x 97.40 to 97.52 um;
+* x 46.7 to 52.6 um, y 84.2 to 116.1 um, in the logic north of the banks,
+  under the strap pairs at x 46.6 and 49.6 to 49.9 um.
+
+The straps' via stacks to the rails take the M3 and M4 tracks over those
+cells' pins. The ECO stage now pads the cells at each violation by two
+sites on either side before it legalizes (commit 246b8d3).
+
+A sign-off run of the routed database for its parasitics (signoff run
+--only corners,parasitics,slack, out folder build/signoff/ciu_slice_routed)
+read, before any ECO:
+
+::
+
+    fail setup/func/SS: -0.097559 ns (at least 0), bypass_stream[6]$_DFF_P_/QN to grant_last_bytes[1]$_DFF_P_/D; 740 of 14898 endpoints miss, by 13.45 ns in all
+    fail hold/func/TT: -0.002667 ns (at least 0), bypass_data[121]$_DFF_P_/QN to u_cbuf.buffer_data[0]$_DFF_P_/SI; 2 of 14895 endpoints miss, by 0.004677 ns in all
+    fail hold/func/FF: -0.014041 ns (at least 0), bypass_data[121]$_DFF_P_/QN to u_cbuf.buffer_data[0]$_DFF_P_/SI; 21 of 14895 endpoints miss, by 0.07969 ns in all
+
+The credit chain is gone from the worst path, and hold improved (-32.4 to
+-14.0 ps at FF, 143 to 21 endpoints), but setup is -97.6 ps (S24 -90.2):
+the grant loop now starts at the bypass entry's stream register. Its
+launch clock, behind the bypass clock gate, arrives at 312.2 ps against the
+capture register's 254.8 ps (57 ps), and the path decodes the stream (a
+NOR2, an AND3 and a buffer, 175 ps from the register's output) before the
+tenant search. Commit 367fd91 holds the stream decoded, one line per
+stream, on the ungated clock (run S26).

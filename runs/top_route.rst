@@ -206,3 +206,58 @@ the slices of the column arrive late on core_clk (slices 4 to 6, +127 to
 +174 ps), and the top's own core_clk registers spread from 204 ps before
 to 149 ps after their mean at SS, so that spread, not the slice pins alone,
 is what the next clock work must balance.
+
+Fifth pass: the column's stages spread, sinks balanced (T14, T15)
+=================================================================
+
+T14 and T15 are commit 693a579's top RTL on a new machine, built from
+synthesis in build roots of their own on the slice views of S25's
+clock-tree database (runs/slice_route.rst), one session a corner. Both
+place the column's stages (slices 4 to 7) beside the whole slice height
+(commit 24baae2). T15 differs only from its tree stage on: every early sink
+of both clocks gets buffers in front of it, up to the 90th percentile of
+the sinks' latencies at SS (commit 246b8d3).
+
+=====  ==========================================================  ==========  ==================  ========
+Run    Stage and change                                            Setup (ps)  Hold SS / FF (ps)   Overflow
+=====  ==========================================================  ==========  ==================  ========
+T14    placed, column stages spread beside the whole slice         -74.5       +17.9 / -           -
+T14    clock tree, repair                                          -41.3       -13.1 / -52.9       -
+T14    global route                                                -154.3      -35.8 / -34.3       1,014
+T15    clock tree with sink balance, repair                        -40.1       +9.9 / -61.2        -
+T15    global route                                                -143.5      -20.4 / -66.5       796
+=====  ==========================================================  ==========  ==================  ========
+
+T14's tree left the top's core_clk registers between 760 and 994 ps at SS
+(a group of 520 stage flops of slice 3 at 762 ps and that stage's two valid
+flops at 994 ps) and the slices, with their insertion delay of 291 ps,
+between 822 and 961 ps. At its global route slice 3's clock pin arrived
+113 ps before the registers' mean, and the worst setup paths were
+egr_ready into slices 3, 4 and 2 (-154.3, -95.3, -79.3 ps), ports whose
+budget counts from that mean. T14's detailed route was stopped in its first
+iteration, once T15's global route read better.
+
+The balance in T15's tree stage added 2,243 buffers for core_clk in three
+rounds and 60 for ring_clk, measured on placement estimates
+(6_1_cts_summary.txt):
+
+===========  =====================  ==========================================
+Clock        before (SS)            after (SS; FF)
+===========  =====================  ==========================================
+core_clk     757.4 to 992.5 ps      10th to 90th percentile 927.8 to 943.8 ps;
+                                    4 of 8,850 sinks beyond 29.4 ps of the
+                                    median (FF: 556.5 to 585.0 ps, 116 beyond)
+ring_clk     504.3 to 848.5 ps      737.2 to 757.1 ps; 7 of 95 beyond (FF 8)
+===========  =====================  ==========================================
+
+At T15's global route, with the trees routed on M6 and M7, the core_clk
+registers spread from 39.2 ps before to 81.9 ps after their mean at SS
+(T14 98.5 before to 126.3 after) and the slices from -48.1 to +42.6 ps (T14
+-113.0 to +31.7 for slices 0 to 5); at FF the slices reach +70.6 ps. Total
+negative setup slack fell from -3,454 to -1,419 ps, and hold's at SS from
+-3,598 to -40 ps. The worst setup path is now core_rst into slice 7
+(-143.5 ps), the far-slice reset of review case P3 (doc/design_review.rst),
+which no clock balance can mend; then the release merge's read pointers
+(-93.5 ps). The 796 overflowing tracks lie at the inner corner of the L,
+as T14's 1,014 did (32 markers, x 162 to 195 um, y 174 to 218 um, trunks of
+both legs and slice 4's stage).
