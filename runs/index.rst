@@ -60,6 +60,7 @@ S25  slice     S25, clock tree and global route       global route -29.7    -1.5
 S25  slice     S25 routed in 17 iterations, sign-off  routed       -97.6    -13.45     -14.0 FF  -          15    -        slice_route.rst
 T14  top       column stages spread, S25 views        global route -154.3   -3.45      -35.8     1,014      -     -        top_route.rst
 T15  top       T14 with the sink balance              global route -143.5   -1.42      -66.5 FF  796        -     -        top_route.rst
+S26  slice     bypass stream as lines                 global route -35.9    -1.23      -19.5     0          -     -        slice_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -94,4 +95,5 @@ tenant search), T14 and T15 on commit 693a579's top RTL with the column's
 stages spread (commit 24baae2) and S25's clock-tree views, T15 with the
 tree stage's sink balance of commit 246b8d3. S25's routed row is its
 sign-off run before any ECO, its DRC the detailed router's count. T14's
-detailed route was stopped in its first iteration in favour of T15.
+detailed route was stopped in its first iteration in favour of T15. S26
+is commit 367fd91's slice RTL, taken to global route only.

@@ -368,3 +368,36 @@ capture register's 254.8 ps (57 ps), and the path decodes the stream (a
 NOR2, an AND3 and a buffer, 175 ps from the register's output) before the
 tenant search. Commit 367fd91 holds the stream decoded, one line per
 stream, on the ungated clock (run S26).
+
+S25's ECO on sign-off's parasitics (make slice-eco, five threads, with
+SLICE_ECO_SPEF_DIR naming the routed sign-off run's parasitics, commit
+246b8d3's eco.tcl) added 454 hold buffers in four rounds (120 pins were
+left for lack of setup slack), padded the 143 cells around the route's 15
+violations, and routed again only the 1,932 changed nets, the nets of moved
+cells and those of the 12,703 cells within 1 um of the 829 new, moved or
+resized cells (17,264 nets). Its detailed route fell from 36,968 violations
+after the first iteration to 17 after the thirteenth and ended at 1 after
+6,490 s; no DRT-1231 stop. Its own timing figures repeat the ones after
+repair with the old wires (setup 0.0 ps at SS, hold +3.9 ps at FF), because
+the kit's extraction did not replace the parasitics that had been read;
+they are no routed figure. The ECO's database has not yet been signed off.
+
+S26: the bypass stream as lines (commit 367fd91)
+================================================
+
+S26 is commit 367fd91's slice RTL with the flow of commit 246b8d3, in a
+build root of its own, taken to global route only.
+
+=====  ==============================================  ==========  ==================  ========  ==============
+Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow  Clock slew max
+=====  ==============================================  ==========  ==================  ========  ==============
+S26    placed, bypass stream as one line per stream    +2.4        +11.0 / -           0 trial   -
+S26    clock tree, repair                              +1.5        +11.2 / +4.8        -         -
+S26    global route                                    -35.9       -19.5 / -18.9       0         45.3
+=====  ==============================================  ==========  ==================  ========  ==============
+
+Synthesis gave 39,501 cells (S25 40,128). At global route S26 reads
+-35.9 ps against S25's -29.7 ps, so the change does not show at this
+stage's estimate; whether it does at sign-off, where S25's worst path ran
+through the decode, needs S26's detailed route and sign-off run, which have
+not been made.

@@ -45,7 +45,16 @@ one failed check is a pending row left for a miss that S24 no longer has)
 and T10 for the top (SIGNOFF OPEN, runs/ciu_top_signoff.txt), which
 predates the stage registers and the new grid. The top of the current RTL
 (T13) has been placed, given its trees and routed (2,480 router violations
-left, runs/top_route.rst); it has not been filled or signed off. Figures name the run that made them: S24 is of commit
+left, runs/top_route.rst); it has not been filled or signed off. The fifth
+pass (S25, S26, T14, T15) was built from synthesis on a new machine: S25
+(commit 9dfd51d's slice RTL) was routed and its timing signed off before
+the ECO (setup -97.6 ps, hold -14.0 ps at FF, 15 router violations; the
+ECO ended at 1 violation and is not yet signed off); S26 (commit 367fd91's
+RTL) and T15 (the tree stage's sink balance of commit 246b8d3) reached
+global route (S26 -35.9 ps; T15 -143.5 ps, 796 overflowing tracks at the
+L's inner corner, its worst path the far-slice reset of review case P3).
+No whole sign-off run has been made on the current RTL of either level.
+Figures name the run that made them: S24 is of commit
 36a71b7's RTL with the flow of commit 28e1b23, T11 to T13 of commit
 693a579's RTL with the flows of commits 94a319a to 3169cf1 and the grid of
 commit 20d811d, and the run table is [runs/index.rst](runs/index.rst).
