@@ -380,7 +380,34 @@ after the first iteration to 17 after the thirteenth and ended at 1 after
 6,490 s; no DRT-1231 stop. Its own timing figures repeat the ones after
 repair with the old wires (setup 0.0 ps at SS, hold +3.9 ps at FF), because
 the kit's extraction did not replace the parasitics that had been read;
-they are no routed figure. The ECO's database has not yet been signed off.
+they are no routed figure.
+
+The ECO's database was then filled (SLICE_FINAL_SOURCE = 6_4_eco) and its
+timing signed off alone (signoff run --only
+corners,parasitics,slack,clocks,electrical, out folder
+build/signoff/ciu_slice_eco); its GDS was not streamed and no other check
+ran on it.
+
+::
+
+    fail setup/func/SS: -0.053475 ns (at least 0), u_dwrr.release_credits[1]$_SDFF_PP0_/QN to grant_last_bytes[1]$_DFF_P_/D; 206 of 14898 endpoints miss, by 2.483 ns in all
+    fail hold/func/FF: -0.000204 ns (at least 0), cpl_data[398] to beat_data[398]$_DFF_P_/D; 1 of 14895 endpoints miss, by 0.000204 ns in all
+    fail slew/func/SS: 13 pins over; worst egr_data[76]$_DFF_P_/SI 0.3746 ns (at most 0.32), _65133_/B 0.3304 ns (at most 0.32)
+
+=====================================  ==============  ==============
+Sign-off figure                        S25, no ECO     S25 with ECO
+=====================================  ==============  ==============
+setup WNS, SS                          -97.6 ps        -53.5 ps
+setup endpoints missing                740             206
+hold WNS, FF                           -14.0 ps (21)   -0.2 ps (1)
+slew pins over 320 ps, SS              not run         13, worst 375
+detailed-route violations              15              1
+=====================================  ==============  ==============
+
+Rerouting only the changed nets and their neighbours kept the repair's
+gain at sign-off, where S24's all-net reroute had lost 40 ps. The worst
+path now starts at the release credit register and ends in the same grant
+loop; hold is short by 0.2 ps on one completion data input.
 
 S26: the bypass stream as lines (commit 367fd91)
 ================================================

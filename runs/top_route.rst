@@ -187,8 +187,8 @@ ps at TT at sign-off), while the slice clock pins still arrive early: the
 top's core_clk registers average 674.3 ps, and the slice pins 193.6 to
 556.7 ps before their insertion delay of about 280 ps.
 
-The ECO's clock step (balance_slice_clocks in flow/scripts/eco.tcl) was run
-alone on a copy of T13's routed database, with the kit's extraction and
+The ECO's clock step (balance_slice_clocks in flow/scripts/eco.tcl, since
+replaced by the sink balance of clock_top.tcl) was run alone on a copy of T13's routed database, with the kit's extraction and
 S24's clock-tree views for the slice insertion delay; nothing was written
 back. It put 145 BUFx4f buffers in front of the early slice clock pins, and
 the offsets against the top registers' mean (new nets unrouted) moved as

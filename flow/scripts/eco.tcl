@@ -44,56 +44,22 @@ read_routed_parasitics $spef_dir
 report_corner_slack $summary "routed, before the ECO"
 
 # ----------------------------------------------------------------------------
-# Slice clock pins (top only)
+# Clock sinks (top only)
 # ----------------------------------------------------------------------------
-# The top's trees are balanced on estimated wires. Where a slice clock pin,
-# with the slice's insertion delay, still arrives early against the mean of
-# the top's registers on the extracted wires, buffers in front of the pin
-# delay that slice by the mean of its offsets at both corners.
-proc balance_slice_clocks {summary} {
-  set insertion [slice_insertion]
-  set master BUFx4f_ASAP7_75t_$::first_tag
-  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set added 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set moves 0
-    foreach clock {core_clk ring_clk} {
-      set offsets [slice_offsets $clock $insertion]
-      for {set k 0} {$k < 8} {incr k} {
-        set sum 0.0
-        set scenes 0
-        dict for {scene values} $offsets {
-          set sum [expr {$sum + [dict get $values $k]}]
-          incr scenes
-        }
-        set centre [expr {$sum / $scenes}]
-        set count [expr {min(8, int(round(-$centre / 20.0)))}]
-        if {$count < 1} {
-          continue
-        }
-        set box [[[[ord::get_db_block] findInst u_slice$k] findITerm $clock] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        for {set i 0} {$i < $count} {incr i} {
-          set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins u_slice$k/$clock] \
-            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-            -buffer_name eco_${clock}_slice${k}_$added -net_name eco_${clock}_slice${k}_net_$added]
-          [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
-          incr added
-        }
-        incr moves
-      }
-    }
-    if {!$moves} {
-      break
-    }
-  }
-  utl::info FLW 117 "$added clock buffers in front of the slice clock pins"
-  report_slice_balance $summary $insertion
-}
+# The top's trees are balanced on estimated wires in the tree stage. On the
+# extracted wires, each sink that still arrives early (a register, or a
+# slice clock pin with the slice's insertion delay) gets buffers in front
+# of it, as in the tree stage (balance_clock_sinks in clock_top.tcl). The
+# new nets carry no wires until they are routed, so their delay reads
+# short, never long, and the rounds measure the step from them.
 if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
   source $::env(SCRIPTS_DIR)/clock_top.tcl
-  balance_slice_clocks $summary
+  set ::balance_routed 1
+  set insertion [slice_insertion]
+  foreach clock {core_clk ring_clk} {
+    balance_clock_sinks $clock $insertion $summary 0.9 2
+  }
+  report_slice_balance $summary $insertion
 }
 
 # ----------------------------------------------------------------------------
