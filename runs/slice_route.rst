@@ -401,8 +401,12 @@ setup WNS, SS                          -97.6 ps        -53.5 ps
 setup endpoints missing                740             206
 hold WNS, FF                           -14.0 ps (21)   -0.2 ps (1)
 slew pins over 320 ps, SS              not run         13, worst 375
+clock slew over 60 ps at TT            not run         none
 detailed-route violations              15              1
 =====================================  ==============  ==============
+
+The clocks check passed on its own; the run failed it only for the pending
+row of S24's clock pin, which was then removed.
 
 Rerouting only the changed nets and their neighbours kept the repair's
 gain at sign-off, where S24's all-net reroute had lost 40 ps. The worst

@@ -50,7 +50,8 @@ pass (S25, S26, T14, T15) was built from synthesis on a new machine: S25
 (commit 9dfd51d's slice RTL) was routed and its timing signed off before
 the ECO (setup -97.6 ps, hold -14.0 ps at FF, 15 router violations) and
 after it (setup -53.5 ps on 206 endpoints, hold -0.2 ps at FF on one, 13
-slew pins, 1 router violation; timing checks alone, runs/slice_route.rst); S26 (commit 367fd91's
+slew pins, no clock pin over its slew limit, 1 router violation; timing
+checks alone, runs/slice_route.rst); S26 (commit 367fd91's
 RTL) and T15 (the tree stage's sink balance of commit 246b8d3) reached
 global route (S26 -35.9 ps; T15 -143.5 ps, 796 overflowing tracks at the
 L's inner corner, its worst path the far-slice reset of review case P3).
