@@ -6,7 +6,20 @@ CHECKS_BUILD := $(BUILD_ROOT)/checks
 CHECKS_MODELS := $(sort $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/models/*.sv)))
 
 .PHONY: check-scan-slice check-scan-top check-scan-slice-fault check-scan-top-fault \
-        check-xprop check-xprop-fault
+        check-xprop check-xprop-fault check-invariants check-invariants-fault
+
+# ----------------------------------------------------------------------------
+# Register invariants
+# ----------------------------------------------------------------------------
+# The slice's duplicated registers (u_dwrr's release_nonzero, u_cbuf's
+# per-bank buffer_valid copies) carry assertions that they equal what they
+# stand for; tests/invariants drives both modules with random inputs, and
+# its fault test breaks each copy once and must see its assertion fail.
+check-invariants:
+	cd $(ROOT) && tests/invariants/run.sh $(CHECKS_BUILD)/invariants
+
+check-invariants-fault:
+	cd $(ROOT) && tests/invariants/fault.sh $(CHECKS_BUILD)/invariants_fault
 
 # ----------------------------------------------------------------------------
 # Scan shift

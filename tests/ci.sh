@@ -15,7 +15,7 @@ SIGNOFF_THREADS=${SIGNOFF_THREADS:-4}
 SIDE_THREADS=$((FLOW_THREADS > SIGNOFF_THREADS + 1 ? FLOW_THREADS - SIGNOFF_THREADS : 1))
 
 LOGS=build/ci
-STEPS=(model_tests top_bench slice_bench slice_flow floorplan_check slice_early
+STEPS=(model_tests invariants top_bench slice_bench slice_flow floorplan_check slice_early
        top_synth top_early flow_faults)
 
 rm -rf "$LOGS"
@@ -111,7 +111,12 @@ flow_chain() {
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-run_step model_tests python3 -m pytest -q -p no:cacheprovider model/test_ciu_model.py &
+# The model tests, then the slice's register invariants and their fault
+# tests, on one thread
+{
+  run_step model_tests python3 -m pytest -q -p no:cacheprovider model/test_ciu_model.py
+  run_step invariants make --no-print-directory check-invariants check-invariants-fault
+} &
 run_step top_bench signoff_run signoff/ciu_top.toml --only "$BENCH_CHECKS" \
   --out "$LOGS/top_bench" -j "$SIGNOFF_THREADS" &
 run_step slice_bench signoff_run signoff/ciu_slice.toml --only "$BENCH_CHECKS" \

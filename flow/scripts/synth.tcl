@@ -57,6 +57,10 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_slang -D SYNTHESIS --top $design {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
+# A register whose variable carries (* keep *) in the RTL is a deliberate
+# copy of another (one select register per SRAM bank): its flop keeps the
+# attribute, so that synthesis does not merge it with its twins.
+setattr -set keep 1 a:keep %ci1 t:\$dff t:\$sdff t:\$adff t:\$dffe t:\$sdffe %u %u %u %u %i
 hierarchy -check -top $design
 
 # ----------------------------------------------------------------------------

@@ -62,17 +62,11 @@ module ciu_cbuf
   logic         buffer_clock;
   logic [7:0]   buffer_slot;
   logic [511:0] buffer_data;
-  logic         bank_write;
-  logic [7:0]   write_slot;
-  logic [511:0] write_data;
 
   // The grant loop never issues a bank read in a cycle in which the buffer
   // is full, so a read and a buffer write never meet.
   assign read_bank = grant_valid & ~grant_bypass;
   assign buffer_load = beat_accept & (buffer_valid | read_bank);
-  assign bank_write = buffer_valid | (beat_accept & ~read_bank);
-  assign write_slot = buffer_valid ? buffer_slot : beat_slot;
-  assign write_data = buffer_valid ? buffer_data : beat_data;
 
   // Any beat, dropped or not, counts here, which keeps this term off the
   // slot-flag lookup.
@@ -102,13 +96,44 @@ module ciu_cbuf
   // Banks
   // ==========================================================================
 
+  // Each bank takes its write slot and data through a copy of buffer_valid
+  // of its own, loaded like buffer_valid and kept apart in synthesis, so
+  // that one select drives one bank's 128 data bits and slot, not all four
+  // banks'. Sign-off of run S25 after its ECO read -44.6 ps at SS from the
+  // one buffer_valid register through its select tree to bank 2's data.
   for (genvar k = 0; k < 4; k++) begin : g_bank
+    (* keep *) logic buffer_valid_copy;
+    logic            bank_write;
+    logic [7:0]      write_slot;
+    logic [127:0]    write_data;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        buffer_valid_copy <= 1'b0;
+      end else begin
+        buffer_valid_copy <= buffer_load;
+      end
+    end
+
+    // The copy must equal buffer_valid; the bench runs this check in every
+    // cycle after reset.
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        assert (buffer_valid_copy == buffer_valid)
+          else $error("ciu_cbuf: a bank's copy of buffer_valid differs from buffer_valid");
+      end
+    end
+
+    assign bank_write = buffer_valid_copy | (beat_accept & ~read_bank);
+    assign write_slot = buffer_valid_copy ? buffer_slot : beat_slot;
+    assign write_data = buffer_valid_copy ? buffer_data[128*k +: 128] : beat_data[128*k +: 128];
+
     ciu_sram_cbuf u_bank (
       .clock      (clock),
       .enable     (bank_write | (read_bank & (grant_chunk == 2'(k)))),
       .write      (bank_write),
       .address    (read_bank ? grant_slot : write_slot),
-      .write_data (write_data[128*k +: 128]),
+      .write_data (write_data),
       .read_data  (bank_data[k])
     );
   end

@@ -80,9 +80,17 @@ module ciu_dwrr
   logic [STREAMS-1:0]            bypass_here;
   logic [STREAMS-1:0]            stream_eligible;
 
+  // release_nonzero is a register that equals (release_credits != 0) in
+  // every cycle (see the credit counters below), so that the grant loop
+  // starts from one flop rather than from the counter's compare. Sign-off
+  // of run S25 after its ECO read -53.5 ps at SS from u_dwrr.release_credits
+  // through that compare and the tenant search to grant_last_bytes (148 of
+  // its 206 failing endpoints).
+  logic release_nonzero;
+
   assign egress_ok = egress_credits != 3'd0;
   // A returning release credit can be spent in the cycle it arrives
-  assign release_ok = (release_credits != 4'd0) | release_credit_return;
+  assign release_ok = release_nonzero | release_credit_return;
 
   // The bypass entry always belongs to a head at chunk 0, so only its
   // stream is compared; the buffer holds it decoded, one line per stream.
@@ -366,13 +374,35 @@ module ciu_dwrr
   // Egress and release credits
   // ==========================================================================
 
+  // The next count is the count less one spent credit plus one returned;
+  // whether it is zero is decided from the present count, ahead of the late
+  // spend term, which then only selects one of the three compares.
+  logic release_spend;
+
+  assign release_spend = any_base & selected_last;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       egress_credits <= 3'd4;
       release_credits <= 4'(ciu_pkg::RELEASE_CREDITS);
+      release_nonzero <= ciu_pkg::RELEASE_CREDITS != 0;
     end else begin
       egress_credits <= egress_credits - {2'd0, any_base} + {2'd0, egress_credit_return};
-      release_credits <= release_credits - {3'd0, any_base & selected_last} + {3'd0, release_credit_return};
+      release_credits <= release_credits - {3'd0, release_spend} + {3'd0, release_credit_return};
+      case ({release_spend, release_credit_return})
+        2'b10:   release_nonzero <= release_credits != 4'd1;
+        2'b01:   release_nonzero <= release_credits != 4'hF;
+        default: release_nonzero <= release_credits != 4'd0;
+      endcase
+    end
+  end
+
+  // The register must equal the compare that it replaces; the bench runs
+  // this check in every cycle after reset.
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (release_nonzero == (release_credits != 4'd0))
+        else $error("ciu_dwrr: release_nonzero differs from release_credits != 0");
     end
   end
 

@@ -24,7 +24,7 @@ in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 
 The RTL was frozen at commit 3c0c685, the RTL on which the second pass of
 both levels ran. A later RTL change needs a reason from a report, a review
-case or a failing test, named in its commit message. Four changes have been
+case or a failing test, named in its commit message. Five changes have been
 made since, each for a report:
 
 | Commit | Change | Reason |
@@ -33,6 +33,7 @@ made since, each for a report:
 | 693a579 | a stage register per slice on the top's completion and issue paths (latency 9 to 10 cycles) | flat timing of S23 and T10: -380.5 ps into slice 7's completion inputs (runs/flat_timing.rst) |
 | 9dfd51d | the slice's egress credit gates the grant after the tenant search instead of every tenant's eligibility ahead of it; function unchanged | S24's sign-off slack report: -90.2 ps at SS from u_dwrr.egress_credits to refill_request_slot, 245 ps of it in the credit term's buffer chain across the slice |
 | 367fd91 | the slice's bypass entry holds its stream as one line per stream, on the ungated clock; function unchanged | S25's sign-off slack report (routed, before the ECO): -97.6 ps at SS from the bypass stream register through its decode and the tenant search |
+| (this commit) | the slice's release-credit test is a register (release_nonzero, equal to release_credits != 0 in every cycle), and each SRAM bank takes its write data through a copy of buffer_valid of its own (kept apart in synthesis); function unchanged | S25's sign-off slack report after its ECO: -53.5 ps at SS, 148 of 206 failing endpoints from u_dwrr.release_credits through its compare and the tenant search, and -44.6 ps from u_cbuf.buffer_valid through its 512-bit select tree to bank 2 |
 
 The second changed the plan after its review, so it had one more review
 of its own (doc/design_review.rst, section Stage register per slice).
@@ -158,7 +159,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off design, bench and mutant
+It runs the reference model's tests, the slice's register invariants, the sign-off design, bench and mutant
 checks of both levels, the slice through global placement with the flow's
 checks and the floorplan check, the early sign-off of both levels, and the
 tests that show the flow's checks fail on bad inputs. It ends with a line
@@ -174,6 +175,7 @@ Other targets:
 | make slice-cts slice-grt slice-route slice-eco slice-final slice-gds | slice clock trees, routing, ECO, fill and GDS |
 | make top-cts top-grt top-route top-final top-gds | the same stages of the top |
 | make check-scan-slice check-scan-top check-xprop | scan shift through every chain, four-state reset |
+| make check-invariants check-invariants-fault | the slice's duplicated registers under random inputs (tests/invariants), and the same bench failing on RTL with each copy broken; both run in make ci |
 | make check-own | the project's own timing and floorplan checks on the sign-off outputs |
 | make signoff | both levels from a clean checkout to GDS with their ECOs, the sign-off command on each and the project's own checks (hours, outside CI; flow/signoff.sh) |
 | make views | the hand-off views of both levels in build/views (doc/integration.rst, section 1.1) |
