@@ -430,5 +430,22 @@ S26    global route                                    -35.9       -19.5 / -18.9
 Synthesis gave 39,501 cells (S25 40,128). At global route S26 reads
 -35.9 ps against S25's -29.7 ps, so the change does not show at this
 stage's estimate; whether it does at sign-off, where S25's worst path ran
-through the decode, needs S26's detailed route and sign-off run, which have
-not been made.
+through the decode, needs S26's detailed route and sign-off run.
+
+S26's detailed route (make slice-route, eight threads, session seven) fell
+from 9,095 violations after its first iteration to 806 after the fifth and
+ended at 229 after 17 iterations and 7,466 s, against S25's 15 after
+3,955 s. After the tenth, 313 of its 450 violations lay in x 95 to 100 um,
+y 85 to 95 um, beside bank 1's column of chunk registers under the VDD
+strap at x 97.4 um (M2 shorts and end-of-line keep-outs on M2 to M4). The
+cells in x 94 to 101 um, y 84 to 96 um fill the box: 203 BUFx2, 194 of
+them hold buffers of the flow's repair, 129 scan flops of beat_data,
+buffer_data and the weight table. A count over the whole slice after the
+global route gives 5,135 hold buffers; traced to their last load, 1,220
+end at SRAM write-data pins, 976 at scan inputs, and the rest in the write
+data's select gates (NAND2, OA21) and flop data pins. The SRAMs hold their
+inputs for 50 ps at every corner (the memory view), and their clock
+buffers, at the depth of a register leaf, arrive 20 ps after the
+registers' mean (201.1 ps against 186.0 ps on the stage's own extraction).
+S26 was not signed off and had no ECO; its RTL is superseded by commit
+8415e47 (S27, S28).

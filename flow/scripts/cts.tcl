@@ -104,7 +104,16 @@ foreach net [$block getNets] {
 utl::info FLW 72 "$leaf_moves leaf buffers moved to the middle of their registers"
 
 # Each SRAM gets a leaf buffer of its own next to its clock pin, driven from
-# the net that feeds the nearest leaf buffer of the register tree.
+# the register tree at level sram_levels above the nearest leaf buffer
+# (level 1 is the net that feeds that leaf buffer, as in runs up to S27).
+# The SRAMs' 50 ps hold time at every corner, with their clock at leaf
+# depth arriving 20 ps after the registers' mean (S26, global route), took
+# 1,220 of S26's 5,135 hold buffers, packed beside the banks' pins where
+# S26's detailed route left most of its violations. At level 3 the SRAMs
+# are clocked about one buffer stage before the registers: the write paths
+# give up that much setup and lose their hold buffers, and the read paths
+# gain it.
+set sram_levels 3
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$first_tag]
 set leaf_width  [$leaf_master getWidth]
 set index 0
@@ -126,6 +135,15 @@ foreach {pin root} $sram_clocks {
   }
   if {$nearest eq ""} {
     utl::error FLW 61 "no register leaf of $root for [[$pin getInst] getName]"
+  }
+  # Up the tree: each step takes the buffer that drives the present one's
+  # input, as long as that is a buffer of the register tree
+  for {set level 1} {$level < $sram_levels} {incr level} {
+    set driver [[[$nearest findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "clkbuf_*_${root}_regs" [[$driver getInst] getName]]} {
+      utl::error FLW 63 "the register tree of $root has no buffer $level levels above [$nearest getName]"
+    }
+    set nearest [$driver getInst]
   }
 
   set macro_box [[$pin getInst] getBBox]

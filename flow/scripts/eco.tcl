@@ -95,8 +95,10 @@ global_route -start_incremental
 # Slew and capacitance first: the first sign-off run found 40 pins over the
 # slow corner's 320 ps. Run after the setup repair's resizing, it stopped at
 # its first net on S24's routed slice (RSZ-0074: the net's global route
-# reached 1 of its 2 pins).
-repair_design -verbose
+# reached 1 of its 2 pins). On S25's ECO, without a margin, sign-off found
+# 12 pins 1 to 3% over the limit (330 ps against 320) on the extracted
+# wires that this repair had passed, so it keeps 10% of the limit in hand.
+repair_design -verbose -slew_margin 10 -cap_margin 10
 
 # Setup repair only where setup fails. Each of repair's moves on the routed
 # database is followed by a legalization of every cell, so its hold repair
