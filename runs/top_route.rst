@@ -261,3 +261,43 @@ which no clock balance can mend; then the release merge's read pointers
 (-93.5 ps). The 796 overflowing tracks lie at the inner corner of the L,
 as T14's 1,014 did (32 markers, x 162 to 195 um, y 174 to 218 um, trunks of
 both legs and slice 4's stage).
+
+Sixth pass: a keep-out at the inner corner (T16, trial route only)
+==================================================================
+
+T15's detailed route (eight threads, bounded at 12 iterations) ended at
+1,342 violations after 15,052 s; 1,252 of them lie within x 180 to 190 um
+and y 170 to 190 um, at the inner corner of the L (end-of-line keep-outs
+on M2 to M5 525, shorts on M2 to M4 308, cut spacing on V3 and V4 103,
+others 316). The nets named most often in them are the south trunk's
+(cpl_south_data, 376), the west trunk's (151), the ingress's decode and
+input registers (98 and 38) and a balance buffer net of the tree (40).
+A picture of the cells there by module, drawn from T15's routed database
+for this study and not committed, shows the ingress filling the column's channel
+from y 172 to 274 um, the south trunk's repair buffers and the ingress's
+last rows packed into the corner, and the counters in the south channel
+west of it.
+
+T16 is T15's netlist and floorplan (its 4_pdn database) placed again with
+a placement blockage over the corner's rows (x 176.0 to 185.5 um, y 169.8
+to 184.1 um, commit cf1541b), judged by the placement's trial global route
+(make top-report: 0.25 of every layer held back, ten congestion
+iterations), against the same trial run on T14's placement, which T15
+shares.
+
+=====  ====================================  ================  =================================
+Run    Placement                             Trial overflow    Corner, x 166-200, y 160-200 um
+=====  ====================================  ================  =================================
+T14    as committed (24baae2)                3,500 (M4 2,091)  274 markers, 449 tracks over
+T16    keep-out over the corner's rows       4,077 (M4 2,397)  364 markers, 537 tracks over
+=====  ====================================  ================  =================================
+
+The keep-out made the corner worse: the overflow is the wires of the turn,
+not the cells' pins, and with the cells gone the congestion moved into the
+blockage itself (x 180 to 200, y 160 to 180 um: 201 markers, against 83).
+The change was taken out again (the commit after cf1541b); T16 went no
+further. Every bit of the south trunk leaves the ingress in the column's
+channel and turns east through the 19.5 um between slice 4's south-east
+corner and the notch, so the next attempt has to change where the turn
+happens (the south leg's registers of the ingress below the notch, or the
+trunk over slice 0 and 1 on M6 and M7), not the cells at the corner.

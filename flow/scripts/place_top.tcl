@@ -58,44 +58,6 @@ check_unconstrained
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Inner corner of the L: no cells in the rows where the column's channel
-# meets the south row's, between slice 1's west edge, the notch and the
-# upper part of the south channel. Every net of the south trunk turns there
-# from the completion ingress in the column's channel; with the ingress, its
-# repair buffers and the balance buffers of the tree packed into the corner,
-# the detailed route of run T15 left 1,252 of its 1,342 violations within
-# 20 um of it (x 170 to 190 um, y 170 to 190 um; shorts and end-of-line
-# keep-outs on M2 to M5). The blockage frees those layers for the turn; it
-# stops only placement. TOP_CORNER_KEEPOUT = 0 leaves it out.
-if {![info exists ::env(TOP_CORNER_KEEPOUT)] || $::env(TOP_CORNER_KEEPOUT)} {
-  set corner_south [$block findInst u_slice0]
-  set corner_east  [$block findInst u_slice1]
-  set corner_north [$block findInst u_slice4]
-  set keepout_x0 [expr {[[$corner_east getBBox] xMin] - round(2.0 * $dbu)}]
-  set keepout_y0 [expr {[[$corner_south getBBox] yMax] + round(4.0 * $dbu)}]
-  set keepout_x1 [expr {[[$corner_north getBBox] xMax] + round(19.2 * $dbu)}]
-  # Up to the last row that runs on east past the corner: the rows above it
-  # end at the notch with their tap cells, which must stay in valid rows
-  set keepout_y1 $keepout_y0
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMax] > $keepout_x1 && [$row_box yMax] <= [[$corner_north getBBox] yMin]} {
-      set keepout_y1 [expr {max($keepout_y1, [$row_box yMax])}]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] > $keepout_x0 && [$box xMin] < $keepout_x1 &&
-        [$box yMax] > $keepout_y0 && [$box yMin] < $keepout_y1} {
-      utl::error FLW 42 "inner corner keep-out holds the fixed cell [$inst getName]"
-    }
-  }
-  set keepout [odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-  utl::info FLW 41 [format "inner corner kept free of cells: x %.2f to %.2f um, y %.2f to %.2f um" \
-    [expr {$keepout_x0 / double($dbu)}] [expr {$keepout_x1 / double($dbu)}] \
-    [expr {$keepout_y0 / double($dbu)}] [expr {$keepout_y1 / double($dbu)}]]
-}
-
 # Routability mode is left off: its estimate counts M1 to M5 over the slices
 # as blocked and inflates the spine for wires that go over them on M6 and M7.
 source $::env(SCRIPTS_DIR)/place_stages.tcl
