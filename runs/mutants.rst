@@ -159,3 +159,27 @@ No test was written for the survivors below, for the reasons given.
   its own. By this argument the mutant changes no state that an output reads.
   It has not been proved. The ordering run already sweeps a link across the
   refill read of a head advance (link_at_grant, three slots queued).
+
+Commit 8415e47's RTL
+====================
+
+The slice RTL of commit 8415e47 (the release-credit test as a register, a
+buffer_valid copy per bank) was run through sign-off's function checks
+(signoff run --only function, three threads for the top and two for the
+slice, out folders outside the repository). Both levels pass their bars;
+the bench reads 16 of 16 runs, coverage 3 of 3 (lines 100.0%, branches
+99.2% by the design's own bench at the slice), latency 10 cycles.
+
+The slice's two control survivors are the ones listed above: the weight
+table's read enable inverted, and the egress flag's reset stuck at 0. At
+the top the draw kept the three survivors above and added one:
+
+* Slice 6's stream turn of tenant 29 inverted (rtl/slice/ciu_dwrr.sv,
+  ``turn[t] <= ~turn[t]``), so that this one tenant's turn bit never
+  changes and its second stream waits while its first is eligible. The
+  bench's exact deficit rounds run on three slices and its fairness run on
+  tenants 0 and 47 of every slice, so no run makes tenant 29 of slice 6
+  keep both of its streams eligible and reads their order. A run that
+  alternates two streams of every tenant in every slice would show it; it
+  has not been written, the survivor is open, and the design stays as it
+  is.
