@@ -301,3 +301,47 @@ channel and turns east through the 19.5 um between slice 4's south-east
 corner and the notch, so the next attempt has to change where the turn
 happens (the south leg's registers of the ingress below the notch, or the
 trunk over slice 0 and 1 on M6 and M7), not the cells at the corner.
+
+T15 at sign-off, timing checks alone
+====================================
+
+T15's routed database, with its 1,342 router violations and no ECO, was
+filled (make top-final, TOP_FINAL_SOURCE = 6_3_route) and signed off for
+its timing alone (signoff run --only
+corners,parasitics,slack,clocks,electrical, four threads, from a checkout
+of commit f0ddad6 whose build folder held T15). The slice was timed by the
+views of S25's clock-tree database that T15 was built on, not flat. This is
+the first sign-off figure of the top's current RTL (commit 693a579); GDS,
+drc, lvs, ir and the function checks were not run on it.
+
+::
+
+    fail setup/func/SS: -0.2798 ns (at least 0), u_core_reset_sync.stage2$_DFF_P_/QN to u_slice7/core_rst; 207 of 22562 endpoints miss, by 10.95 ns in all
+    fail hold/func/SS: -0.052081 ns (at least 0), u_slice1/iss_credit to u_iss_ingress.credit_return[1]$_SDFF_PP0_/D; 76 of 22661 endpoints miss, by 1.192 ns in all
+    fail hold/func/FF: -0.060302 ns (at least 0), egr_ready[2] to u_slice2/egr_ready; 588 of 22661 endpoints miss, by 6.55 ns in all
+    fail slew/func/SS: 1003 pins over; worst clone32452/A 0.836 ns (at most 0.32), clone32451/A 0.8343 ns (at most 0.32)
+
+===========================================  ====================  ====================
+Sign-off figure                              T10 (commit 3c0c685)  T15 (commit 693a579)
+===========================================  ====================  ====================
+setup WNS, func SS                           -252.0 ps             -279.8 ps (207)
+hold WNS, SS / FF                            -157.0 / -69.8 ps     -52.1 / -60.3 ps
+clock slew at TT, worst pin (limit 60 ps)    106.9 ps              54.7 ps
+core_clk port registers' skew, SS (58.8 ps)  -                     42.4 ps
+slew pins over 320 ps, SS                    701, worst 572 ps     1,003, worst 836 ps
+===========================================  ====================  ====================
+
+The clocks check passed (the run failed it only for T10's pending row,
+which was removed): the trees on M6 and M7 and the tree stage's sink
+balance keep every clock pin's slew within 54.7 ps at TT, and the port
+registers of each clock within 42.4 ps (SS) to 51.1 ps (FF) of their mean.
+The worst setup path is the far-slice reset of review case P3, which no
+placement or clock change can carry in one cycle; the hold misses are the
+slices' credit returns into the top's ingress and the egress ready ports,
+which the ECO's hold repair has not yet been run on. The flow's own
+extraction of the routed database read hold -228.2 ps at SS
+(6_3_route_summary.txt), against sign-off's -52.1 ps with the slice views'
+clock arrivals; the two were not compared path by path. The ECO's clock
+step (balance_clock_sinks on extracted wires) has not been run.
+Flat timing, budgets and skew (check-flat, check-budgets, check-skew)
+were not run on T15.
