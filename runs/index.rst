@@ -61,6 +61,12 @@ S25  slice     S25 routed in 17 iterations, sign-off  routed       -97.6    -13.
 T14  top       column stages spread, S25 views        global route -154.3   -3.45      -35.8     1,014      -     -        top_route.rst
 T15  top       T14 with the sink balance              global route -143.5   -1.42      -66.5 FF  796        -     -        top_route.rst
 S26  slice     bypass stream as lines                 global route -35.9    -1.23      -19.5     0          -     -        slice_route.rst
+S26  slice     S26 routed in 17 iterations            routed       -        -          -         -          229   -        slice_route.rst
+T15  top       T15 routed in 12 iterations, sign-off  routed       -279.8   -10.95     -60.3 FF  -          1,342 -        top_route.rst
+T16  top       T15 with a keep-out at the corner      placement    -180.5   -46.9      +19.3     4,077 tr.  -     -        top_route.rst
+S27  slice     release-credit register (8415e47)      global route -26.9    -1.16      -21.8 FF  0          -     -        slice_route.rst
+S28  slice     S27, SRAMs clocked 3 levels up         global route -24.0    -0.70      -26.8 FF  0          -     -        slice_route.rst
+S28  slice     S28 routed                             routed       -        -          -         -          1     -        slice_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -96,4 +102,11 @@ stages spread (commit 24baae2) and S25's clock-tree views, T15 with the
 tree stage's sink balance of commit 246b8d3. S25's routed row is its
 sign-off run before any ECO, its DRC the detailed router's count. T14's
 detailed route was stopped in its first iteration in favour of T15. S26
-is commit 367fd91's slice RTL, taken to global route only.
+is commit 367fd91's slice RTL, routed but not signed off.
+
+The sixth pass: T15 routed and signed off for timing alone (its row is
+that run: setup at SS, TNS, hold at FF), T16 judged by its placement's trial
+route (its overflow is the trial's tracks), S27 on commit 8415e47's slice
+RTL, stopped in its detailed route, and S28, S27's placement with the
+SRAMs' clock buffers three levels above the register leaves (commit
+cf1541b). S28's sign-off rows are in runs/slice_route.rst.

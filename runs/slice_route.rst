@@ -449,3 +449,69 @@ buffers, at the depth of a register leaf, arrive 20 ps after the
 registers' mean (201.1 ps against 186.0 ps on the stage's own extraction).
 S26 was not signed off and had no ECO; its RTL is superseded by commit
 8415e47 (S27, S28).
+
+S27 and S28: the release-credit register and the SRAMs' clock (commit 8415e47)
+==============================================================================
+
+S27 is commit 8415e47's slice RTL (release_nonzero as a register, one
+buffer_valid copy per bank) from synthesis, on four threads, with the flow
+of that commit. S28 is S27's placement with the SRAMs' clock buffers hung
+three levels above the nearest register leaf (commit cf1541b) from the
+tree stage on, on eight threads. Both are in build roots of their own.
+
+=====  ==============================================  ==========  ==================  ========  ==========
+Run    Stage and change                                Setup (ps)  Hold SS / FF (ps)   Overflow  Hold buffers
+=====  ==============================================  ==========  ==================  ========  ==========
+S27    placed                                          +2.3        +11.1 / -           -         -
+S27    clock tree, repair (SRAMs at leaf depth)        +1.1        +18.4 / +5.1        -         5,775
+S27    global route                                    -26.9       -20.5 / -21.8       0         -
+S28    clock tree, repair (SRAMs three levels up)      -2.7        +20.4 / +3.8        -         3,481
+S28    global route                                    -24.0       -24.7 / -26.8       0         -
+=====  ==============================================  ==========  ==================  ========  ==========
+
+Synthesis gave 39,413 cells with the four buffer_valid copies kept. On the
+tree's estimate the SRAMs' clock pins arrive 36 ps before the registers'
+mean at SS in S28 (285.6 against 321.3 ps), and 28 ps after it in S27
+(343.3 against 315.5 ps). S27's detailed route was stopped after its first
+iteration in favour of S28.
+
+S28's detailed route (make slice-route, eight threads) fell from 25,903
+violations after its first iteration to 802 after the fourth, 76 after
+the sixth and 2 after the tenth, and ended at 1 after 4,195 s (S26: 229
+after 7,466 s). The 76 left after the sixth iteration all stood in x 45
+to 55 um, y 100 to 115 um, under the VDD and VSS strap pairs at x
+46.6 and 49.6 um in the logic north of the banks; the last is an M3
+spacing between a signal and VSS at (49.70, 112.30) um.
+
+S28's routed database was filled and streamed (make slice-final
+slice-gds, SLICE_FINAL_SOURCE = 6_3_route) and signed off whole before any
+ECO (signoff run, six threads, out folder build/signoff/ciu_slice_routed;
+runs/ciu_slice_signoff_s28.txt): SIGNOFF FAIL, 23 checks passed. drc (on
+the deck's 52 drawn windows) and lvs failed only for S24's pending rows,
+which were then removed, and record for the cell area (6,590.7 um2
+against S24's 6,740.1). Open:
+
+::
+
+    fail rules/Metal_Spacing/M3: 1 in build/signoff/ciu_slice_routed/routing/violations.txt: VSS and _05614_ at 49.709 112.320 um
+    fail setup/func/SS: -0.085851 ns (at least 0), release_credit$_SDFF_PP0_/QN to grant_slot[7]$_DFF_P_/D; 624 of 15084 endpoints miss, by 9.776 ns in all
+    fail hold/func/FF: -0.028914 ns (at least 0), beat_data[129]$_DFF_P_/QN to u_egress.read_chunk[0]$_DFF_P_/SI; 78 of 15081 endpoints miss, by 0.5202 ns in all
+    fail slew/func/SS: 25 pins over; worst stream_chunk[159]$_DFF_P_/SI 0.5481 ns (at most 0.32), _50338_/B 0.4918 ns (at most 0.32)
+
+crossings, clocks, equiv, bench (16 of 16), coverage, gatesim, mutants,
+power (46.0 mW) and ir passed. Setup at SS gained 11.7 ps on S25's routed
+figure (-97.6 ps) and lost 62 ps between global route and sign-off (S25:
+68 ps). The 624 failing endpoints start at the grant loop's shared terms
+(read from sign-off's parasitics in a session of OpenROAD on the run's
+sta.tcl, not committed): release_credit (162 endpoints, worst -85.9 ps),
+grant_valid through the bank read term (244, -59.0 ps), beat_valid
+(35, -71.9 ps), bank reads (3, -65.6 ps), beat_slot (142, -30.4 ps) and
+link_stream (38, -28.6 ps). The worst path spends 150 ps fanning the
+release term out to the 48 tenants, 536 ps in the eligibility (its first
+gate slowed to 123 ps by the fanned-out slew) and the four find-first
+searches, and 317 ps in the 96-way select of the granted stream's slot
+(three OR4 levels and their wires), after 72 ps of clock-to-output; registering the release term has moved the path's start,
+not its length. The remedy in reach of the RTL is to take the field
+select out of the loop's cycle (register the one-hot pick, select in the
+read stage), which changes the grant register's timing and has not been
+written.

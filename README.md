@@ -13,7 +13,7 @@ transaction layer's notch.
 
 ![Routed top of run T10 (before the stage registers), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice of the fourth pass (S24), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S28 (before its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -33,117 +33,114 @@ made since, each for a report:
 | 693a579 | a stage register per slice on the top's completion and issue paths (latency 9 to 10 cycles) | flat timing of S23 and T10: -380.5 ps into slice 7's completion inputs (runs/flat_timing.rst) |
 | 9dfd51d | the slice's egress credit gates the grant after the tenant search instead of every tenant's eligibility ahead of it; function unchanged | S24's sign-off slack report: -90.2 ps at SS from u_dwrr.egress_credits to refill_request_slot, 245 ps of it in the credit term's buffer chain across the slice |
 | 367fd91 | the slice's bypass entry holds its stream as one line per stream, on the ungated clock; function unchanged | S25's sign-off slack report (routed, before the ECO): -97.6 ps at SS from the bypass stream register through its decode and the tenant search |
-| (this commit) | the slice's release-credit test is a register (release_nonzero, equal to release_credits != 0 in every cycle), and each SRAM bank takes its write data through a copy of buffer_valid of its own (kept apart in synthesis); function unchanged | S25's sign-off slack report after its ECO: -53.5 ps at SS, 148 of 206 failing endpoints from u_dwrr.release_credits through its compare and the tenant search, and -44.6 ps from u_cbuf.buffer_valid through its 512-bit select tree to bank 2 |
+| 8415e47 | the slice's release-credit test is a register (release_nonzero, equal to release_credits != 0 in every cycle), and each SRAM bank takes its write data through a copy of buffer_valid of its own (kept apart in synthesis); function unchanged | S25's sign-off slack report after its ECO: -53.5 ps at SS, 148 of 206 failing endpoints from u_dwrr.release_credits through its compare and the tenant search, and -44.6 ps from u_cbuf.buffer_valid through its 512-bit select tree to bank 2 |
 
 The second changed the plan after its review, so it had one more review
 of its own (doc/design_review.rst, section Stage register per slice).
 
 ## Targets and results
 
-The design is **not signed off**. The last whole sign-off runs are S24 for
-the slice (SIGNOFF FAIL, 21 checks passed, runs/ciu_slice_signoff.txt; its
-one failed check is a pending row left for a miss that S24 no longer has)
-and T10 for the top (SIGNOFF OPEN, runs/ciu_top_signoff.txt), which
-predates the stage registers and the new grid. The top of the current RTL
-(T13) has been placed, given its trees and routed (2,480 router violations
-left, runs/top_route.rst); it has not been filled or signed off. The fifth
-pass (S25, S26, T14, T15) was built from synthesis on a new machine: S25
-(commit 9dfd51d's slice RTL) was routed and its timing signed off before
-the ECO (setup -97.6 ps, hold -14.0 ps at FF, 15 router violations) and
-after it (setup -53.5 ps on 206 endpoints, hold -0.2 ps at FF on one, 13
-slew pins, no clock pin over its slew limit, 1 router violation; timing
-checks alone, runs/slice_route.rst); S26 (commit 367fd91's
-RTL) and T15 (the tree stage's sink balance of commit 246b8d3) reached
-global route (S26 -35.9 ps; T15 -143.5 ps, 796 overflowing tracks at the
-L's inner corner, its worst path the far-slice reset of review case P3).
-No whole sign-off run has been made on the current RTL of either level.
-Figures name the run that made them: S24 is of commit
-36a71b7's RTL with the flow of commit 28e1b23, T11 to T13 of commit
-693a579's RTL with the flows of commits 94a319a to 3169cf1 and the grid of
-commit 20d811d, and the run table is [runs/index.rst](runs/index.rst).
-Figures before sign-off rest on estimated or the kit's extracted parasitics
-and on typical-only SRAM views derated by 10%, so they are estimates.
+The design is **not signed off**. The figures below come from the sign-off
+command unless a row says otherwise, and name their run; the run table is
+[runs/index.rst](runs/index.rst). The sixth pass (this README's commit
+range 8415e47 to the last commit) made:
+
+- S28, the slice of commit 8415e47's RTL with the flow of commit cf1541b
+  (SRAMs clocked three tree levels above the register leaves): routed with
+  1 router violation, and signed off whole before its ECO (runs/
+  slice_route.rst, runs/ciu_slice_signoff.txt): setup -85.9 ps at SS (624
+  endpoints), hold -28.9 ps at FF, 25 slew pins; its ECO on sign-off's
+  parasitics is recorded there too.
+- T15, the top of commit 693a579's RTL on S25's clock-tree views: routed
+  with 1,342 router violations (1,252 at the L's inner corner) and signed
+  off for timing alone (runs/top_route.rst): setup -279.8 ps (the far-slice
+  reset of review case P3), hold -52.1 ps at SS and -60.3 ps at FF, clock
+  slew and port skew within their limits, 1,003 slew pins.
+
+Older rows name their runs: S24 is of commit 36a71b7's RTL with the flow
+of commit 28e1b23, T10 of commit 3c0c685's, T13 of commit 693a579's RTL
+with the flows of commits 94a319a to 3169cf1. Figures before sign-off rest
+on estimated or the kit's extracted parasitics and on typical-only SRAM
+views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S24 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S24 |
-| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S24 |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S24 |
-| Line and branch coverage, slice | 90% each | passes (3 of 3 items) | slice sign-off, S24 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 100% and 90% (85% by the design's own bench) | slice sign-off, S24 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20, three survivors | runs/mutants.rst |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S28 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S28 |
+| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S28 |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S28 |
+| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.2% by the design's own bench) | slice sign-off, S28 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 100% and 85% by the design's own bench, two survivors | slice sign-off, S28 |
+| Mutants caught, top | 85% of 30, 70% of 20 | bars met, four survivors (commit 8415e47's RTL) | runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | top sign-off, T10 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,789 synthesized | slice sign-off, S24 |
-| Slice outline | die area at most 24,200 um2 | 24,077 um2 | slice sign-off, S24 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,407 synthesized | slice sign-off, S28 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 | slice sign-off, S28 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.3 ps placed, -51.8 ps at global route; **-90.2 ps at sign-off** (S24, no ECO; S23 -154.5 ps) | runs/slice_route.rst |
-| Slice hold | met | **-32.4 ps at FF, -24.0 ps at TT** (S24 sign-off, no ECO) | runs/ciu_slice_signoff.txt |
-| Slice clock slew at TT | at most 60 ps | **69.4 ps**, 1 of 7,141 clock pins (S24 sign-off) | runs/ciu_slice_signoff.txt |
-| Slice routing, DRC, LVS | clean | **8 router violations, 2 DRC markers, 6 shorts** at one spot in bank 1's column (S24; S23: 442, 32, 26) | runs/ciu_slice_signoff.txt |
-| Slice power | - | 45.8 mW (S24 sign-off) | runs/ciu_slice_signoff.txt |
-| Top setup, SS | as the slice | +1.7 ps placed (T11), -91.8 ps at global route, -68.3 ps routed on the kit's extraction (T13); **-252.0 ps at sign-off** (T10, before the stages) | runs/top_route.rst |
-| Top hold | met | **-157.0 ps at SS**, -69.8 ps at FF; output hold -85.3 ps at SS (T10 sign-off); -45.7 ps at FF at global route (T13) | runs/ciu_top_signoff.txt |
-| Top clock slew at TT | at most 60 ps | **106.9 ps**, 14 of 4,577 clock pins (T10 sign-off) | runs/ciu_top_signoff.txt |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +2.3 ps placed, -24.0 ps at global route; **-85.9 ps at sign-off** (S28 routed, no ECO, 624 endpoints; S25 -97.6 ps) | runs/slice_route.rst |
+| Slice hold | met | **-28.9 ps at FF, -18.6 ps at TT, -19.1 ps at SS** (S28 sign-off, no ECO) | runs/ciu_slice_signoff_s28.txt |
+| Slice clock slew at TT | at most 60 ps | passes (S28 sign-off; S24: 69.4 ps on 1 pin) | runs/ciu_slice_signoff_s28.txt |
+| Slice routing, DRC, LVS | clean | **1 router violation** under the north band's strap pair; DRC (52 windows) and LVS pass (S28; S26 229, S25 15 router violations) | runs/ciu_slice_signoff_s28.txt |
+| Slice power | - | 46.0 mW (S28 sign-off) | runs/ciu_slice_signoff_s28.txt |
+| Top setup, SS | as the slice | **-279.8 ps at sign-off** (T15 routed, no ECO, timing checks alone: the far-slice reset of review case P3); -143.5 ps at global route | runs/top_route.rst |
+| Top hold | met | **-52.1 ps at SS, -60.3 ps at FF** (T15 sign-off, timing checks alone; T10: -157.0 ps at SS) | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | 54.7 ps, passes (T15 sign-off; T10: 106.9 ps) | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T13 at global route, trees on M6 and M7: core_clk 120.1 ps (limit 58.8), ring_clk 211.0 ps (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 693a579 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10, before the stages; not run since) | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S24 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off); new grid 0.56% and 0.61% estimated by OpenROAD on T10's tree database | runs/top_grid.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S28 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off); new grid 0.56% and 0.61% estimated by OpenROAD on T10's tree database | runs/top_grid.rst |
 
 ## Status
 
 Closed:
 - RTL of both levels at full size, with all 48 SRAMs behind wrappers, clock
-  gates with test enable, scan ports and synchronous resets, and the two
+  gates with test enable, scan ports and synchronous resets, and the five
   changes after the freeze listed above.
 - The self-checking testbench (16 runs on both levels), with line and
   branch coverage and mutant checks in CI (make ci); the weight table's
   every answer class on every slice, and an assertion that scan stays off
-  in func.
+  in func. The slice's two duplicated registers assert that they equal what
+  they stand for, under random inputs and in every bench run
+  (make check-invariants, with its fault test).
 - Murphi models of the tag protocol and the slice pipeline (make model),
   the Python reference model and its tests.
 - Scan chains stitched by location on both levels, with a shift simulation
   of every chain (make check-scan-slice, check-scan-top) and a four-state
   reset simulation (make check-xprop).
 - The slice's crossings: the weight table's read registers load on the
-  synchronized request, and S24's crossings check passes.
-- The slice's congestion: chunk k's pins, input register, write buffer and
-  select stand beside bank k's write-data pins (S24), and the detailed
-  route fell from 442 violations to 8.
+  synchronized request (crossings check passes, S24).
+- The slice's routing: with the SRAMs clocked ahead of the registers the
+  hold buffers beside the banks fell from 5,775 to 3,481 and S28's
+  detailed route ended at 1 violation (S26: 229); S28's LVS passes.
+- The top's clock trees: T15's clock slew (54.7 ps at TT) and port skew
+  (within 51.1 ps) pass at sign-off.
 - The top's long leg in the RTL and placement: a stage register per slice,
-  placed beside its slice (T13 at global route: no overflow, no path into a
-  stage among the failing ones).
-- The top's grid sized from its current, and the M6 width markers confirmed
-  as the via stacks' pads and removed (runs/top_grid.rst; estimate only).
+  placed beside its slice.
 - make signoff, make views and make plan-tables; the integration notes and
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice: 8 router violations, 2 DRC markers and 6 shorts where bank 1's
-  column of chunk registers meets a supply strap; setup -90.2 ps (a buffer
-  chain across the slice in the grant loop) and hold -32.4 ps at sign-off,
-  16 slew misses, one clock pin at 69.4 ps. The ECO on sign-off's
-  parasitics ran to the end after three fixes to the script: timed at
-  sign-off, it repaired hold to -12.4 ps (6 pins) but lost setup to -130.3
-  ps, because it routed every wire again (runs/slice_route.rst).
-- Top: the detailed route of T13 ended at 2,480 violations, 2,336 of them
-  at the mouths of the column's channels, where slices 4 to 6's stages were
-  packed, and 141 at the inner corner of the L; they now spread beside the whole slice, which has not been
-  routed. On the kit's extraction T13 reads setup -68.3 ps and hold -149.0
-  ps at SS (T10: -151.1 and -276.2), with every clock pin's slew under 35
-  ps; the clock ECO step, run alone on T13, brought ring_clk's slices
-  within 16.5 ps but cannot help the column's late core_clk pins, and the
-  top's own core_clk registers spread over 353 ps. The top has not been
-  signed off on the current RTL, so its sign-off figures are T10's.
-- Flat timing, budgets and skew have not run on the current RTL; the
-  review of the stage change lists rel_credit, core_rst and the outbound
-  pulses of the far slices as misses that the stage does not fix
-  (doc/design_review.rst, P3).
+- Slice setup: S28 routed reads -85.9 ps at SS, from the grant loop's
+  shared eligibility terms (the slice's release_credit register, 162
+  endpoints; grant_valid, 244; beat_valid, 35) through the tenant search
+  and the 96-way field select, about 1.2 ns of logic and wire at SS. The
+  ECO's sizing recovers part of it (runs/slice_route.rst); closing it needs
+  the field select out of the loop's cycle, which has not been written.
+- Slice hold (-28.9 ps at FF routed, scan inputs and the egress read
+  register), slew (25 pins, worst 548 ps at a scan input), and the one
+  router violation under the north band's strap pair: the ECO's figures are
+  in runs/slice_route.rst.
+- Top: the detailed route of T15 left 1,342 violations, 1,252 of them at
+  the L's inner corner, where every bit of the south trunk turns; a
+  keep-out there made its trial route worse (T16). Setup -279.8 ps is the
+  far-slice reset (review case P3, no RTL change yet); hold -52.1 ps at SS
+  and -60.3 ps at FF and 1,003 slew pins wait for a top ECO, which has not
+  run. IR, drc and lvs of the top have not run on the current RTL.
+- Flat timing, budgets and skew have not run on the current RTL.
 - Mutant survivors: the slice's egress flag reset (caught by the four-state
-  check, not by the bench, because the specification leaves the flag
-  undefined without a chunk), the weight table's new read enable (believed
-  equivalent), and three at the top (runs/mutants.rst).
+  check, not by the bench), the weight table's read enable (believed
+  equivalent), and four at the top, one of them a stream turn that no
+  bench run reads (runs/mutants.rst).
 - The known weakness of a very short core reset during a ring access
   (doc/design_review.rst, case C4), and the requester rule for a tag
   reissued in the cycle of its old completion.
