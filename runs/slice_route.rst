@@ -515,3 +515,20 @@ not its length. The remedy in reach of the RTL is to take the field
 select out of the loop's cycle (register the one-hot pick, select in the
 read stage), which changes the grant register's timing and has not been
 written.
+
+S28's ECO on sign-off's parasitics (make slice-eco, eight threads, with
+SLICE_ECO_SPEF_DIR naming the routed run's parasitics, commit cf1541b's
+eco.tcl with its 10% slew margin): setup repair by sizing and pin swaps
+took its own estimate from -85.9 ps to 0.0 ps; 1,223 hold buffers went in
+over four rounds (4 pins left for lack of setup slack); the 7 cells
+around the route's one violation were padded; 2,791 nets changed, and the
+wires of 18,933 nets (changed nets, moved cells' and those of the 14,738
+cells within 1 um of the 1,525 new, moved or resized cells) were routed
+again. The detailed route fell from 34,085 violations to 42 after its
+eighth iteration, where it stood for two, and ended at 0 after 4,443 s.
+The stage's own figures after the route repeat the pre-route ones
+(parasitics not replaced) and are no routed figure. The ECO's database
+has not been filled, streamed or signed off; a later make of the stage's
+final with the ECO source rebuilt its stamp without the SPEF files and
+started the ECO again, which was stopped, so its log and summary in the
+build folder are no longer the run's.
