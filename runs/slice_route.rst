@@ -532,3 +532,32 @@ has not been filled, streamed or signed off; a later make of the stage's
 final with the ECO source rebuilt its stamp without the SPEF files and
 started the ECO again, which was stopped, so its log and summary in the
 build folder are no longer the run's.
+
+The ECO's database was then filled and streamed (make slice-final
+slice-gds, SLICE_FINAL_SOURCE = 6_4_eco; 4,260 lines of its netlist name
+the ECO's hold buffers) and signed off for its timing, routing and lvs
+(signoff run --only corners,parasitics,slack,clocks,electrical,routing,lvs,
+twelve threads, out folder build/signoff/ciu_slice_eco); drc, ir and the
+function checks were not run on it.
+
+::
+
+    fail setup/func/SS: -0.044048 ns (at least 0), u_cbuf.g_bank[3].buffer_valid_copy$_DFF_P_/QN to refill_request$_SDFF_PP0_/D; 176 of 15084 endpoints miss, by 1.947 ns in all
+
+=====================================  ==============  ==============
+Sign-off figure                        S28, no ECO     S28 with ECO
+=====================================  ==============  ==============
+setup WNS, SS                          -85.9 ps        -44.0 ps
+setup endpoints missing                624             176
+hold WNS, FF                           -28.9 ps (78)   met
+slew pins over 320 ps, SS              25, worst 548   none
+router violations (routing check)      1               0
+lvs                                    passes          passes
+=====================================  ==============  ==============
+
+Hold and slew now pass at every corner, and the route is clean; the
+electrical and routing checks failed only for their pending rows, which
+were removed, and the clocks check passes. Setup still misses by 44.0 ps
+on 176 endpoints: the worst path now starts at bank 3's buffer_valid copy
+and runs through 29 gates and buffers to refill_request (1.03 ns from the
+register's output); it was not traced gate by gate to the RTL.

@@ -49,8 +49,10 @@ range 8415e47 to the last commit) made:
   (SRAMs clocked three tree levels above the register leaves): routed with
   1 router violation, and signed off whole before its ECO (runs/
   slice_route.rst, runs/ciu_slice_signoff.txt): setup -85.9 ps at SS (624
-  endpoints), hold -28.9 ps at FF, 25 slew pins; its ECO on sign-off's
-  parasitics is recorded there too.
+  endpoints), hold -28.9 ps at FF, 25 slew pins. Its ECO on sign-off's
+  parasitics, timed at sign-off with routing, lvs and clocks: setup -44.0
+  ps (176 endpoints), hold met, no slew miss, 0 router violations, lvs and
+  clocks pass; drc, ir and the function checks were not run on it.
 - T15, the top of commit 693a579's RTL on S25's clock-tree views: routed
   with 1,342 router violations (1,252 at the L's inner corner) and signed
   off for timing alone (runs/top_route.rst): setup -279.8 ps (the far-slice
@@ -76,10 +78,10 @@ views derated by 10%, so they are estimates.
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,407 synthesized | slice sign-off, S28 |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 | slice sign-off, S28 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +2.3 ps placed, -24.0 ps at global route; **-85.9 ps at sign-off** (S28 routed, no ECO, 624 endpoints; S25 -97.6 ps) | runs/slice_route.rst |
-| Slice hold | met | **-28.9 ps at FF, -18.6 ps at TT, -19.1 ps at SS** (S28 sign-off, no ECO) | runs/ciu_slice_signoff_s28.txt |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +2.3 ps placed, -24.0 ps at global route; -85.9 ps at sign-off routed; **-44.0 ps after the ECO** (S28, 176 endpoints) | runs/slice_route.rst |
+| Slice hold | met | met at every corner after the ECO (S28; -28.9 ps at FF before it) | runs/slice_route.rst |
 | Slice clock slew at TT | at most 60 ps | passes (S28 sign-off; S24: 69.4 ps on 1 pin) | runs/ciu_slice_signoff_s28.txt |
-| Slice routing, DRC, LVS | clean | **1 router violation** under the north band's strap pair; DRC (52 windows) and LVS pass (S28; S26 229, S25 15 router violations) | runs/ciu_slice_signoff_s28.txt |
+| Slice routing, DRC, LVS | clean | routing and LVS pass after the ECO (S28, 0 router violations); DRC passed on the routed database before the ECO (52 windows) and has not run on the ECO's | runs/slice_route.rst |
 | Slice power | - | 46.0 mW (S28 sign-off) | runs/ciu_slice_signoff_s28.txt |
 | Top setup, SS | as the slice | **-279.8 ps at sign-off** (T15 routed, no ECO, timing checks alone: the far-slice reset of review case P3); -143.5 ps at global route | runs/top_route.rst |
 | Top hold | met | **-52.1 ps at SS, -60.3 ps at FF** (T15 sign-off, timing checks alone; T10: -157.0 ps at SS) | runs/top_route.rst |
@@ -120,16 +122,15 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: S28 routed reads -85.9 ps at SS, from the grant loop's
+- Slice setup: S28 routed reads -85.9 ps at SS and -44.0 ps after its ECO, from the grant loop's
   shared eligibility terms (the slice's release_credit register, 162
   endpoints; grant_valid, 244; beat_valid, 35) through the tenant search
   and the 96-way field select, about 1.2 ns of logic and wire at SS. The
-  ECO's sizing recovers part of it (runs/slice_route.rst); closing it needs
+  ECO's sizing recovers half of it (runs/slice_route.rst); closing it needs
   the field select out of the loop's cycle, which has not been written.
-- Slice hold (-28.9 ps at FF routed, scan inputs and the egress read
-  register), slew (25 pins, worst 548 ps at a scan input), and the one
-  router violation under the north band's strap pair: the ECO's figures are
-  in runs/slice_route.rst.
+- The slice's ECO database (S28): hold, slew, routing, lvs and clocks pass
+  at sign-off; setup -44.0 ps remains, and drc, ir and the function checks
+  have not been run on it, so no whole sign-off run of it exists.
 - Top: the detailed route of T15 left 1,342 violations, 1,252 of them at
   the L's inner corner, where every bit of the south trunk turns; a
   keep-out there made its trial route worse (T16). Setup -279.8 ps is the
