@@ -50,7 +50,11 @@ make_level slice slice-route
 make_level SLICE_FINAL_SOURCE=6_3_route slice-final slice-gds
 make_level ABSTRACT_SOURCE=6_final slice-abstract
 judge ciu_slice "$OUT/ciu_slice_routed" --only corners,parasitics,slack
-make_level SLICE_ECO_SPEF_DIR="$OUT/ciu_slice_routed/parasitics" slice-eco
+# Every later make names the same parasitics: the ECO's stamp counts their
+# sums, and a make without them would rewrite the stamp and run the ECO
+# again on the kit's extraction.
+export SLICE_ECO_SPEF_DIR="$OUT/ciu_slice_routed/parasitics"
+make_level slice-eco
 make_level SLICE_FINAL_SOURCE=6_4_eco slice-final slice-gds
 make_level ABSTRACT_SOURCE=6_final slice-abstract
 judge ciu_slice "$OUT/ciu_slice" --record
@@ -61,7 +65,8 @@ judge ciu_slice "$OUT/ciu_slice" --record
 make_level top-route
 make_level TOP_FINAL_SOURCE=6_3_route top-final top-gds
 judge ciu_top "$OUT/ciu_top_routed" --only corners,parasitics,slack,clocks
-make_level TOP_ECO_SPEF_DIR="$OUT/ciu_top_routed/parasitics" top-eco
+export TOP_ECO_SPEF_DIR="$OUT/ciu_top_routed/parasitics"
+make_level top-eco
 make_level TOP_FINAL_SOURCE=6_4_eco top-final top-gds
 judge ciu_top "$OUT/ciu_top" --record
 
