@@ -310,15 +310,21 @@ through the change, each with its severity, fix, cover and status.
        220.1, iss_credit 193.9, iss_drop 122.2, rel_slot 49.9). The change
        leaves all of them.
      - serious
-     - None yet. A register on rel_credit or iss_credit lengthens that
-       credit loop (see P4, and the eight release credits behind the 100%
-       drain). A register on core_rst moves every slice reset edge of Ports
-       and Registers, section 7, by one, and the top's logic that takes
-       slice pulses must then stay in reset a cycle longer.
-     - no test yet; check-budgets in all eight contexts; for a credit
-       register +test=workload (egr_chunk_pct) and +test=bursts, for a reset
-       register +test=core_reset
-     - open
+     - core_rst: each slice now takes its reset from a stage register of
+       its own (g_stage[k].reset_stage in ciu_top), which the placement
+       script puts beside the slice's pins with the beat stage; sign-off of
+       run T15 read -279.8 ps at SS from the synchronizer at the elbow to
+       slice 7's core_rst. Every slice reset edge of Ports and Registers,
+       section 7, moves by one, the top's logic that takes slice pulses
+       stays in reset two cycles longer than the top (to R+3), and the
+       ready ports rise one cycle later. rel_credit, iss_credit and the
+       outbound pulses are unchanged: a register there lengthens a credit
+       loop (see P4).
+     - +test=core_reset and the whole bench on the changed top; the
+       four-state reset simulation (make check-xprop); check-budgets in all
+       eight contexts not yet run on it
+     - core_rst changed, not yet measured at sign-off; credits and
+       outbound pulses open
    * - P4
      - The issue credit loop is one cycle longer. A credit taken at edge 2
        now returns to its count seven cycles later (FIFO entry at edge 6,

@@ -120,8 +120,9 @@ insertion delay cancels and only the balance error remains.
 ========
 
 core_rst_n and ring_rst_n are asynchronous, active-low inputs, beside their
-clocks. Each must stay low for at least three rising edges of its own clock,
-and its clock must run while it is low, because every flop has a synchronous
+clocks. core_rst_n must stay low for at least four rising edges of core_clk
+and ring_rst_n for at least three of ring_clk, and each clock must run while
+its reset is low, because every flop has a synchronous
 reset (no ASAP7 scan flop has an asynchronous one). The top synchronizes each
 pin with two flops without reset (ciu_reset_sync). The pins are timed by a
 set_max_delay of one period of their clock, with no hold check. At power-up
@@ -137,9 +138,9 @@ consumers and the ring master must know.
 --------------------
 
 The top's core logic is in reset from edge F+2 to R+1, each slice's from
-F+3 to R+2 (one register stage more), and the top's logic that takes slice
-pulses (release merge, issue credits, counters and the top's ring node) from
-F+2 to R+2. The state cleared and kept is listed below.
+F+4 to R+3 (two register stages more: one beside the slice in the top, one
+in the slice), and the top's logic that takes slice pulses (release merge,
+issue credits, counters and the top's ring node) from F+2 to R+3. The state cleared and kept is listed below.
 
 =============================== ==================================================
 State                           After a core reset
@@ -150,7 +151,7 @@ slot flags (issued, arrived)    cleared, so every tag is free
 stream state (head, next,       cleared, every stream empty
 chunk index, ready)
 write buffer, bypass register,  cleared, egr_valid 0 from the cycle after
-egress FIFO, output register    edge F+3
+egress FIFO, output register    edge F+4
 deficits, stream turn, grant    cleared, tenant 0 first and stream 0 preferred
 pointer
 weights                         field 3 (weight 4) in every tenant
@@ -166,8 +167,8 @@ ring master, ring sides         kept, the ring keeps running
 =============================== ==================================================
 
 cpl_ready and iss_ready are 0 from the cycle after edge F+1 and return to 1
-in the cycle after edge R+4, so the first transfer after the reset is at
-edge R+5. A chunk transferred on an egress port by edge F+3 is a correct
+in the cycle after edge R+5, so the first transfer after the reset is at
+edge R+6. A chunk transferred on an egress port by edge F+4 is a correct
 chunk of its stream. A slot whose last chunk has not left by then is cut
 short without egr_last, and its tag is not released.
 

@@ -285,8 +285,8 @@ The requester keeps the rules below.
 6. On the ring, the system waits for each response before the next request.
    It treats an access answered with error = 1 as one that may or may not
    have been performed, and repeats it.
-7. core_rst_n and ring_rst_n stay low for at least three rising edges of
-   their own clock.
+7. core_rst_n stays low for at least four rising edges of core_clk, and
+   ring_rst_n for at least three of ring_clk.
 
 The outcome of a beat or record that breaks rules 1 to 4 is given in
 section 8.2.
@@ -298,9 +298,11 @@ section 8.2.
 Each clock domain can be reset while the other runs. Edge F is the first edge
 of the domain's clock at which its synchronizer samples the reset pin low,
 and edge R the first at which it samples it high again. The top's logic is in
-reset at edges F+2 to R+1, and each slice's at edges F+3 to R+2. The top's
-logic that takes slice pulses (release merge, issue credits, counters and the
-top's ring node) is in reset at edges F+2 to R+2. The synchronized reset also
+reset at edges F+2 to R+1, and each slice's at edges F+4 to R+3: the slice
+takes core_rst from a stage register beside it and registers it again in its
+own reset stage. The top's logic that takes slice pulses (release merge, issue
+credits, counters and the top's ring node) is in reset at edges F+2 to R+3.
+The synchronized reset also
 cuts cpl_ready, iss_ready and ring_in_ready directly, so no transfer is taken
 at edge F+2.
 
@@ -312,30 +314,30 @@ The core ports behave as below during and after a core reset.
 =================== ================================= ===================================
 Port                During the reset                  After the reset
 =================== ================================= ===================================
-cpl_ready           0 from the cycle after edge F+1   1 from the cycle after edge R+4,
-                                                      first transfer at edge R+5
-iss_ready           0 from the cycle after edge F+1   1 from the cycle after edge R+4,
-                                                      first transfer at edge R+5
+cpl_ready           0 from the cycle after edge F+1   1 from the cycle after edge R+5,
+                                                      first transfer at edge R+6
+iss_ready           0 from the cycle after edge F+1   1 from the cycle after edge R+5,
+                                                      first transfer at edge R+6
 rel_valid           0 from the cycle after edge F+2   0 until a slot is released
-egr_valid[k]        0 from the cycle after edge F+3   0 until a chunk is granted
-cpl_valid,          ignored from edge F+2             sampled at edge R+5 and later
+egr_valid[k]        0 from the cycle after edge F+4   0 until a chunk is granted
+cpl_valid,          ignored from edge F+2             sampled at edge R+6 and later
 iss_valid
-egr_ready           ignored from edge F+3             used again from edge R+3
+egr_ready           ignored from edge F+4             used again from edge R+4
 ring ports          unaffected                        unaffected
 =================== ================================= ===================================
 
 Beats and records that were accepted by edge F+1 and not yet sent are
 discarded by the reset, and every tag is free after it. A chunk transferred on
-an egress port by edge F+3 is a correct chunk of its stream. After the reset
+an egress port by edge F+4 is a correct chunk of its stream. After the reset
 every counter reads 0, every weight field 3 and every credit count is full.
 
 A ring access to a node whose core side is in reset is answered with
 error = 1. The node sees the reset through its core-ready level, which falls
-at edge F+2 in the top (F+3 in a slice) and reaches the ring side within three
+at edge F+2 in the top (F+4 in a slice) and reaches the ring side within three
 ring_clk edges. After the reset it rises at the first core edge out of reset
 at which the node's request is low, and again reaches the ring side within
 three ring_clk edges. An access that reaches its node four or more ring_clk
-cycles after edge R+3 is served normally. ring_in_ready keeps its normal
+cycles after edge R+4 is served normally. ring_in_ready keeps its normal
 behaviour throughout, so an access offered in the first cycle after the reset
 is accepted and answered, with error = 1 when it reaches its node too early.
 An access in progress at edge F+2 receives either its normal response or

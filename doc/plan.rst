@@ -88,15 +88,18 @@ Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF (0.77 V,
 0 C), with 35 ps setup and 8 ps hold uncertainty. In the func mode scan_mode
 and scan_en are 0. In the shift mode both are 1 and both clocks run at 10 ns.
 
-core_rst_n and ring_rst_n are asynchronous, active-low inputs, and each must
-stay low for at least three rising edges of its own clock. The top
-synchronizes each with ciu_reset_sync (two flops without reset), so the
-internal reset starts two edges after the pin is first sampled low. Flops
-have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
-Each slice registers both resets once more, so slice outputs fall at the
-second edge after core_rst rises. Top logic that takes slice pulses is reset
-by core_rst or its copy one cycle later, so it ignores stale pulses from a
-slice not yet in reset.
+core_rst_n and ring_rst_n are asynchronous, active-low inputs. core_rst_n
+must stay low for at least four rising edges of core_clk, and ring_rst_n for
+at least three of ring_clk. The top synchronizes each with ciu_reset_sync
+(two flops without reset), so the internal reset starts two edges after the
+pin is first sampled low. Flops have synchronous resets, because no ASAP7
+scan flop has an asynchronous one. Each slice takes core_rst from a stage
+register beside it (g_stage[k]) and registers both resets once more, so
+slice outputs fall at the third edge after core_rst rises (the second for
+ring_rst). The fourth edge of core_rst_n low makes the slices' outputs known
+by the first edge that samples the pin high. Top logic that takes slice
+pulses is reset by core_rst or its copies one and two cycles later, so it
+ignores stale pulses from a slice not yet in reset.
 
 cpl_ready, iss_ready and ring_in_ready are also cut by the synchronized reset
 of their domain, so no transfer is taken in the first reset cycle, and

@@ -106,7 +106,7 @@ def simulate(arguments, sources, out, say):
                                         unknown=int(match.group(4)), first=int(match.group(5)))
             continue
         match = re.fullmatch(r"XPROP SUMMARY (\S+) outputs (\d+) failing (\d+) "
-                             r"reset_edges (\d+) core_cycles (\d+) ring_cycles (\d+)", line)
+                             r"reset_edges (\d+) (\d+) core_cycles (\d+) ring_cycles (\d+)", line)
         if match:
             summary = match
         elif line.startswith("XPROP"):
@@ -121,8 +121,9 @@ def simulate(arguments, sources, out, say):
 
     say(f"rtl       {len(sources)} files, memories from {' '.join(arguments.models)}, "
         f"clock gates from the kit's models ({', '.join(sorted(masters))})")
-    say(f"run       reset for {summary.group(4)} edges of each clock from power-up, then {summary.group(5)} core "
-        f"and {summary.group(6)} ring cycles idle; compile {compiled:.0f} s, simulation {simulated:.0f} s")
+    say(f"run       reset for {summary.group(4)} core and {summary.group(5)} ring edges from power-up, then "
+        f"{summary.group(6)} core and {summary.group(7)} ring cycles idle; compile {compiled:.0f} s, "
+        f"simulation {simulated:.0f} s")
     say()
     say(f"{'output':<16} {'clock':<6} {'samples':>7} {'X/Z':>6} {'first':>6}  result")
     for name in expected:

@@ -250,8 +250,8 @@ module xprop_slice_tb;
         failing = failing + 1;
       end
     end
-    $display("XPROP SUMMARY ciu_slice outputs %0d failing %0d reset_edges %0d core_cycles %0d ring_cycles %0d",
-             CONTROLS, failing, RESET_EDGES, core_cycle, ring_cycle);
+    $display("XPROP SUMMARY ciu_slice outputs %0d failing %0d reset_edges %0d %0d core_cycles %0d ring_cycles %0d",
+             CONTROLS, failing, RESET_EDGES, RESET_EDGES, core_cycle, ring_cycle);
     $finish;
   end
 

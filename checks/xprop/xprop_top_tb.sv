@@ -9,8 +9,9 @@ module xprop_top_tb;
   localparam int CORE_HALF   = 588;
   localparam int RING_HALF   = 2500;
   localparam int RING_OFFSET = 1700;
-  // Shortest reset that the specification allows, in edges of each clock
-  localparam int RESET_EDGES = 3;
+  // Shortest resets that the specification allows, in edges of each clock
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int RING_RESET_EDGES = 3;
   localparam int RUN_CYCLES  = 400;
 
   // --------------------------------------------------------------------------
@@ -85,8 +86,8 @@ module xprop_top_tb;
   // Clocks and resets
   // --------------------------------------------------------------------------
   // Both resets are low from power-up, and each is released after exactly
-  // RESET_EDGES rising edges of its own clock. Outputs are checked from the
-  // first edge that samples the reset pin high (edge R).
+  // its shortest count of rising edges of its own clock. Outputs are checked
+  // from the first edge that samples the reset pin high (edge R).
 
   logic core_checked;
   logic ring_checked;
@@ -107,7 +108,7 @@ module xprop_top_tb;
   initial begin
     core_rst_n = 1'b0;
     core_checked = 1'b0;
-    repeat (RESET_EDGES) @(posedge core_clk);
+    repeat (CORE_RESET_EDGES) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     @(posedge core_clk);
@@ -117,7 +118,7 @@ module xprop_top_tb;
   initial begin
     ring_rst_n = 1'b0;
     ring_checked = 1'b0;
-    repeat (RESET_EDGES) @(posedge ring_clk);
+    repeat (RING_RESET_EDGES) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(posedge ring_clk);
@@ -233,8 +234,8 @@ module xprop_top_tb;
         failing = failing + 1;
       end
     end
-    $display("XPROP SUMMARY ciu_top outputs %0d failing %0d reset_edges %0d core_cycles %0d ring_cycles %0d",
-             CONTROLS, failing, RESET_EDGES, core_cycle, ring_cycle);
+    $display("XPROP SUMMARY ciu_top outputs %0d failing %0d reset_edges %0d %0d core_cycles %0d ring_cycles %0d",
+             CONTROLS, failing, CORE_RESET_EDGES, RING_RESET_EDGES, core_cycle, ring_cycle);
     $finish;
   end
 

@@ -54,8 +54,9 @@ module ciu_top (
   logic       core_rst;
   logic       ring_rst;
   logic       core_rst_late;
+  logic       core_rst_later;
   logic       slice_side_reset;
-  logic [1:0] reset_delay;
+  logic [2:0] reset_delay;
   logic       ready_enable;
 
   ciu_reset_sync u_core_reset_sync (
@@ -70,20 +71,24 @@ module ciu_top (
     .reset         (ring_rst)
   );
 
-  // Logic that takes slice pulses stays in reset for one more cycle, as long
-  // as each slice's own reset stage, so no pulse from before a slice's reset
-  // is taken. The ready ports stay low until every slice has left reset.
+  // Each slice takes its reset from a stage register beside it (g_stage[k]
+  // below) and registers it again in its own reset stage, so a slice enters
+  // and leaves reset two cycles after core_rst. Logic that takes slice
+  // pulses stays in reset for those two more cycles, so no pulse from before
+  // a slice's reset is taken. The ready ports stay low until every slice has
+  // left reset.
   always_ff @(posedge core_clk) begin
-    core_rst_late <= core_rst;
+    core_rst_late  <= core_rst;
+    core_rst_later <= core_rst_late;
     if (core_rst) begin
-      reset_delay <= 2'd0;
+      reset_delay <= 3'd0;
     end else begin
-      reset_delay <= {reset_delay[0], 1'b1};
+      reset_delay <= {reset_delay[1:0], 1'b1};
     end
   end
 
-  assign slice_side_reset = core_rst | core_rst_late;
-  assign ready_enable     = reset_delay[1];
+  assign slice_side_reset = core_rst | core_rst_late | core_rst_later;
+  assign ready_enable     = reset_delay[2];
 
   // --------------------------------------------------------------------------
   // Completion and issue paths
@@ -167,10 +172,20 @@ module ciu_top (
 
     logic         record_valid;
     logic         record_clock;
+
+    // The slice's reset, registered beside the slice like its beats: from
+    // the synchronizer at the elbow, one cycle did not reach slice 7's
+    // core_rst pin (sign-off of run T15: -279.8 ps at SS, review case P3).
+    // The eight copies are equal, so keep stops synthesis merging them.
+    (* keep *) logic reset_stage;
     logic [7:0]   record_slot;
     logic [6:0]   record_tenant;
     logic         record_stream;
     logic [5:0]   record_length;
+
+    always_ff @(posedge core_clk) begin
+      reset_stage <= core_rst;
+    end
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
@@ -330,7 +345,7 @@ module ciu_top (
   ciu_slice u_slice0 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[0].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[0].beat_valid),
     .cpl_slot       (g_stage[0].beat_slot),
@@ -368,7 +383,7 @@ module ciu_top (
   ciu_slice u_slice1 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[1].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[1].beat_valid),
     .cpl_slot       (g_stage[1].beat_slot),
@@ -406,7 +421,7 @@ module ciu_top (
   ciu_slice u_slice2 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[2].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[2].beat_valid),
     .cpl_slot       (g_stage[2].beat_slot),
@@ -444,7 +459,7 @@ module ciu_top (
   ciu_slice u_slice3 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[3].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[3].beat_valid),
     .cpl_slot       (g_stage[3].beat_slot),
@@ -482,7 +497,7 @@ module ciu_top (
   ciu_slice u_slice4 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[4].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[4].beat_valid),
     .cpl_slot       (g_stage[4].beat_slot),
@@ -520,7 +535,7 @@ module ciu_top (
   ciu_slice u_slice5 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[5].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[5].beat_valid),
     .cpl_slot       (g_stage[5].beat_slot),
@@ -558,7 +573,7 @@ module ciu_top (
   ciu_slice u_slice6 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[6].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[6].beat_valid),
     .cpl_slot       (g_stage[6].beat_slot),
@@ -596,7 +611,7 @@ module ciu_top (
   ciu_slice u_slice7 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
+    .core_rst       (g_stage[7].reset_stage),
     .ring_rst       (ring_rst),
     .cpl_valid      (g_stage[7].beat_valid),
     .cpl_slot       (g_stage[7].beat_slot),
