@@ -22,28 +22,6 @@ check-invariants-fault:
 	cd $(ROOT) && tests/invariants/fault.sh $(CHECKS_BUILD)/invariants_fault
 
 # ----------------------------------------------------------------------------
-# Grant select rewrite
-# ----------------------------------------------------------------------------
-# ciu_dwrr's granted fields are selected per search since the commit after
-# 8bce812; check-dwrr-equiv proves the module equal to its form at 8bce812,
-# and its fault test must see the proof fail once two search words are
-# swapped. Outside CI (about a minute each): it needs the clone's history.
-.PHONY: check-dwrr-equiv check-dwrr-equiv-fault
-
-check-dwrr-equiv:
-	cd $(ROOT) && checks/equiv/dwrr_select.sh $(CHECKS_BUILD)/dwrr_equiv
-
-check-dwrr-equiv-fault:
-	@mkdir -p $(CHECKS_BUILD)
-	cd $(ROOT) && sed 's/found_funded_high ? search_word\[0\] : search_word\[1\]/found_funded_high ? search_word[1] : search_word[0]/' \
-	  rtl/slice/ciu_dwrr.sv > $(CHECKS_BUILD)/dwrr_swapped.sv
-	cd $(ROOT) && ! cmp -s rtl/slice/ciu_dwrr.sv $(CHECKS_BUILD)/dwrr_swapped.sv \
-	  || { echo "FAIL dwrr-equiv-fault: the planted swap did not apply"; exit 1; }
-	cd $(ROOT) && if checks/equiv/dwrr_select.sh $(CHECKS_BUILD)/dwrr_equiv_fault $(CHECKS_BUILD)/dwrr_swapped.sv; then \
-	  echo "FAIL dwrr-equiv-fault: the proof passed on swapped search words"; exit 1; \
-	else echo "PASS dwrr-equiv-fault: the proof fails on swapped search words"; fi
-
-# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 # Each level is read from its latest database: the final one once it exists,

@@ -72,6 +72,9 @@ slice-eco: $(SLICE_BUILD)/6_4_eco.odb
 # ECO, rerouting all, lost 40 ps of setup at sign-off (-90.2 to -130.3 ps).
 SLICE_ECO_SPEF_DIR ?=
 SLICE_ECO_REROUTE  ?= changed
+# Setup margin of the ECO's repair, in ps: S28's ECO reached 0.0 ps on its
+# own estimate, and its rerouted database read -44.0 ps at sign-off.
+SLICE_ECO_SETUP_MARGIN ?= 45
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
@@ -79,7 +82,8 @@ $(SLICE_STAMPS)/6_4_eco.md5: FORCE
 
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
-	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE))
+	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE) \
+	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

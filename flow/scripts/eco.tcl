@@ -106,9 +106,12 @@ repair_design -verbose -slew_margin 10 -cap_margin 10
 # Repair sizes, swaps threshold voltage and pins only: its rebuffering
 # builds trees from the global routes, which on S24's routed slice stopped
 # at a net whose guides reached 1 of its 14 pins (RSZ-0074).
-if {[sta::worst_slack_cmd max] < 0} {
+# It repairs to a margin: S28's ECO took its own estimate to 0.0 ps, and
+# sign-off of the rerouted database then read -44.0 ps at SS.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -verbose -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
+    -skip_gate_cloning -setup_margin $setup_margin
 }
 
 # Hold: delay buffers in front of each failing pin, on the extracted wires

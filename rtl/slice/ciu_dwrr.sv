@@ -235,72 +235,65 @@ module ciu_dwrr
   assign tenant_pick = any_deficit ? funded_pick : base_pick;
   assign grant_tenant_onehot = tenant_pick & {TENANTS{egress_ok}};
 
-  // grant_stream, which changes the streams' state, carries the credit.
+  // pick_stream selects the granted fields; grant_stream, which changes the
+  // streams' state, carries the credit.
+  logic [STREAMS-1:0] pick_stream;
+
   for (genvar t = 0; t < TENANTS; t++) begin : g_grant
-    assign grant_stream[2*t] = tenant_pick[t] & ~tenant_second[t] & egress_ok;
-    assign grant_stream[2*t+1] = tenant_pick[t] & tenant_second[t] & egress_ok;
+    assign pick_stream[2*t] = tenant_pick[t] & ~tenant_second[t];
+    assign pick_stream[2*t+1] = tenant_pick[t] & tenant_second[t];
+    assign grant_stream[2*t] = pick_stream[2*t] & egress_ok;
+    assign grant_stream[2*t+1] = pick_stream[2*t+1] & egress_ok;
   end
 
   // ==========================================================================
   // Granted stream fields
   // ==========================================================================
 
-  // The granted fields are selected by each of the four searches' one-hot
-  // results in parallel, and the two found-above and deficit terms then pick
-  // one of four selected words, so that the select does not wait for those
-  // two choices among 48 tenants. Each tenant's word is its turn's stream,
-  // chosen while the searches run. Sign-off of run S28 read 317 ps of the
-  // grant loop's 1.08 ns in the 96-way select behind the one-hot pick
-  // (u_cbuf.g_bank[3].buffer_valid_copy to refill_request, -44.0 ps at SS
-  // after its ECO). The function is the same as selecting by tenant_pick:
-  // tenant_pick is one of the four results, chosen by the same terms.
-  localparam int WORD_BITS = FIELD_BITS + 1 + TENANT_BITS;
+  // The granted stream's fields are taken by an AND-OR over the one-hot
+  // grant, written as one reduction per bit so that it maps to a tree.
+  logic [FIELD_BITS-1:0][STREAMS-1:0] field_masked;
+  logic [TENANT_BITS-1:0][TENANTS-1:0] tenant_masked;
+  logic [TENANTS-1:0]                  second_granted;
+  logic [FIELD_BITS-1:0]               selected;
+  logic [TENANT_BITS-1:0]              selected_tenant;
+  logic                                selected_stream;
+  logic [7:0]                          selected_head;
+  logic [7:0]                          selected_next;
+  logic [3:0]                          selected_bytes;
+  logic [1:0]                          selected_chunk;
+  logic                                selected_last;
+  logic                                selected_linked;
+  logic                                selected_bypass;
 
-  logic [TENANTS-1:0][WORD_BITS-1:0]             tenant_word;
-  logic [SEARCHES-1:0][WORD_BITS-1:0][TENANTS-1:0] word_masked;
-  logic [SEARCHES-1:0][WORD_BITS-1:0]             search_word;
-  logic [WORD_BITS-1:0]                           selected_word;
-  logic [FIELD_BITS-1:0]                          selected;
-  logic [TENANT_BITS-1:0]                         selected_tenant;
-  logic                                           selected_stream;
-  logic [7:0]                                     selected_head;
-  logic [7:0]                                     selected_next;
-  logic [3:0]                                     selected_bytes;
-  logic [1:0]                                     selected_chunk;
-  logic                                           selected_last;
-  logic                                           selected_linked;
-  logic                                           selected_bypass;
+  for (genvar s = 0; s < STREAMS; s++) begin : g_field
+    logic [FIELD_BITS-1:0] field;
 
-  for (genvar t = 0; t < TENANTS; t++) begin : g_word
-    logic [FIELD_BITS-1:0] field_first;
-    logic [FIELD_BITS-1:0] field_second;
+    assign field = {stream_head[s], stream_next[s], stream_length[s][3:0], stream_chunk[s],
+                    stream_last[s], stream_next_linked[s], bypass_here[s]};
 
-    assign field_first = {stream_head[2*t], stream_next[2*t], stream_length[2*t][3:0],
-                          stream_chunk[2*t], stream_last[2*t], stream_next_linked[2*t],
-                          bypass_here[2*t]};
-    assign field_second = {stream_head[2*t+1], stream_next[2*t+1], stream_length[2*t+1][3:0],
-                           stream_chunk[2*t+1], stream_last[2*t+1], stream_next_linked[2*t+1],
-                           bypass_here[2*t+1]};
-    assign tenant_word[t] = {tenant_second[t] ? field_second : field_first, tenant_second[t],
-                             TENANT_BITS'(t)};
-  end
-
-  for (genvar n = 0; n < SEARCHES; n++) begin : g_select
-    for (genvar b = 0; b < WORD_BITS; b++) begin : g_bit
-      for (genvar t = 0; t < TENANTS; t++) begin : g_member
-        assign word_masked[n][b][t] = tenant_word[t][b] & first[n][t];
-      end
-
-      assign search_word[n][b] = |word_masked[n][b];
+    for (genvar b = 0; b < FIELD_BITS; b++) begin : g_bit
+      assign field_masked[b][s] = field[b] & pick_stream[s];
     end
   end
 
-  assign selected_word = any_deficit ? (found_funded_high ? search_word[0] : search_word[1])
-                                     : (found_base_high ? search_word[2] : search_word[3]);
+  for (genvar b = 0; b < FIELD_BITS; b++) begin : g_selected
+    assign selected[b] = |field_masked[b];
+  end
 
-  assign selected = selected_word[WORD_BITS-1 -: FIELD_BITS];
-  assign selected_stream = selected_word[TENANT_BITS];
-  assign selected_tenant = selected_word[TENANT_BITS-1:0];
+  for (genvar t = 0; t < TENANTS; t++) begin : g_encode
+    assign second_granted[t] = pick_stream[2*t+1];
+
+    for (genvar b = 0; b < TENANT_BITS; b++) begin : g_bit
+      assign tenant_masked[b][t] = ((t >> b) & 1) == 1 ? tenant_pick[t] : 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < TENANT_BITS; b++) begin : g_tenant_bit
+    assign selected_tenant[b] = |tenant_masked[b];
+  end
+
+  assign selected_stream = |second_granted;
 
   assign selected_head = selected[24:17];
   assign selected_next = selected[16:9];
