@@ -67,6 +67,8 @@ T16  top       T15 with a keep-out at the corner      placement    -180.5   -46.
 S27  slice     release-credit register (8415e47)      global route -26.9    -1.16      -21.8 FF  0          -     -        slice_route.rst
 S28  slice     S27, SRAMs clocked 3 levels up         global route -24.0    -0.70      -26.8 FF  0          -     -        slice_route.rst
 S28  slice     S28 routed                             routed       -        -          -         -          1     -        slice_route.rst
+S29  slice     per-search grant select (354d6da)      global route -97.7    -6.76      -22.6 FF  0          -     -        slice_route.rst
+T17  top       reset stage, south trunk above slice 0 placement    +4.5     0.0        +18.3     6,531 tr.  -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -110,3 +112,10 @@ route (its overflow is the trial's tracks), S27 on commit 8415e47's slice
 RTL, stopped in its detailed route, and S28, S27's placement with the
 SRAMs' clock buffers three levels above the register leaves (commit
 cf1541b). S28's sign-off rows are in runs/slice_route.rst.
+
+The seventh pass starts again from synthesis on a new machine. S29 is
+commit 354d6da's slice RTL (the grant fields selected per search), stopped
+at its global route and taken back. T17 is commit de39fe9's top RTL (the
+slices' reset from a stage register beside each) with the south trunk's
+registers placed above slice 0, judged by its placement's trial route, on
+views of S29's placed database.

@@ -561,3 +561,33 @@ were removed, and the clocks check passes. Setup still misses by 44.0 ps
 on 176 endpoints: the worst path now starts at bank 3's buffer_valid copy
 and runs through 29 gates and buffers to refill_request (1.03 ns from the
 register's output); it was not traced gate by gate to the RTL.
+
+Seventh pass: a per-search select (S29)
+=======================================
+
+The build caches of the sixth pass were lost with the machine, so every
+run of this pass starts from synthesis. S29 is commit 354d6da's slice RTL,
+in which ciu_dwrr selected the granted fields by each of its four searches'
+results in parallel and then picked one of four words, so that the select
+would not wait for the found-above and deficit choices. Yosys proved the
+module equal to its former RTL (4,717 equivalence cells), and the bench
+passed 16 of 16. S29 ran the committed flow (make signoff, eight threads,
+clean checkout) up to its global route, where it was stopped.
+
+=====================================  ==============  ==============
+Figure (flow's own reports)            S28             S29
+=====================================  ==============  ==============
+cells after synthesis                  39,413          45,499
+setup WNS at SS, clock tree            -               +5.7 ps
+setup WNS at SS, global route          -24.0 ps        -97.7 ps
+setup TNS at SS, global route          -0.70 ns        -6.76 ns
+global-route overflow                  0               0
+=====================================  ==============  ==============
+
+The worst path at global route (beat_valid to grant_slot[3]) spends 343 ps
+from the end of the search to the register. Synthesis mapped each
+48-input select as a chain of OR4 and OR5 gates ordered by its own
+estimate of the searches' arrival times, so the critical tenant passed
+five levels rather than three; and the 6,086 added cells spread the grant
+loop further. The change was taken back (commit 1e08036), and the slice
+returns to S28's RTL.

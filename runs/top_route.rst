@@ -345,3 +345,38 @@ clock arrivals; the two were not compared path by path. The ECO's clock
 step (balance_clock_sinks on extracted wires) has not been run.
 Flat timing, budgets and skew (check-flat, check-budgets, check-skew)
 were not run on T15.
+
+Seventh pass: the far-slice reset and the south trunk's registers (T17)
+=======================================================================
+
+T17 is built from synthesis on commit de39fe9's top RTL, in which each
+slice takes core_rst from a stage register beside it (review case P3), on
+slice views written from S29's placed database (ABSTRACT_SOURCE=5_place,
+one session a corner). Its placement also put the south trunk's 542
+registers (cpl_south_* and iss_south_*) in the row spine's upper rows
+above slice 0, west of the inner corner, evenly spread over 17 rows, so
+that their inputs would reach them over slice 4 on M6 and M7 and their
+outputs cross the corner only along the row spine. It was judged by the
+placement's trial route (make top-report), as T14 and T16 were.
+
+=====  ======================================  ================  ==================================
+Run    Placement                               Trial overflow    Corner, x 166-200, y 160-200 um
+=====  ======================================  ================  ==================================
+T14    as committed (24baae2)                  3,500 (M4 2,091)  274 markers, 449 tracks over
+T17    trunk registers above slice 0           6,531 (M6 3,334,  212 markers, 295 tracks over
+                                               M4 2,506)
+=====  ======================================  ================  ==================================
+
+Setup at placement is +4.5 ps (T14: -74.5 ps, the reset and scan_en
+paths into slice 7). The corner itself eased, but the overflow moved over
+the east strip of slice 4 (x 140 to 166 um, y 180 to 270 um: 1,877 of the
+3,774 markers), where each global-route cell has 3 M6 tracks left. There
+the nets from the ingress's decode register to the moved trunk registers
+(664 marker entries), their repair buffers' nets and slice 4's stage wires
+(733) all run west on M6, the one horizontal layer over a slice. The
+trunk placement was taken out again; it is the third placement attempt at
+the corner (after the column stages spread in T13 and the keep-out of
+T16), and none has brought the corner under capacity. A 512-bit bus turns
+the corner in a 19.44 um spine, whose upper horizontal layers M4 and M6
+(pitches 0.048 and 0.064 um) give 708 tracks across it, 531 after the trial
+route's reserve of a quarter, while M2 serves the cells' pins.
