@@ -60,7 +60,7 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=smoke",
+      "+test=stream_turns",
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset",

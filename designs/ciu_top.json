@@ -59,7 +59,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=stream_turns",
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset",

@@ -178,7 +178,7 @@ module ciu_tb;
   longint     beats_offered     = 0;
   longint     beats_accepted    = 0;
 
-  // Grant order of some slices, for the DWRR round check
+  // Grant order of some slices, for the DWRR round and stream turn checks
   bit         round_record      [SLICES];
   int         round_tenants     [SLICES][$];
   int         round_streams     [SLICES][$];

@@ -1364,6 +1364,117 @@
   endtask
 
   // ==========================================================================
+  // stream_turns: both streams of every tenant backlogged, in every slice
+  // ==========================================================================
+
+  // A tenant's turn flips on each of its grants, whichever stream takes it,
+  // so while both of its streams are eligible the grant goes to the stream
+  // named by the parity of the tenant's grants since reset. The record must
+  // therefore hold every chunk of the slice since reset. Its first
+  // EGRESS_DEPTH chunks were granted while beats still arrived, so they are
+  // counted but not judged, and must all be lead slots on stream 0.
+  function automatic void check_turns(int slice, int lead_tenant, int judged_min);
+    int total  [TENANTS][2];
+    int sent   [TENANTS][2];
+    int grants [TENANTS];
+    int judged [TENANTS];
+    int tenant;
+    int stream;
+    int judged_sum = 0;
+
+    for (int t = 0; t < TENANTS; t++) begin
+      grants[t] = 0;
+      judged[t] = 0;
+      total[t]  = '{0, 0};
+      sent[t]   = '{0, 0};
+    end
+    for (int i = 0; i < round_tenants[slice].size(); i++) begin
+      total[round_tenants[slice][i]][round_streams[slice][i]]++;
+    end
+
+    for (int i = 0; i < round_tenants[slice].size(); i++) begin
+      tenant = round_tenants[slice][i];
+      stream = round_streams[slice][i];
+
+      // Lead slots, granted while egress was held
+      if (i < EGRESS_DEPTH) begin
+        if (tenant != lead_tenant || stream != 0) begin
+          fail($sformatf("testbench: chunk %0d of slice %0d is tenant %0d stream %0d, not a lead slot", i, slice,
+                         tenant, stream));
+        end
+      end else if (sent[tenant][0] < total[tenant][0] && sent[tenant][1] < total[tenant][1]) begin
+        if (stream != grants[tenant] % 2) begin
+          fail($sformatf("stream turn: grant %0d of slice %0d tenant %0d went to stream %0d with both streams backlogged, expected stream %0d",
+                         grants[tenant], slice, tenant, stream, grants[tenant] % 2));
+        end
+        judged[tenant]++;
+      end
+      grants[tenant]++;
+      sent[tenant][stream]++;
+    end
+
+    for (int t = 0; t < TENANTS; t++) begin
+      if (judged[t] < judged_min) begin
+        fail($sformatf("stream turn: slice %0d tenant %0d had only %0d grants with both streams backlogged", slice,
+                       t, judged[t]));
+      end
+      judged_sum += judged[t];
+    end
+    note($sformatf("turn check slice %0d: %0d chunks, %0d grants judged", slice, round_tenants[slice].size(),
+                   judged_sum));
+    round_record[slice] = 1'b0;
+    round_tenants[slice].delete();
+    round_streams[slice].delete();
+  endfunction
+
+  // Both streams of a tenant hold one slot of four chunks, so they reach
+  // their last chunks together, and a missing release credit then holds the
+  // whole tenant rather than one stream. Before their beats, five chunks of
+  // one stream fill the held egress path, so every later grant finds all
+  // heads arrived and no beat competing for a bank.
+  task automatic test_stream_turns();
+    int tags[$];
+    int lead_tenant[SLICES];
+    int lead_first [SLICES];
+    int lead_second[SLICES];
+
+    set_egress(EGRESS_LOW);
+    for (int k = 0; k < SLICES; k++) round_record[k] = 1'b1;
+
+    // Lead slots of four chunks and one chunk
+    for (int k = 0; k < SLICES; k++) begin
+      lead_tenant[k] = (5 * k + 11) % TENANTS;
+      lead_first[k]  = issue_new(k, lead_tenant[k], 0, 63);
+      lead_second[k] = issue_new(k, lead_tenant[k], 0, 15);
+    end
+
+    // One slot on each stream of every tenant
+    for (int t = 0; t < TENANTS; t++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < SLICES; k++) tags.push_back(issue_new(k, t, s, 63));
+      end
+    end
+    wait_sent();
+
+    // Lead beats, then the rest behind the held egress path
+    for (int k = 0; k < SLICES; k++) push_beat(lead_first[k]);
+    for (int k = 0; k < SLICES; k++) push_beat(lead_second[k]);
+    wait_sent();
+    wait_cycles(20);
+    shuffle(tags);
+    foreach (tags[i]) push_beat(tags[i]);
+    wait_sent();
+    wait_cycles(20);
+
+    set_egress(EGRESS_HIGH);
+    wait_idle(4000);
+
+    // Seven grants of each tenant are judged, since the eighth finds one stream empty
+    for (int k = 0; k < SLICES; k++) check_turns(k, lead_tenant[k], 7);
+    compare_counters(8'h40);
+  endtask
+
+  // ==========================================================================
   // bursts: beats back to back into one slice, records into one slice
   // ==========================================================================
 
@@ -1555,6 +1666,7 @@
       "ordering":     return 24000;
       "fairness":     return 24000;
       "bursts":       return 10000;
+      "stream_turns": return 7000;
       "random":       return 16000;
       default:        return 20000;
     endcase
@@ -1572,6 +1684,7 @@
       "ordering":     test_ordering();
       "fairness":     test_fairness();
       "bursts":       test_bursts();
+      "stream_turns": test_stream_turns();
       "random":       test_random();
       default:        fail({"unknown test ", name});
     endcase
