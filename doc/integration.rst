@@ -378,9 +378,10 @@ their 4 ns by up to 1,132 ps, although flat shift setup has +4,399.5 ps.
 
 The stage register of section 5 is to bring every slice's completion and
 issue inputs within about one slice pitch of a top register. The budget
-figures above predate it. The stage does not address rel_credit and
-core_rst, which still run about 700 um from the spine into slice 7, the
-outbound pulses, or the scan and hold misses. The setup misses of these
+figures above predate it. The stage does not address rel_credit, which
+still runs about 700 um from the spine into slice 7, the outbound pulses,
+or the scan and hold misses. core_rst now has a stage register beside each
+slice as well (commit de39fe9), not yet measured by check-budgets. The setup misses of these
 ports in the same check-budgets run are listed below.
 
 ============ ===== ============ ==========================================
@@ -396,26 +397,27 @@ iss_drop     out   122.2        u_slice7
 rel_slot     out   49.9         u_slice7
 ============ ===== ============ ==========================================
 
-A register on rel_credit or iss_credit would lengthen a credit loop, and one
-on core_rst would move every slice reset edge of Sanukite-CIU Ports and
-Registers, section 7. No fix has been chosen.
+A register on rel_credit or iss_credit would lengthen a credit loop, so
+none has been added. The one on core_rst moves every slice reset edge of
+Sanukite-CIU Ports and Registers, section 7, by one edge (section 3.1).
 
 ====================
 8 Floorplan and pins
 ====================
 
-The top is 672.624 x 846.720 um less the notch (T10), and the slice
-155.088 x 155.520 um (S23). The positions of the slices, channels, spine and
+The top is 688.176 x 874.800 um less the notch, with a spine of 28.080 um,
+on a slice abstract of 158.976 x 158.760 um (floorplan report of run T19;
+the Specification, section 5.4, derives the spine). The positions of the slices, channels, spine and
 strips, the slice's SRAMs, and every pin group with its side, layer and
 span are generated from the databases into the Specification, sections 5.8
 and 5.9 (make plan-tables).
 
-The notch is a keep-out of 487.296 x 660.960 um from (185.328, 185.760) um
+The notch is a keep-out of 490.320 x 677.160 um from (197.856, 197.640) um
 to the die's north-east corner. The top places no rows, cells or wires in
 it, and carries an obstruction over it on every routing layer (M1 to M9 and
 Pad), so the transaction layer may use all of it. The top's core keeps
 1.08 um from the notch edges. The unit's pins toward the transaction layer
-sit on the notch's west edge, at x = 185.328 um.
+sit on the notch's west edge, at x = 197.856 um.
 
 =======
 9 Power

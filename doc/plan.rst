@@ -601,40 +601,45 @@ full width above the row, so slice 4 sits on the spine. Slice corners lie on
 a 0.432 x 2.16 um grid, which fits the site, the row pair and the slice's pin
 pitches. Channels are snapped down to stay within 12 um and have no rows.
 
-The last top run read the slice abstract of the 64-tenant outline,
-163.944 x 164.160 um. The die built from it is described below.
+The slice abstract is 158.976 x 158.760 um. The die built from it is
+described below (floorplan report of run T19).
 
 ================================ ==============================================
 Item                             Size (um)
 ================================ ==============================================
 port-buffer strip, west, south   10.800
-channel, row and column          11.880 and 10.800
-spine                            19.440
+channel, row and column          11.664 and 11.880
+spine                            28.080
 end, east of slice 3 and north   6.480
 of slice 7
-die width                        708.696 = 10.800 + 4 x 163.944 + 3 x 11.880
+die width                        688.176 = 10.800 + 4 x 158.976 + 3 x 11.664
                                  + 6.480
-die height                       889.920 = 10.800 + 5 x 164.160 + 19.440
-                                 + 3 x 10.800 + 6.480
-notch                            514.512 x 695.520 from (194.184, 194.400)
-area of the L                    272,829 um2
+die height                       874.800 = 10.800 + 5 x 158.760 + 28.080
+                                 + 3 x 11.880 + 6.480
+notch                            490.320 x 677.160 from (197.856, 197.640)
+area of the L                    269,991 um2
 ================================ ==============================================
 
-The slices' lower-left corners in that run are listed below.
+The slices' lower-left corners are listed below.
 
 ======== ==================== ======== ====================
 Slice    Corner (um)          Slice    Corner (um)
 ======== ==================== ======== ====================
-u_slice0 (10.800, 10.800)     u_slice4 (10.800, 194.400)
-u_slice1 (186.624, 10.800)    u_slice5 (10.800, 369.360)
-u_slice2 (362.448, 10.800)    u_slice6 (10.800, 544.320)
-u_slice3 (538.272, 10.800)    u_slice7 (10.800, 719.280)
+u_slice0 (10.800, 10.800)     u_slice4 (10.800, 197.640)
+u_slice1 (181.440, 10.800)    u_slice5 (10.800, 368.280)
+u_slice2 (352.080, 10.800)    u_slice6 (10.800, 538.920)
+u_slice3 (522.720, 10.800)    u_slice7 (10.800, 709.560)
 ======== ==================== ======== ====================
 
 The top floorplan reads the slice size from the abstract, so the die follows
-the slice. With the 48-tenant abstract (155.088 x 154.980 um) the same
-derivation gives channels of 11.664 and 11.340 um and a die of
-672.624 x 845.640 um. That top run has not yet been made.
+the slice. The spine is sized by the south trunk, whose 520 completion bits
+turn the inner corner of the L from the column spine into the row spine.
+The cells and pins there leave M2 to the cells, so the turn is carried by M4
+and M6 (pitches 0.048 and 0.064 um), 36.4 tracks per um of spine between
+them. At 19.44 um the trial route of run T18b overflowed 2,389 times, 262
+of them at the corner; at 28.08 um (run T19) it overflowed 326 times, none
+at the corner. The wider spine costs 8.64 um of die height and of notch
+width.
 
 The spine holds the top's logic, trunk registers, release merge and
 counters. The trunk runs on M6 and M7, about 700 um from the elbow to slice

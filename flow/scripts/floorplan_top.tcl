@@ -82,7 +82,7 @@ dict for {name pitch} $pin_layers {
 # down, every other band is snapped up.
 set strip_target    10.0
 set channel_limit   12.0
-set spine_target    18.0
+set spine_target    28.0
 set end_target       5.0
 set core_margin      1.08
 
