@@ -69,6 +69,8 @@ S28  slice     S27, SRAMs clocked 3 levels up         global route -24.0    -0.7
 S28  slice     S28 routed                             routed       -        -          -         -          1     -        slice_route.rst
 S29  slice     per-search grant select (354d6da)      global route -97.7    -6.76      -22.6 FF  0          -     -        slice_route.rst
 T17  top       reset stage, south trunk above slice 0 placement    +4.5     0.0        +18.3     6,531 tr.  -     -        top_route.rst
+T18b top       reset stage, spine 19.44 um            placement    +8.9     0.0        +19.5     2,389 tr.  -     -        top_route.rst
+T19  top       reset stage, spine 28.08 um            placement    -114.7   -20.1      +18.5     326 tr.    -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before

@@ -380,3 +380,31 @@ T16), and none has brought the corner under capacity. A 512-bit bus turns
 the corner in a 19.44 um spine, whose upper horizontal layers M4 and M6
 (pitches 0.048 and 0.064 um) give 708 tracks across it, 531 after the trial
 route's reserve of a quarter, while M2 serves the cells' pins.
+
+A wider spine (T18b, T19)
+=========================
+
+T18b and T19 are commit de39fe9's top RTL (the reset stages) on the same
+views as T17, without T17's trunk placement, judged by the same trial
+route. T18b keeps the 19.44 um spine; T19 widens it to 28.08 um (commit
+7fe4cb8), which adds 8.64 um to the die's height and takes it from the
+notch's width.
+
+=====  ===========  ==========  ===============================  ==================================
+Run    Spine        Setup, SS   Trial overflow                   Corner of the L
+=====  ===========  ==========  ===============================  ==================================
+T18b   19.440 um    +8.9 ps     2,389 (M4 1,227, M6 922)         160 markers, 262 tracks over
+T19    28.080 um    -114.7 ps   326 (M6 220, M4 102)             none
+=====  ===========  ==========  ===============================  ==================================
+
+T19's placed setup misses are scan_en at the scan-enable pins of slice 7's
+stage flops, which sign-off holds by case analysis; the worst other
+endpoint is u_counters.chunk_event[3] from egr_ready[3] (-83.7 ps). The
+corner's congestion is gone with the wider spine, and what is left lies
+over the column's channels and along slice 4's east edge. Both runs then
+stopped in their tree stage (FLW-0068: no branch of core_clk reaches the
+registers alone), T18b as well as T19, so the cause is the views of a
+placed slice, which carry no clock tree, and not the spine. With the
+centring skipped, T19's tree left the slices' core_clk pins 640 to 2,177
+ps after the registers, and its repair was stopped. The spine was kept
+(commit 7fe4cb8); the tops that follow take the views of a routed slice.
