@@ -183,3 +183,23 @@ the top the draw kept the three survivors above and added one:
   alternates two streams of every tenant in every slice would show it; it
   has not been written, the survivor is open, and the design stays as it
   is.
+
+The stream_turns run (commit 57b44da)
+=====================================
+
+The bench's stream_turns run takes smoke's place in both design files
+(commit 57b44da). It keeps both streams of every tenant in every slice
+backlogged and checks that each tenant's grants alternate between them. On
+a copy of the RTL in which only slice 6's tenant 29 never turns, every
+other run passed and stream_turns failed:
+
+::
+
+    BENCH FAIL test=stream_turns cycle=2332 time=2742.432 ns: stream turn: grant 1 of slice 6 tenant 29 went to stream 0 with both streams backlogged, expected stream 1
+
+CI on a clean clone of commit df3cd4e (make ci, empty HOME, four flow and
+two sign-off threads) ran the mutant checks of both levels. Both met their
+bars. The top kept the three survivors of the frozen RTL listed above, and
+the stream turn survivor is gone. The slice kept its two (the weight
+table's read enable, the egress flag's reset). The bench read 16 of 16 and
+coverage 3 of 3 on both levels, latency 10 cycles.
