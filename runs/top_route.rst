@@ -408,3 +408,29 @@ placed slice, which carry no clock tree, and not the spine. With the
 centring skipped, T19's tree left the slices' core_clk pins 640 to 2,177
 ps after the registers, and its repair was stopped. The spine was kept
 (commit 7fe4cb8); the tops that follow take the views of a routed slice.
+
+T20: the wider spine on a routed slice's views
+==============================================
+
+T20 is commit 7fe4cb8's top (28.08 um spine, the reset stages) built from
+synthesis on views of S30's routed slice before its ECO (written by make
+signoff's abstract step from its 6_final database, one session a corner),
+through make top-grt on four threads.
+
+=====  ==================================  ==========  ==================  ========
+Run    Stage                               Setup (ps)  Hold SS / FF (ps)   Overflow
+=====  ==================================  ==========  ==================  ========
+T15    global route, 19.44 um spine        -143.5      -20.4 / -66.5       796
+T20    clock tree, after repair            -64.1       -113.9 / -107.7     -
+T20    global route, 28.08 um spine        -82.5       -73.6 / -48.7       0
+=====  ==================================  ==========  ==================  ========
+
+The global route has no overflow on any layer, against T15's 796 tracks at
+the inner corner, and no reset path is among the 13 failing endpoints: the
+worst are egr_ready into slices 1, 7, 5 and 4 (-82.5 to -16.3 ps, port
+paths whose budget counts from the registers' mean clock) and the
+counters' first count register (-78.8 ps). The tree stage's balance left
+the core_clk pins of the slices within 21.1 ps of the registers' mean
+except slice 0's, which arrives 148.9 ps late at SS (limit 58.8 ps) at
+global route; ring_clk's pins lie within 38.7 ps at SS and up to 81.3 ps at
+FF (limit 250). Hold at global route is left to the ECO.
