@@ -72,9 +72,11 @@ slice-eco: $(SLICE_BUILD)/6_4_eco.odb
 # ECO, rerouting all, lost 40 ps of setup at sign-off (-90.2 to -130.3 ps).
 SLICE_ECO_SPEF_DIR ?=
 SLICE_ECO_REROUTE  ?= changed
-# Setup margin of the ECO's repair, in ps: S28's ECO reached 0.0 ps on its
-# own estimate, and its rerouted database read -44.0 ps at sign-off.
-SLICE_ECO_SETUP_MARGIN ?= 45
+# Setup margin of the ECO's repair, in ps. S28's ECO, without one, reached
+# 0.0 ps on its own estimate and -44.0 ps at sign-off. S30's, with 45 ps,
+# reached +45.4 ps on its estimate by resizing 1,088 cells, rerouted 24,666
+# nets and read -90.4 ps at sign-off, so the margin stays at 0.
+SLICE_ECO_SETUP_MARGIN ?= 0
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
