@@ -591,3 +591,48 @@ estimate of the searches' arrival times, so the critical tenant passed
 five levels rather than three; and the 6,086 added cells spread the grant
 loop further. The change was taken back (commit 1e08036), and the slice
 returns to S28's RTL.
+
+S30: make signoff from a clean checkout
+=======================================
+
+S30 is make signoff (flow/signoff.sh, eight flow and six sign-off threads)
+on a clean clone of commit 1e08036: S28's slice RTL, with the ECO's setup
+repair working to a margin of 45 ps. Its slice part ran to its end; the top
+part, which would have built the 19.44 um spine of that commit, was stopped
+in its placement in favour of T20.
+
+The slice repeated S28 figure for figure up to its routed sign-off: 39,413
+cells, -24.0 ps and 0 overflow at global route, and at sign-off before the
+ECO setup -85.9 ps at SS (624 endpoints) and hold -28.9 ps at FF. Its
+detailed route took 2,627 s and ended at 1 violation.
+
+The ECO, on that run's parasitics, took its own setup estimate to +45.4 ps
+by resizing 1,088 cells (279 up, 809 to a faster threshold voltage) and
+swapping 143 pins, added 1,224 hold buffers and changed 4,250 nets (S28:
+2,791), and destroyed and rerouted the wires of 24,666 nets (S28: 18,933).
+Its detailed route ended at 2 violations after 3,003 s. The whole sign-off
+run with --record (build/signoff/ciu_slice of the clone) ended SIGNOFF
+FAIL, with 24 checks passed, drc and ir among them:
+
+::
+
+    fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VSS and _32188_ at 49.709 112.303 um, VSS and net5509 at 49.709 111.240 um
+    fail setup/func/SS: -0.090418 ns (at least 0), u_cbuf.g_bank[3].buffer_valid_copy$_DFF_P_/QN to grant_last_bytes[3]$_DFF_P_/D; 234 of 15084 endpoints miss, by 4.584 ns in all
+    fail slew/func/SS: 6 pins over; worst _44922_/A 0.4058 ns (at most 0.32), _38669_/A2 0.3584 ns (at most 0.32)
+
+=====================================  ==============  ==============
+Sign-off figure                        S28 with ECO    S30 with ECO
+=====================================  ==============  ==============
+ECO's setup margin                     0               45 ps
+ECO's own setup estimate               0.0 ps          +45.4 ps
+setup WNS, SS                          -44.0 ps (176)  -90.4 ps (234)
+hold WNS                               met             met (+7.0 ps)
+slew pins over 320 ps, SS              none            6, worst 406 ps
+router violations                      0               2
+=====================================  ==============  ==============
+
+The margin made the sign-off figure worse: the more cells the ECO resizes,
+the more wires it reroutes, and the rerouted grant loop lost 136 ps against
+the ECO's estimate (S28: 44 ps). The margin went back to 0 (commit
+0c91148). Both router violations stand under the north band's strap pair
+at x 49.6 um, where S28's route left its one.
