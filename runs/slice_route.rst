@@ -636,3 +636,27 @@ the more wires it reroutes, and the rerouted grant loop lost 136 ps against
 the ECO's estimate (S28: 44 ps). The margin went back to 0 (commit
 0c91148). Both router violations stand under the north band's strap pair
 at x 49.6 um, where S28's route left its one.
+
+S31: S30's routed slice with S28's ECO
+======================================
+
+S31 is S30's routed database and routed sign-off parasitics, copied to a
+build folder of its own, repaired by the ECO without a setup margin
+(SLICE_ECO_SETUP_MARGIN=0, as in S28 and commit 0c91148), filled, streamed
+and signed off whole with --record (six threads). The ECO repeated S28's:
+1,223 hold buffers (4 pins left for lack of setup slack), 2,791 changed
+nets and 18,933 rerouted; its detailed route stood at 42 violations for two
+iterations and ended at 0 after 2,984 s. The run ended SIGNOFF OPEN with 26
+checks passed, among them routing, drc (3 of 3), lvs, electrical, clocks,
+crossings, ir, bench (16 of 16), coverage, gatesim and mutants
+(runs/ciu_slice_signoff_s31.txt):
+
+::
+
+    fail setup/func/SS: -0.044048 ns (at least 0), u_cbuf.g_bank[3].buffer_valid_copy$_DFF_P_/QN to refill_request$_SDFF_PP0_/D; 176 of 15084 endpoints miss, by 1.947 ns in all
+    SIGNOFF OPEN ciu_slice (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is the only miss, as S28's ECO read it to the picosecond: the
+flow repeats exactly at a fixed thread count. Hold passes at every corner
+(+6.8 ps). Cell area is 6,684.6 um2, power 46.0 mW. runs/signoff.csv holds
+this run's figures.

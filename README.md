@@ -13,7 +13,7 @@ transaction layer's notch.
 
 ![Routed top of run T10 (before the stage registers), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S28 (before its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S31 (after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -24,7 +24,7 @@ in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 
 The RTL was frozen at commit 3c0c685, the RTL on which the second pass of
 both levels ran. A later RTL change needs a reason from a report, a review
-case or a failing test, named in its commit message. Five changes have been
+case or a failing test, named in its commit message. Six changes have been
 made since, each for a report:
 
 | Commit | Change | Reason |
@@ -34,30 +34,51 @@ made since, each for a report:
 | 9dfd51d | the slice's egress credit gates the grant after the tenant search instead of every tenant's eligibility ahead of it; function unchanged | S24's sign-off slack report: -90.2 ps at SS from u_dwrr.egress_credits to refill_request_slot, 245 ps of it in the credit term's buffer chain across the slice |
 | 367fd91 | the slice's bypass entry holds its stream as one line per stream, on the ungated clock; function unchanged | S25's sign-off slack report (routed, before the ECO): -97.6 ps at SS from the bypass stream register through its decode and the tenant search |
 | 8415e47 | the slice's release-credit test is a register (release_nonzero, equal to release_credits != 0 in every cycle), and each SRAM bank takes its write data through a copy of buffer_valid of its own (kept apart in synthesis); function unchanged | S25's sign-off slack report after its ECO: -53.5 ps at SS, 148 of 206 failing endpoints from u_dwrr.release_credits through its compare and the tenant search, and -44.6 ps from u_cbuf.buffer_valid through its 512-bit select tree to bank 2 |
+| de39fe9 | each slice takes core_rst from a stage register of its own beside it in the top; slice reset edges and the ready ports move by one edge, and core_rst_n must stay low for four core_clk edges | T15's sign-off: -279.8 ps at SS from the reset synchronizer at the elbow to slice 7's core_rst (review case P3) |
 
 The second changed the plan after its review, so it had one more review
-of its own (doc/design_review.rst, section Stage register per slice).
+of its own (doc/design_review.rst, section Stage register per slice). A
+seventh, commit 354d6da (the slice's granted fields selected per search),
+read 73.7 ps worse at global route (run S29) and was taken back in commit
+1e08036.
 
 ## Targets and results
 
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
-[runs/index.rst](runs/index.rst). The sixth pass (this README's commit
-range 8415e47 to the last commit) made:
+[runs/index.rst](runs/index.rst). The seventh pass (this README's commit
+range 354d6da to the last commit) started from synthesis on a new machine
+and made:
 
-- S28, the slice of commit 8415e47's RTL with the flow of commit cf1541b
-  (SRAMs clocked three tree levels above the register leaves): routed with
-  1 router violation, and signed off whole before its ECO (runs/
-  slice_route.rst, runs/ciu_slice_signoff.txt): setup -85.9 ps at SS (624
-  endpoints), hold -28.9 ps at FF, 25 slew pins. Its ECO on sign-off's
-  parasitics, timed at sign-off with routing, lvs and clocks: setup -44.0
-  ps (176 endpoints), hold met, no slew miss, 0 router violations, lvs and
-  clocks pass; drc, ir and the function checks were not run on it.
-- T15, the top of commit 693a579's RTL on S25's clock-tree views: routed
-  with 1,342 router violations (1,252 at the L's inner corner) and signed
-  off for timing alone (runs/top_route.rst): setup -279.8 ps (the far-slice
-  reset of review case P3), hold -52.1 ps at SS and -60.3 ps at FF, clock
-  slew and port skew within their limits, 1,003 slew pins.
+- S30, make signoff on a clean clone of commit 1e08036 (S28's slice RTL):
+  it repeated S28 to its routed sign-off (setup -85.9 ps at SS, hold
+  -28.9 ps at FF); its ECO, repairing setup to a 45 ps margin, read
+  -90.4 ps at its whole sign-off run, with 2 router violations and 6 slew
+  pins (SIGNOFF FAIL, 24 checks passed, drc and ir among them). The top
+  part of that run was stopped in its placement.
+- S31, S30's routed database with the ECO as S28's (no margin, commit
+  0c91148): its ECO
+  rerouted to 0 violations, and its whole sign-off run with --record ended
+  **SIGNOFF OPEN with 26 checks passed**, routing, drc, lvs, electrical,
+  clocks and ir among them; setup at SS, -44.0 ps on 176 endpoints, is the
+  one miss (runs/slice_route.rst, runs/ciu_slice_signoff_s31.txt).
+- T17 to T20, the top of commit de39fe9's RTL (each slice's reset from a
+  stage register beside it): T17's south trunk registers above slice 0
+  moved the congestion over slice 4; the spine widened from 19.44 to 28.08
+  um (commit 7fe4cb8) took the placement's trial route from 2,389
+  overflows (T18b) to 326 (T19) and the corner to none, and T20, on S30's
+  routed views, routed globally with no overflow and setup -82.5 ps at SS,
+  no reset path among the misses (runs/top_route.rst). T20's detailed
+  route was still running when this commit was made: its violations stood at
+  27,218 after the first iteration and 117 after the twelfth reported
+  (T15 ended at 1,342); it was not filled or signed off.
+
+The sixth pass made S28 (slice routed with 1 violation; after its ECO,
+timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
+endpoints, hold met, no slew pin) and T15 (the top routed with 1,342
+router violations, 1,252 at the L's inner corner, signed off for timing
+alone: setup -279.8 ps from the far-slice reset, hold -52.1 ps at SS and
+-60.3 ps at FF, 1,003 slew pins).
 
 Older rows name their runs: S24 is of commit 36a71b7's RTL with the flow
 of commit 28e1b23, T10 of commit 3c0c685's, T13 of commit 693a579's RTL
@@ -67,30 +88,30 @@ views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S28 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S28 |
-| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S28 |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S28 |
-| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.2% by the design's own bench) | slice sign-off, S28 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 100% and 85% by the design's own bench, two survivors | slice sign-off, S28 |
-| Mutants caught, top | 85% of 30, 70% of 20 | bars met, four survivors (commit 8415e47's RTL) | runs/mutants.rst |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S31 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S31 |
+| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S31 |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S31 |
+| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.2% by the design's own bench) | slice sign-off, S31 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | bars met, two survivors (weight-table read enable, egress flag reset) | CI on a clean clone of df3cd4e; runs/mutants.rst |
+| Mutants caught, top | 85% of 30, 70% of 20 | bars met, three survivors; the stream turn survivor is caught by the stream_turns run | CI on a clean clone of df3cd4e; runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | top sign-off, T10 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,407 synthesized | slice sign-off, S28 |
-| Slice outline | die area at most 24,200 um2 | 24,136 um2 | slice sign-off, S28 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,407 synthesized | slice sign-off, S31 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 | slice sign-off, S31 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | +2.3 ps placed, -24.0 ps at global route; -85.9 ps at sign-off routed; **-44.0 ps after the ECO** (S28, 176 endpoints) | runs/slice_route.rst |
-| Slice hold | met | met at every corner after the ECO (S28; -28.9 ps at FF before it) | runs/slice_route.rst |
-| Slice clock slew at TT | at most 60 ps | passes (S28 sign-off; S24: 69.4 ps on 1 pin) | runs/ciu_slice_signoff_s28.txt |
-| Slice routing, DRC, LVS | clean | routing and LVS pass after the ECO (S28, 0 router violations); DRC passed on the routed database before the ECO (52 windows) and has not run on the ECO's | runs/slice_route.rst |
-| Slice power | - | 46.0 mW (S28 sign-off) | runs/ciu_slice_signoff_s28.txt |
-| Top setup, SS | as the slice | **-279.8 ps at sign-off** (T15 routed, no ECO, timing checks alone: the far-slice reset of review case P3); -143.5 ps at global route | runs/top_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -24.0 ps at global route; -85.9 ps at sign-off routed; **-44.0 ps after the ECO** (S31, 176 endpoints; S30 with a 45 ps ECO margin: -90.4 ps) | runs/slice_route.rst |
+| Slice hold | met | met at every corner after the ECO (S31 whole sign-off, +6.8 ps; -28.9 ps at FF before it) | runs/ciu_slice_signoff_s31.txt |
+| Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
+| Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
+| Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
+| Top setup, SS | as the slice | **-279.8 ps at sign-off** (T15 routed, no ECO, timing checks alone: the far-slice reset of review case P3); -82.5 ps at global route in T20 (spine 28.08 um, no reset path among the misses); T15: -143.5 ps at global route | runs/top_route.rst |
 | Top hold | met | **-52.1 ps at SS, -60.3 ps at FF** (T15 sign-off, timing checks alone; T10: -157.0 ps at SS) | runs/top_route.rst |
 | Top clock slew at TT | at most 60 ps | 54.7 ps, passes (T15 sign-off; T10: 106.9 ps) | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T13 at global route, trees on M6 and M7: core_clk 120.1 ps (limit 58.8), ring_clk 211.0 ps (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
-| Four-state outputs after reset | none unknown | 9 of 9 known on each level | make check-xprop, 693a579 |
+| Slice clock pins against top registers | within 5% of the period | T20 at global route: core_clk within 21.1 ps but slice 0 at 148.9 ps (limit 58.8), ring_clk within 38.7 ps at SS and 81.3 ps at FF (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
+| Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10, before the stages; not run since) | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S28 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off); new grid 0.56% and 0.61% estimated by OpenROAD on T10's tree database | runs/top_grid.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off); new grid 0.56% and 0.61% estimated by OpenROAD on T10's tree database | runs/top_grid.rst |
 
 ## Status
 
@@ -117,31 +138,33 @@ Closed:
 - The top's clock trees: T15's clock slew (54.7 ps at TT) and port skew
   (within 51.1 ps) pass at sign-off.
 - The top's long leg in the RTL and placement: a stage register per slice,
-  placed beside its slice.
+  placed beside its slice, and each slice's reset from a stage register of
+  its own (review case P3; no reset path fails at T20's global route).
+- The top's inner corner at global route: with the 28.08 um spine T20
+  routes globally with no overflow.
+- The top's stream turn mutant survivor: caught by the stream_turns run.
 - make signoff, make views and make plan-tables; the integration notes and
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: S28 routed reads -85.9 ps at SS and -44.0 ps after its ECO, from the grant loop's
-  shared eligibility terms (the slice's release_credit register, 162
-  endpoints; grant_valid, 244; beat_valid, 35) through the tenant search
-  and the 96-way field select, about 1.2 ns of logic and wire at SS. The
-  ECO's sizing recovers half of it (runs/slice_route.rst); closing it needs
-  the field select out of the loop's cycle, which has not been written.
-- The slice's ECO database (S28): hold, slew, routing, lvs and clocks pass
-  at sign-off; setup -44.0 ps remains, and drc, ir and the function checks
-  have not been run on it, so no whole sign-off run of it exists.
-- Top: the detailed route of T15 left 1,342 violations, 1,252 of them at
-  the L's inner corner, where every bit of the south trunk turns; a
-  keep-out there made its trial route worse (T16). Setup -279.8 ps is the
-  far-slice reset (review case P3, no RTL change yet); hold -52.1 ps at SS
-  and -60.3 ps at FF and 1,003 slew pins wait for a top ECO, which has not
-  run. IR, drc and lvs of the top have not run on the current RTL.
+- Slice setup: -44.0 ps at SS on 176 endpoints (S31), the one miss of
+  the slice's whole sign-off run. The misses are the grant loop's shared
+  eligibility terms through the tenant search and the 96-way field select,
+  about 1.2 ns of logic and wire at SS. Four RTL changes moved the path's
+  start, not its length, and a fifth (the select per search, S29) made it
+  longer; an ECO margin (S30) made it worse. Closing it needs the field
+  select out of the loop's cycle, which has not been written.
+- Top: T20 (spine 28.08 um, reset stages) has routed globally only; its
+  detailed route, ECO, fill and sign-off have not finished. The latest top
+  sign-off is still T15's (setup -279.8 ps, hold -52.1 ps at SS and -60.3
+  ps at FF, 1,003 slew pins, 1,342 router violations). At T20's global
+  route, slice 0's core_clk pin arrives 148.9 ps after the registers'
+  mean. IR, drc and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew have not run on the current RTL.
 - Mutant survivors: the slice's egress flag reset (caught by the four-state
   check, not by the bench), the weight table's read enable (believed
-  equivalent), and four at the top, one of them a stream turn that no
-  bench run reads (runs/mutants.rst).
+  equivalent), and three at the top that no port can show
+  (runs/mutants.rst).
 - The known weakness of a very short core reset during a ring access
   (doc/design_review.rst, case C4), and the requester rule for a tag
   reissued in the cycle of its old completion.
@@ -157,7 +180,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the slice's register invariants, the sign-off design, bench and mutant
+It runs the reference model's tests, the slice's register invariants, the sign-off design, bench, coverage and mutant
 checks of both levels, the slice through global placement with the flow's
 checks and the floorplan check, the early sign-off of both levels, and the
 tests that show the flow's checks fail on bad inputs. It ends with a line
