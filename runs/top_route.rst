@@ -434,3 +434,14 @@ the core_clk pins of the slices within 21.1 ps of the registers' mean
 except slice 0's, which arrives 148.9 ps late at SS (limit 58.8 ps) at
 global route; ring_clk's pins lie within 38.7 ps at SS and up to 81.3 ps at
 FF (limit 250). Hold at global route is left to the ECO.
+
+T20's detailed route (make top-route, eight threads, bounded at 12
+iterations) fell from 27,218 violations after the first iteration to 8,727,
+2,250, 887, 421, 152 and 117 after the twelfth, in 5,810 s (T15: 1,342
+after 15,052 s). All 117 lie within x 159.6 to 181.6 um and y 171.1 to
+178.7 um, at the inner corner where the row spine meets slice 0's stage
+rows, most of them end-of-line keep-outs on M2 to M5 and shorts on M2, on
+the south trunk's nets (cpl_south_data, 110 entries) and a few buffer nets.
+The route stage's own extraction with the kit's rules read setup +27.3 ps
+at SS and hold -199.3 ps at SS; those are not sign-off figures, and the ECO,
+which repairs hold on sign-off's parasitics, has not run on T20.

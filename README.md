@@ -69,9 +69,8 @@ and made:
   overflows (T18b) to 326 (T19) and the corner to none, and T20, on S30's
   routed views, routed globally with no overflow and setup -82.5 ps at SS,
   no reset path among the misses (runs/top_route.rst). T20's detailed
-  route was still running when this commit was made: its violations stood at
-  27,218 after the first iteration and 117 after the twelfth reported
-  (T15 ended at 1,342); it was not filled or signed off.
+  route ended at 117 violations after 12 iterations (T15: 1,342), all
+  beside slice 0's stage rows at the corner; no ECO ran on it.
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
@@ -154,8 +153,8 @@ Open (each with its figure in signoff/pending):
   start, not its length, and a fifth (the select per search, S29) made it
   longer; an ECO margin (S30) made it worse. Closing it needs the field
   select out of the loop's cycle, which has not been written.
-- Top: T20 (spine 28.08 um, reset stages) has routed globally only; its
-  detailed route, ECO, fill and sign-off have not finished. The latest top
+- Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
+  inner corner; no ECO ran on it. The latest top
   sign-off is still T15's (setup -279.8 ps, hold -52.1 ps at SS and -60.3
   ps at FF, 1,003 slew pins, 1,342 router violations). At T20's global
   route, slice 0's core_clk pin arrives 148.9 ps after the registers'
