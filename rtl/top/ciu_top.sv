@@ -53,7 +53,9 @@ module ciu_top (
 
   logic       core_rst;
   logic       ring_rst;
-  logic       core_rst_late;
+  // Equal to every slice's reset stage, so keep stops synthesis merging it
+  // into one of them beside a far slice
+  (* keep *) logic core_rst_late;
   logic       core_rst_later;
   logic       slice_side_reset;
   logic [2:0] reset_delay;
