@@ -72,7 +72,7 @@ T17  top       reset stage, south trunk above slice 0 placement    +4.5     0.0 
 T18b top       reset stage, spine 19.44 um            placement    +8.9     0.0        +19.5     2,389 tr.  -     -        top_route.rst
 T19  top       reset stage, spine 28.08 um            placement    -114.7   -20.1      +18.5     326 tr.    -     -        top_route.rst
 T20  top       T19 on S30's routed views              global route -82.5    -0.43      -48.7 FF  0          -     -        top_route.rst
-T20  top       T20 routed in 12 iterations            routed       -        -          -         -          117   -        top_route.rst
+T20  top       T20 routed in 12 iterations, sign-off  routed       -121.6   -14.84     -93.3 FF  -          117   -        top_route.rst
 S30  slice     make signoff, clean clone of 1e08036   routed ECO   -90.4    -4.58      +7.0      -          2     6,690    slice_route.rst
 S31  slice     S30 routed, ECO without margin         routed ECO   -44.0    -1.95      +6.8      -          0     6,685    slice_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================

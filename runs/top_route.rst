@@ -445,3 +445,36 @@ the south trunk's nets (cpl_south_data, 110 entries) and a few buffer nets.
 The route stage's own extraction with the kit's rules read setup +27.3 ps
 at SS and hold -199.3 ps at SS; those are not sign-off figures, and the ECO,
 which repairs hold on sign-off's parasitics, has not run on T20.
+
+T20 at sign-off, timing checks alone
+====================================
+
+T20's routed database, with its 117 router violations and no ECO, was
+filled (make top-final, TOP_FINAL_SOURCE = 6_3_route) and signed off for
+timing (signoff run --only corners,parasitics,slack,clocks,electrical, ten
+threads, out folder build/signoff/ciu_top_t20), on the views of S30's
+routed slice before its ECO. GDS, drc, lvs, ir and the function checks were
+not run on it.
+
+::
+
+    fail setup/func/SS: -0.12156 ns (at least 0), g_stage[7].reset_stage$_DFF_P_/QN to u_counters.beat_drop_event[0]$_SDFF_PP0_/D; 385 of 22580 endpoints miss, by 14.84 ns in all
+    fail hold/func/SS: -0.060749 ns (at least 0), u_counters.count[0][251]$_SDFF_PP0_/QN to u_counters.count[0][252]$_SDFF_PP0_/D; 118 of 22679 endpoints miss, by 2.12 ns in all
+    fail hold/func/FF: -0.093279 ns (at least 0), u_slice1/rel_slot[4] to u_rel_merge.entry[0][92]$_DFFE_PP_/D; 787 of 22679 endpoints miss, by 17.61 ns in all
+    fail slew/func/SS: 876 pins over; worst place32236/A 0.8446 ns (at most 0.32), place32229/A 0.8433 ns (at most 0.32)
+
+=====================================  ====================  ====================
+Sign-off figure                        T15                   T20
+=====================================  ====================  ====================
+setup WNS, func SS                     -279.8 ps (207)       -121.6 ps (385)
+hold WNS, SS / FF                      -52.1 / -60.3 ps      -60.7 / -93.3 ps
+slew pins over 320 ps, SS              1,003, worst 836 ps   876, worst 845 ps
+router violations                      1,342                 117
+=====================================  ====================  ====================
+
+The worst setup path starts at slice 7's reset stage and ends in the
+counters: synthesis had merged core_rst_late, which equals each slice's
+reset stage, into slice 7's copy beside the far end of the column, so the
+top's slice-side reset started there. Commit 001b3e2 keeps it apart; that
+RTL has not been placed. Hold and slew wait for the top's ECO, which has
+not run on T20.

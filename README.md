@@ -70,7 +70,10 @@ and made:
   routed views, routed globally with no overflow and setup -82.5 ps at SS,
   no reset path among the misses (runs/top_route.rst). T20's detailed
   route ended at 117 violations after 12 iterations (T15: 1,342), all
-  beside slice 0's stage rows at the corner; no ECO ran on it.
+  beside slice 0's stage rows at the corner; signed off for timing alone
+  without an ECO: setup -121.6 ps (core_rst_late merged into slice 7's
+  reset stage by synthesis, kept apart since commit 001b3e2), hold -60.7 ps
+  at SS and -93.3 ps at FF, 876 slew pins.
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
@@ -103,8 +106,8 @@ views derated by 10%, so they are estimates.
 | Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
 | Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Top setup, SS | as the slice | **-279.8 ps at sign-off** (T15 routed, no ECO, timing checks alone: the far-slice reset of review case P3); -82.5 ps at global route in T20 (spine 28.08 um, no reset path among the misses); T15: -143.5 ps at global route | runs/top_route.rst |
-| Top hold | met | **-52.1 ps at SS, -60.3 ps at FF** (T15 sign-off, timing checks alone; T10: -157.0 ps at SS) | runs/top_route.rst |
+| Top setup, SS | as the slice | **-121.6 ps at sign-off** (T20 routed, no ECO, timing checks alone: core_rst_late merged into slice 7's reset stage, kept apart since 001b3e2); T15: -279.8 ps | runs/top_route.rst |
+| Top hold | met | **-60.7 ps at SS, -93.3 ps at FF** (T20 sign-off, timing checks alone, no ECO; T15: -52.1 and -60.3 ps) | runs/top_route.rst |
 | Top clock slew at TT | at most 60 ps | 54.7 ps, passes (T15 sign-off; T10: 106.9 ps) | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T20 at global route: core_clk within 21.1 ps but slice 0 at 148.9 ps (limit 58.8), ring_clk within 38.7 ps at SS and 81.3 ps at FF (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
@@ -154,9 +157,9 @@ Open (each with its figure in signoff/pending):
   longer; an ECO margin (S30) made it worse. Closing it needs the field
   select out of the loop's cycle, which has not been written.
 - Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
-  inner corner; no ECO ran on it. The latest top
-  sign-off is still T15's (setup -279.8 ps, hold -52.1 ps at SS and -60.3
-  ps at FF, 1,003 slew pins, 1,342 router violations). At T20's global
+  inner corner; no ECO ran on it. T20's timing
+  sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
+  FF, 876 slew pins. At T20's global
   route, slice 0's core_clk pin arrives 148.9 ps after the registers'
   mean. IR, drc and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew have not run on the current RTL.
