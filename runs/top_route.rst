@@ -478,3 +478,10 @@ reset stage, into slice 7's copy beside the far end of the column, so the
 top's slice-side reset started there. Commit 001b3e2 keeps it apart; that
 RTL has not been placed. Hold and slew wait for the top's ECO, which has
 not run on T20.
+
+The clocks check, which finished after the rest, failed on T20 (T15 had
+passed it): clock slew reached 122.3 ps at TT on 19 pins, the worst at
+g_stage[2].reset_stage, one of the new reset stage flops, and three to four
+core_clk port registers lay up to 97.0 ps (FF) from their mean against
+58.8 ps. The run ended SIGNOFF FAIL on clocks, with slack and electrical
+open.

@@ -108,7 +108,7 @@ views derated by 10%, so they are estimates.
 | Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
 | Top setup, SS | as the slice | **-121.6 ps at sign-off** (T20 routed, no ECO, timing checks alone: core_rst_late merged into slice 7's reset stage, kept apart since 001b3e2); T15: -279.8 ps | runs/top_route.rst |
 | Top hold | met | **-60.7 ps at SS, -93.3 ps at FF** (T20 sign-off, timing checks alone, no ECO; T15: -52.1 and -60.3 ps) | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | 54.7 ps, passes (T15 sign-off; T10: 106.9 ps) | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | **122.3 ps on 19 pins** (T20 sign-off, the new reset stage flops among them); T15: 54.7 ps, passed | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T20 at global route: core_clk within 21.1 ps but slice 0 at 148.9 ps (limit 58.8), ring_clk within 38.7 ps at SS and 81.3 ps at FF (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
@@ -159,7 +159,8 @@ Open (each with its figure in signoff/pending):
 - Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
   inner corner; no ECO ran on it. T20's timing
   sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
-  FF, 876 slew pins. At T20's global
+  FF, 876 slew pins, and the clocks check fails (clock slew 122.3 ps at TT
+  on 19 pins, port register skew up to 97.0 ps). At T20's global
   route, slice 0's core_clk pin arrives 148.9 ps after the registers'
   mean. IR, drc and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew have not run on the current RTL.
