@@ -137,8 +137,6 @@ Closed:
 - The slice's routing: with the SRAMs clocked ahead of the registers the
   hold buffers beside the banks fell from 5,775 to 3,481 and S28's
   detailed route ended at 1 violation (S26: 229); S28's LVS passes.
-- The top's clock trees: T15's clock slew (54.7 ps at TT) and port skew
-  (within 51.1 ps) pass at sign-off.
 - The top's long leg in the RTL and placement: a stage register per slice,
   placed beside its slice, and each slice's reset from a stage register of
   its own (review case P3; no reset path fails at T20's global route).
@@ -156,6 +154,8 @@ Open (each with its figure in signoff/pending):
   start, not its length, and a fifth (the select per search, S29) made it
   longer; an ECO margin (S30) made it worse. Closing it needs the field
   select out of the loop's cycle, which has not been written.
+- Top clocks: T15's trees passed the clocks check; T20's fail it (122.3 ps
+  clock slew at the new reset stage flops, port register skew 97.0 ps).
 - Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
   inner corner; no ECO ran on it. T20's timing
   sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
