@@ -8,8 +8,8 @@ PLAN_TABLES    ?= $(ROOT)/doc/floorplan_tables.rst
 
 # The tables name the runs that made the databases, which no database
 # records, so these are set again whenever a database is replaced.
-PLAN_TOP_RUN   ?= T10
-PLAN_SLICE_RUN ?= S23
+PLAN_TOP_RUN   ?= T20
+PLAN_SLICE_RUN ?= S31
 
 .PHONY: plan-tables
 

@@ -405,19 +405,19 @@ Sanukite-CIU Ports and Registers, section 7, by one edge (section 3.1).
 8 Floorplan and pins
 ====================
 
-The top is 688.176 x 874.800 um less the notch, with a spine of 28.080 um,
-on a slice abstract of 158.976 x 158.760 um (floorplan report of run T19;
+The top is 674.028 x 855.360 um less the notch, with a spine of 28.080 um,
+on a slice abstract of 155.196 x 155.520 um (floorplan report of run T20;
 the Specification, section 5.4, derives the spine). The positions of the slices, channels, spine and
 strips, the slice's SRAMs, and every pin group with its side, layer and
 span are generated from the databases into the Specification, sections 5.8
 and 5.9 (make plan-tables).
 
-The notch is a keep-out of 490.320 x 677.160 um from (197.856, 197.640) um
+The notch is a keep-out of 479.952 x 660.960 um from (194.076, 194.400) um
 to the die's north-east corner. The top places no rows, cells or wires in
 it, and carries an obstruction over it on every routing layer (M1 to M9 and
 Pad), so the transaction layer may use all of it. The top's core keeps
 1.08 um from the notch edges. The unit's pins toward the transaction layer
-sit on the notch's west edge, at x = 197.856 um.
+sit on the notch's west edge, at x = 194.076 um.
 
 =======
 9 Power

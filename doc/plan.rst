@@ -601,23 +601,23 @@ full width above the row, so slice 4 sits on the spine. Slice corners lie on
 a 0.432 x 2.16 um grid, which fits the site, the row pair and the slice's pin
 pitches. Channels are snapped down to stay within 12 um and have no rows.
 
-The slice abstract is 158.976 x 158.760 um. The die built from it is
-described below (floorplan report of run T19).
+The slice abstract of the routed slice is 155.196 x 155.520 um. The die
+built from it is described below (floorplan report of runs T20 and T21).
 
 ================================ ==============================================
 Item                             Size (um)
 ================================ ==============================================
 port-buffer strip, west, south   10.800
-channel, row and column          11.664 and 11.880
+channel, row and column          11.988 and 10.800
 spine                            28.080
 end, east of slice 3 and north   6.480
 of slice 7
-die width                        688.176 = 10.800 + 4 x 158.976 + 3 x 11.664
+die width                        674.028 = 10.800 + 4 x 155.196 + 3 x 11.988
                                  + 6.480
-die height                       874.800 = 10.800 + 5 x 158.760 + 28.080
-                                 + 3 x 11.880 + 6.480
-notch                            490.320 x 677.160 from (197.856, 197.640)
-area of the L                    269,991 um2
+die height                       855.360 = 10.800 + 5 x 155.520 + 28.080
+                                 + 3 x 10.800 + 6.480
+notch                            479.952 x 660.960 from (194.076, 194.400)
+area of the L                    259,308 um2
 ================================ ==============================================
 
 The slices' lower-left corners are listed below.
@@ -625,10 +625,10 @@ The slices' lower-left corners are listed below.
 ======== ==================== ======== ====================
 Slice    Corner (um)          Slice    Corner (um)
 ======== ==================== ======== ====================
-u_slice0 (10.800, 10.800)     u_slice4 (10.800, 197.640)
-u_slice1 (181.440, 10.800)    u_slice5 (10.800, 368.280)
-u_slice2 (352.080, 10.800)    u_slice6 (10.800, 538.920)
-u_slice3 (522.720, 10.800)    u_slice7 (10.800, 709.560)
+u_slice0 (10.800, 10.800)     u_slice4 (10.800, 194.400)
+u_slice1 (177.984, 10.800)    u_slice5 (10.800, 360.720)
+u_slice2 (345.168, 10.800)    u_slice6 (10.800, 527.040)
+u_slice3 (512.352, 10.800)    u_slice7 (10.800, 693.360)
 ======== ==================== ======== ====================
 
 The top floorplan reads the slice size from the abstract, so the die follows
