@@ -114,8 +114,12 @@ TOP_GRT_ITERATIONS ?= 12
 # Iterations of the detailed router. Unbounded on four threads (run T9),
 # its count fell from 14,231 to 216 by the 11th, rose to 1,534 in the 18th,
 # fell to 101 and rose again, while each iteration from the 20th took 3 to
-# 19 minutes; it was stopped in the 29th. The bound ends it at the 12th.
-TOP_ROUTE_END_ITER ?= 11
+# 19 minutes; it was stopped in the 29th. The bound ended it at the 12th
+# until run T20, whose count still fell by a quarter an iteration at the
+# 12th (309, 152, 117) in iterations of 3.4 minutes on eight threads, with
+# every violation in one 22 x 8 um window at the inner corner: the bound
+# now ends it at the 20th.
+TOP_ROUTE_END_ITER ?= 19
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
