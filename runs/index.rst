@@ -75,6 +75,8 @@ T20  top       T19 on S30's routed views              global route -82.5    -0.4
 T20  top       T20 routed in 12 iterations, sign-off  routed       -121.6   -14.84     -93.3 FF  -          117   -        top_route.rst
 S30  slice     make signoff, clean clone of 1e08036   routed ECO   -90.4    -4.58      +7.0      -          2     6,690    slice_route.rst
 S31  slice     S30 routed, ECO without margin         routed ECO   -44.0    -1.95      +6.8      -          0     6,685    slice_route.rst
+T21  top       taps for each leg, T20's placement     clock tree   -186.4   -          -154.1 FF -          -     -        top_route.rst
+T21  top       001b3e2 on S31 views, 60 um clock wire global route -469.9   -43.78     -130.8    1,815      -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -125,3 +127,10 @@ at its global route and taken back. T17 is commit de39fe9's top RTL (the
 slices' reset from a stage register beside each) with the south trunk's
 registers placed above slice 0, judged by its placement's trial route, on
 views of S29's placed database.
+
+The eighth pass: T20 on commit 7fe4cb8's top RTL and S30's routed views,
+and S30 and S31 as in runs/slice_route.rst. The ninth pass: T21 on commit
+001b3e2's top RTL and S31's final views, whose first tree (clock wires
+split at 60 um, a delay chain for each 40 um area) was stopped in its
+detailed route, and a trial of taps for each leg of the L on T20's
+placement, judged after its tree stage.

@@ -485,3 +485,50 @@ g_stage[2].reset_stage, one of the new reset stage flops, and three to four
 core_clk port registers lay up to 97.0 ps (FF) from their mean against
 58.8 ps. The run ended SIGNOFF FAIL on clocks, with slack and electrical
 open.
+
+T21: the final slice's views, and two clock-tree attempts
+=========================================================
+
+T21 is commit 001b3e2's top RTL (core_rst_late kept apart from the slices'
+reset stages) on views of S31's final slice (make slice-abstract with
+ABSTRACT_SOURCE = 6_final, one session a corner), with slice 0's stage
+rows ending 5 um short of its east edge and the detailed route bounded at
+20 iterations (commit a06a243). Its placement read -259.3 ps at SS (T20's
+-170.0, both with the scan enable's placement artefact).
+
+The tree of T20 explains its clocks misses. Traced in T20's tree database,
+the slices' reset stage flops of slices 2 and 3 hang on a level-5 buffer of
+the register tree at y = 788 um, at the column's north end, through six
+repair buffers on 100 to 220 um of wire each, and u_counters.chunk_event[0]
+at the inner corner is clocked through the same branch. The tree builder
+splits the sinks as if the die were its bounding box, and its branch points
+in the notch are legalized onto the spine. That is the 122.3 ps clock slew
+and the 97.0 ps port register offset of T20's sign-off.
+
+Attempt 1, taps for each leg (trial on T20's placement, not committed). A
+register tap and a slice tap for each leg of the L beside core_clk's port
+buffer, with the tree builder given the tap nets (clock_tree_synthesis
+-clk_nets), built trees that reach the slices one after another: before
+the balance the slice pins arrived from -309 to +47 ps of the registers'
+mean, and after the tree stage's repair slice 0 stood +191.8 ps (limit
+58.8), ring_clk's slices up to +369.1 ps (limit 250), setup -186.4 ps and
+hold -154.1 ps at FF. It was not taken further.
+
+Attempt 2, shorter clock wires (T21's first tree, taken back). The sink
+balance gave each 40 um area of a net its own delay chain, and the tree
+stage split every clock wire at 60 um (repair_clock_nets). Clock slew fell
+to 40.6 ps at the registers, but the balance inserted 6,118 buffers
+against T20's 2,889 and the registers' mean latency rose from 821 to
+1,034 ps at SS. Global route overflowed 1,815 times (T20: 0), read -469.9 ps
+at SS with ring_clk's slices up to +481.3 ps from its registers, and the
+detailed route's first iterations left 60,438 and 49,546 violations (T20:
+27,218 and 8,727). The run was stopped there and both changes taken back.
+
+=====================================  ==============  ==============  ==============
+Figure (SS unless stated)              T20             taps trial      T21, attempt 2
+=====================================  ==============  ==============  ==============
+setup after the tree stage             -64.1 ps        -186.4 ps       -73.8 ps
+worst slice offset, core_clk           53.4 ps         191.8 ps        179.2 ps
+balance buffers, core_clk              2,889           -               6,118
+global route setup / overflow          -82.5 ps / 0    -               -469.9 ps / 1,815
+=====================================  ==============  ==============  ==============
