@@ -77,6 +77,7 @@ S30  slice     make signoff, clean clone of 1e08036   routed ECO   -90.4    -4.5
 S31  slice     S30 routed, ECO without margin         routed ECO   -44.0    -1.95      +6.8      -          0     6,685    slice_route.rst
 T21  top       taps for each leg, T20's placement     clock tree   -186.4   -          -154.1 FF -          -     -        top_route.rst
 T21  top       001b3e2 on S31 views, 60 um clock wire global route -469.9   -43.78     -130.8    1,815      -     -        top_route.rst
+T21  top       001b3e2 on S31 views, T20's tree       global route -143.9   -3.22      -139.7    249        -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before

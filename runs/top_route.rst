@@ -524,6 +524,11 @@ at SS with ring_clk's slices up to +481.3 ps from its registers, and the
 detailed route's first iterations left 60,438 and 49,546 violations (T20:
 27,218 and 8,727). The run was stopped there and both changes taken back.
 
+The tree builder's -obstruction_aware option, tried on T20's placement,
+built the same tree to the buffer (2,889 balance buffers, slice offsets
+within 53.4 ps after the tree stage, as T20), so the notch is not an
+obstruction to it.
+
 =====================================  ==============  ==============  ==============
 Figure (SS unless stated)              T20             taps trial      T21, attempt 2
 =====================================  ==============  ==============  ==============
@@ -532,3 +537,29 @@ worst slice offset, core_clk           53.4 ps         191.8 ps        179.2 ps
 balance buffers, core_clk              2,889           -               6,118
 global route setup / overflow          -82.5 ps / 0    -               -469.9 ps / 1,815
 =====================================  ==============  ==============  ==============
+
+T21 with T20's tree
+-------------------
+
+The same placement was built again with T20's tree stage (make top-grt,
+four threads). It did not come out better than T20:
+
+=====================================  ==============  ==============
+Figure (SS unless stated)              T20             T21
+=====================================  ==============  ==============
+setup after the tree stage             -64.1 ps        -66.2 ps
+hold after the tree stage, FF          -107.7 ps       -122.2 ps
+balance buffers, core_clk              2,889           4,878
+clock slew at the registers, worst     -               143.8 ps
+worst slice offset, core_clk           148.9 ps        124.0 ps (slice 0)
+global route setup, SS                 -82.5 ps        -143.9 ps
+global route hold, SS / FF             -73.6 / -48.7   -139.7 / -134.4
+global route overflow                  0               249
+=====================================  ==============  ==============
+
+The overflow lies in five cells at x 140 to 180 um, y 200 to 220 um, where
+the column's band starts above the corner square (M6 134, M4 104). With
+the RTL, the slice views and slice 0's stage rows all changed at once, the
+cause of the overflow is not separated. The global route was judged worse
+than T20's, so its detailed route was not started, and slice 0's stage rows
+were given back their T20 extent. The route bound of 20 iterations stays.

@@ -86,14 +86,8 @@ for {set k 0} {$k < 8} {incr k} {
     set box [list [expr {$x1 + [stage_um 0.5]}] $y0 [expr {$x1 + [stage_um 10]}] $y1]
     set flops [lsort -integer -decreasing -index 1 $flops]
   } else {
-    # Slice 0's rows end 5 um short of its east edge: beyond it lies the
-    # square where the south trunk turns out of the column, and run T20's
-    # detailed route left all of its 117 violations there (x 159.6 to
-    # 181.6 um), on the trunk's nets dropping to the stage flops at the end
-    # of slice 0's rows. The other row slices end 5 um into their channel.
-    set east [expr {$k == 0 ? -5 : 5}]
     set box [list [expr {$x0 + [stage_um 40]}] [expr {$y1 + [stage_um 0.5]}] \
-      [expr {$x1 + [stage_um $east]}] [expr {$y1 + [stage_um 12]}]]
+      [expr {$x1 + [stage_um 5]}] [expr {$y1 + [stage_um 12]}]]
     set flops [lsort -integer -increasing -index 1 $flops]
   }
   lassign $box bx0 by0 bx1 by1

@@ -77,14 +77,17 @@ and made:
 
 The ninth pass (commits e3409d1 onward) made T21, commit 001b3e2's top on
 S31's final views, with slice 0's stage rows kept clear of the trunk's turn
-(commit a06a243). T20's tree hangs sinks at the inner corner on branches
+(commit a06a243, taken back after T21). T20's tree hangs sinks at the inner corner on branches
 that run to the column's north end and back, which is its clock slew and
 port register misses. Two tree changes were tried and taken back: taps for
 each leg of the L (slice 0 +191.8 ps from the registers after the tree
 stage), and clock wires split at 60 um with a delay chain per 40 um area
 (clock slew 40.6 ps, but 6,118 balance buffers, 1,815 overflows and
--469.9 ps at global route). T21 with T20's tree was at its global route
-when this commit was made (runs/top_route.rst).
+-469.9 ps at global route). T21 with T20's tree routed globally with 249
+overflows at the column's start above the corner and -143.9 ps at SS
+(T20: 0 and -82.5 ps), so it was not routed in detail and slice 0's stage
+rows went back to T20's extent (runs/top_route.rst). The top's best routed
+figures are still T20's.
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
