@@ -210,3 +210,28 @@ only in vias cut by the window edges.
   the same instance powers; the estimates were therefore run on the
   database alone. The cause was not found.
 * The slices' own drop with rows every 19.44 um was not analysed here.
+
+T20 at sign-off, ir alone
+=========================
+
+T20's final database (the grid of commit 58964e4) was run through the
+sign-off ir check alone (signoff run --only ir, four threads), with S31's
+final slice GDS standing in for S30's, on which T20 was built. The check
+passed; its lines:
+
+::
+
+    pass drop/VDD 0.91771 % (at most 1), 6.42 mV at clkbuf_leaf_280_net1985_regs (131.598, 189.81)
+    pass drop/VSS 0.63943 % (at most 1), 4.48 mV at wire33177 (170.1, 212.76)
+    note: static, with ideal supplies: VDD over its 66 pin shapes on M9; VSS over its 63 pin shapes on M9
+
+=================  ==============  ==============
+Static drop        T10             T20
+=================  ==============  ==============
+VDD                3.88%           0.92%
+VSS                3.50%           0.64%
+=================  ==============  ==============
+
+The worst VDD drop lies at a clock leaf buffer in the spine above slice 0,
+with 0.08 points of margin. The pending row of the top's ir was removed.
+

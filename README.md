@@ -127,7 +127,7 @@ views derated by 10%, so they are estimates.
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10, before the stages; not run since) | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); **top 3.88% VDD, 3.50% VSS** (T10 sign-off); new grid 0.56% and 0.61% estimated by OpenROAD on T10's tree database | runs/top_grid.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); top passes, 0.92% VDD and 0.64% VSS (T20, sign-off ir check alone, with S31's slice GDS; T10: 3.88% and 3.50%) | runs/top_grid.rst |
 
 ## Status
 
@@ -170,13 +170,17 @@ Open (each with its figure in signoff/pending):
   select out of the loop's cycle, which has not been written.
 - Top clocks: T15's trees passed the clocks check; T20's fail it (122.3 ps
   clock slew at the new reset stage flops, port register skew 97.0 ps).
+  The tree builder hangs sinks at the inner corner on branches from the
+  column's north end; taps per leg, shorter clock wires and the
+  obstruction-aware option did not help (T21, runs/top_route.rst).
 - Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
   inner corner; no ECO ran on it. T20's timing
   sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
   FF, 876 slew pins, and the clocks check fails (clock slew 122.3 ps at TT
   on 19 pins, port register skew up to 97.0 ps). At T20's global
   route, slice 0's core_clk pin arrives 148.9 ps after the registers'
-  mean. IR, drc and lvs of the top have not run on the current RTL.
+  mean. The top's ir check passes on T20 (0.92% VDD, 0.64% VSS); drc
+  and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew have not run on the current RTL.
 - Mutant survivors: the slice's egress flag reset (caught by the four-state
   check, not by the bench), the weight table's read enable (believed
