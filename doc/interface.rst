@@ -320,11 +320,16 @@ iss_ready           0 from the cycle after edge F+1   1 from the cycle after edg
                                                       first transfer at edge R+6
 rel_valid           0 from the cycle after edge F+2   0 until a slot is released
 egr_valid[k]        0 from the cycle after edge F+4   0 until a chunk is granted
+egr_stream[k],      0 from the cycle after edge F+4   0 until the slice's first chunk
+egr_last[k]                                           after the reset
 cpl_valid,          ignored from edge F+2             sampled at edge R+6 and later
 iss_valid
 egr_ready           ignored from edge F+4             used again from edge R+4
 ring ports          unaffected                        unaffected
 =================== ================================= ===================================
+
+egr_data, egr_tenant and egr_bytes are not reset and are defined only while
+egr_valid is 1.
 
 Beats and records that were accepted by edge F+1 and not yet sent are
 discarded by the reset, and every tag is free after it. A chunk transferred on

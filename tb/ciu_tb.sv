@@ -214,6 +214,8 @@ module ciu_tb;
   longint     core_ready_deadline = -1;
   int         core_resets       = 0;
   bit         core_started      = 1'b0;
+  bit [7:0]   flags_at_reset    = '0;
+  bit [7:0]   flags_cleared     = '0;
 
   initial begin
     for (int t = 0; t < TAGS; t++) begin
@@ -614,6 +616,7 @@ module ciu_tb;
         core_fall_cycle   = cycle;
         core_kill_pending = 1'b1;
         core_resets++;
+        if (core_started) flags_at_reset |= egr_stream;
         for (int k = 0; k < SLICES; k++) egress_held[k] = 1'b0;
       end
     end else if (!core_rst_previous) begin
@@ -632,6 +635,18 @@ module ciu_tb;
       fail($sformatf("port active in core reset: cpl_ready %0d iss_ready %0d egr_valid %02h rel_valid %0d",
                      cpl_ready, iss_ready, egr_valid, rel_valid));
     end
+
+    // Egress flags at 0 from the reset until each slice's next chunk
+    if (quiet_check) flags_cleared = '1;
+    for (int k = 0; k < SLICES; k++) begin
+      if (flags_cleared[k] && egr_valid[k]) begin
+        flags_cleared[k] = 1'b0;
+      end else if (flags_cleared[k] && (egr_stream[k] !== 1'b0 || egr_last[k] !== 1'b0)) begin
+        fail($sformatf("slice %0d egress flags after core reset: egr_stream %b egr_last %b, expected 0 0",
+                       k, egr_stream[k], egr_last[k]));
+      end
+    end
+
     if (core_kill_pending && core_rst_n && cycle >= core_fall_cycle + 5 &&
         cycle >= core_rise_cycle + 3) begin
       core_kill_pending   = 1'b0;

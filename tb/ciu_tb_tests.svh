@@ -401,6 +401,15 @@
       compare_counters(late_slices | (8'h01 << busy_slice[1]));
     end
 
+    // Last chunk of every slice on stream 1, so every egress flag is 1 at
+    // the first short reset
+    for (int k = 0; k < SLICES; k++) tags.push_back(issue_new(k, 5 + k, 1, 20));
+    wait_sent();
+    foreach (tags[i]) push_beat(tags[i]);
+    tags.delete();
+    drain();
+    if (egr_stream != 8'hff) fail($sformatf("core_reset: egr_stream %02h before the short resets", egr_stream));
+
     // Short resets at several points of a ring access
     weight_write(2, 4, 21);
     foreach (offsets[i]) begin
@@ -437,6 +446,9 @@
       drain();
     end
     compare_counters(8'h41);
+    if (flags_at_reset != 8'hff) begin
+      fail($sformatf("core_reset: egr_stream was 1 at a reset only in slices %02h", flags_at_reset));
+    end
 
     reissue_race();
   endtask
