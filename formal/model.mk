@@ -64,7 +64,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 # for another reason, or times out, fails the target.
 MODEL_FAULTS := stale_link release_link new_head_link ready_same_cycle \
                 ready_same_cycle_progress refill_arrival refill_without_link no_refill_stall \
-                no_forwarding bypass_kept grant_when_full late_beat \
+                link_during_refill no_forwarding bypass_kept grant_when_full late_beat \
                 bank_read_at_grant bypass_replaced bypass_capture_during_read \
                 duplicate_accepted \
                 no_release_credit advance_unknown release_credit_short \
@@ -106,6 +106,12 @@ fault_refill_without_link_error := each stream holds exactly its issued reads
 fault_no_refill_stall_model     := pipeline_4slot
 fault_no_refill_stall_edit      := s/link_stall := refill_read.valid;/link_stall := false;/
 fault_no_refill_stall_error     := link table read and written in one cycle
+
+# The same stall removed with its own check, so that the link lands while
+# its stream's next slot is unknown
+fault_link_during_refill_model  := pipeline_4slot
+fault_link_during_refill_edit   := s/link_stall := refill_read.valid;/link_stall := false;/;/assert !refill_read.valid "link table read and written in one cycle";/d
+fault_link_during_refill_error  := link on an unknown next slot without its refill data
 
 fault_no_forwarding_model       := pipeline
 fault_no_forwarding_edit        := s/^      forward := true;/      table_read := true;/

@@ -592,6 +592,8 @@ var
   link_stall   : boolean;
   link_write   : boolean;
   link_tail    : Slot;
+  link_unknown : boolean;
+  link_refill  : boolean;
   row_written  : Row;
   pop          : boolean;
   forward      : boolean;
@@ -688,6 +690,8 @@ begin
   link_empty  := false;
   link_stall  := false;
   link_write  := false;
+  link_unknown := false;
+  link_refill  := false;
   undefine link_tail;
   undefine item;
   if link_active then
@@ -699,7 +703,11 @@ begin
     link_stall := refill_read.valid;
     link_write := !link_empty & !link_stall;
     if link_write then
-      link_tail := link_stage.row[item.bit];
+      link_tail    := link_stage.row[item.bit];
+      link_unknown := stream[item.tenant][item.bit].next_state = NEXT_UNKNOWN;
+      if refill_data.valid then
+        link_refill := refill_data.tenant = item.tenant & refill_data.bit = item.bit;
+      endif;
     endif;
   endif;
 
@@ -773,6 +781,16 @@ begin
 
   if link_write then
     assert !refill_read.valid "link table read and written in one cycle";
+
+    -- A link lands on a stream whose next slot is unknown only as its refill
+    -- data returns, and the refilled slot is then the link's tail or has a
+    -- link of its own. The RTL's next-state update relies on this.
+    if link_unknown then
+      assert link_refill "link on an unknown next slot without its refill data";
+      alias state : stream[item.tenant][item.bit] do
+        assert link_tail = state.next | link_valid[state.next] "refilled next slot neither tail nor linked";
+      end;
+    endif;
     link_next[link_tail]   := item.slot;
     link_chunks[link_tail] := item.chunks;
     link_valid[link_tail]  := true;
