@@ -320,8 +320,10 @@ iss_ready           0 from the cycle after edge F+1   1 from the cycle after edg
                                                       first transfer at edge R+6
 rel_valid           0 from the cycle after edge F+2   0 until a slot is released
 egr_valid[k]        0 from the cycle after edge F+4   0 until a chunk is granted
-egr_stream[k],      0 from the cycle after edge F+4   0 until the slice's first chunk
-egr_last[k]                                           after the reset
+egr_stream[k]       0 from the cycle after edge F+4   0 until the slice's first chunk
+                                                      after the reset
+egr_last[k]         0 from the cycle after edge F+4   0 until the slice's first chunk
+                                                      after the reset
 cpl_valid,          ignored from edge F+2             sampled at edge R+6 and later
 iss_valid
 egr_ready           ignored from edge F+4             used again from edge R+4
