@@ -203,3 +203,123 @@ bars. The top kept the three survivors of the frozen RTL listed above, and
 the stream turn survivor is gone. The slice kept its two (the weight
 table's read enable, the egress flag's reset). The bench read 16 of 16 and
 coverage 3 of 3 on both levels, latency 10 cycles.
+
+The last survivors
+==================
+
+This pass answers the four survivors above without changing the RTL, the
+draw or the run lists. Both design files keep their twelve runs. Bad copies
+of the RTL were made outside the repository, with the change in slice 0
+alone (a renamed copy of the slice module in ciu_top's u_slice0), and run
+through the design and bench checks (three threads).
+
+Egress flags after a core reset
+-------------------------------
+
+The egress flags are reset with egr_valid, and the core reset table now says
+so: egr_stream and egr_last are 0 from the cycle after edge F+4 until the
+slice's first chunk after the reset (Ports and Registers, section 7.1). The
+bench checks both flags of every slice from the quiet window of each core
+reset until that slice's next chunk. The core_reset run now drains a
+two-chunk slot on stream 1 in every slice before its short resets, so every
+flag is 1 when the first of them begins, and it fails unless each slice's
+egr_stream was 1 at some reset. The run grew from 16,680 to 16,731 cycles.
+
+A copy without egress_stream's reset, and one without egress_last's, each
+failed core_reset, and the second also failed random with seed 2.
+
+::
+
+    BENCH FAIL test=core_reset cycle=4954 time=5825.904 ns: slice 0 egress flags after core reset: egr_stream 1 egr_last 0, expected 0 0
+    BENCH FAIL test=core_reset cycle=1170 time=1375.920 ns: slice 0 egress flags after core reset: egr_stream 0 egr_last 1, expected 0 0
+    BENCH FAIL test=random cycle=2553 time=3002.328 ns: slice 0 egress flags after core reset: egr_stream 0 egr_last 1, expected 0 0
+
+In the slice's mutant run the flag starts at a random value, so the same
+check stops the first run during the reset at the start:
+
+::
+
+    BENCH FAIL test=stream_turns cycle=6 time=7.056 ns: slice 0 egress flags after core reset: egr_stream 1 egr_last 0, expected 0 0
+
+Weight-table read enable
+------------------------
+
+No port shows this mutant, so it was answered with a Yosys proof,
+formal/weight_read.sby (Protocol models, section 10). One task proves, with both clocks, that the slice's
+ring node raises reg_valid only after a cycle without it and out of core
+reset, with the same address and write bit at both core edges of that
+cycle. The other proves that ciu_dwrr with the read data's enable inverted
+gives the design's reg_read_data in every cycle in which the node loads it,
+and the same reg_error in every cycle, under those rules. Both returned
+PASS with the abc pdr engine from a start of zeros, in under a second and
+about five seconds.
+
+::
+
+    request: Proved output 3 in frame 15.  Property proved.  Time =     0.28 sec
+             summary: engine_0 (abc pdr) returned PASS
+    read:    Proved output 1 in frame 4.   Property proved.  Time =     2.16 sec
+             summary: engine_0 (abc pdr) returned PASS
+
+Dropping the reg_valid, reset or address assumption made the read task
+fail within four cycles, and a ring clock free to change at every formal
+step made the request task fail. The proof covers ring periods of 4.7 to
+5.9 ns against the 1.176 ns core period, sampled at half core periods, and
+not every phase relation of two asynchronous clocks. The sign-off check does
+not read this proof, so the mutant stays on its list of survivors.
+
+Tail-state check of the ready tracker
+-------------------------------------
+
+A copy with the check stuck at 1 in slice 0 passed all 16 bench runs,
+including ordering's sweep of a link across the refill of a head advance
+and stream_turns, which keeps both streams of every tenant backlogged. No
+bench sequence that kills it was found. The pipeline model now checks the
+argument above: a link lands on a stream whose next slot is unknown only in
+the cycle in which its refill data returns, and the refilled slot is then
+the link's tail or has a link of its own. Both pipeline runs passed with the
+same state counts as before (288,422 and 750,857 states), and the fault
+link_during_refill, which removes the refill stall and its own check, stops
+its run with
+"link on an unknown next slot without its refill data". The second half of
+the check has not been seen to fail. This is a check of the model at three
+and four slots, not of the RTL. A Yosys proof would need the slice's link
+table, stream table, issue FIFO and grant loop together, and none was made,
+so this survivor stays open.
+
+Ring output hold terms
+----------------------
+
+The argument was checked against the RTL. Slice k's ring_out_ready is slice
+k+1's registered ring_in_ready, which is 0 only in ring reset, in the cycle
+after that node takes a flit, and while its input register holds a flit that
+its node cannot take. The ring master sends one request and takes no other
+until the response has been delivered (Ports and Registers, section 5.1), so
+no node takes a flit while another is on the ring. Each slice registers
+ring_rst once more, so the slices enter and leave ring reset one ring cycle
+after the master and the top's node, all together. That cycle can hold back
+slice 7's output, whose ready is the master's return_ready, but not the
+outputs of slices 3 and 4, and the reset clears them at the next edge. No
+sequence at the top's ports holds back either output, so both stay listed
+as before.
+
+Runs on this bench
+------------------
+
+The slice's sign-off function checks were run on the merged bench (signoff
+run signoff/ciu_slice.toml --only lock,design,bench,mutants, three
+threads, 17 minutes). The egress flag survivor is caught, and the weight
+table's read enable is the one survivor left in the slice's draw:
+
+::
+
+    PASS  bench        16 of 16 items passed, 920 s
+    PASS  mutants      2 of 2 items passed, 1062 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 99 (control): rtl/slice/ciu_dwrr.sv:472: u_ring_node.reg_valid inverted as the condition of 'if (reg_valid) begin', in the logic of u_dwrr.reg_read_data
+
+The top's mutant run on the same bench had not finished when this record
+was written. Both design files run the same bench on the whole unit with
+the same run list, so its runs pass at the top too; the top's survivors on
+this bench have not been read.
