@@ -319,7 +319,13 @@ table's read enable is the one survivor left in the slice's draw:
             note: control: 90.0% by the design's own bench alone, which is what binds at a release
             note: survivor 99 (control): rtl/slice/ciu_dwrr.sv:472: u_ring_node.reg_valid inverted as the condition of 'if (reg_valid) begin', in the logic of u_dwrr.reg_read_data
 
-The top's mutant run on the same bench had not finished when this record
-was written. Both design files run the same bench on the whole unit with
-the same run list, so its runs pass at the top too; the top's survivors on
-this bench have not been read.
+The top's run, the same way (27 minutes), kept the three survivors
+discussed above:
+
+::
+
+    PASS  bench        16 of 16 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 1636 s
+            note: survivor 7 (all): rtl/slice/ciu_slice.sv:383: u_slice3.ring_out_valid inverted in 'ring_out_valid <= node_out_valid;', in the logic of u_slice3.ring_out_valid
+            note: survivor 19 (all): rtl/slice/ciu_ready_tracker.sv:291: 'next_state[s] == NEXT_TAIL' stuck at 1, in the logic of u_slice0.u_ready_tracker.next_state
+            note: survivor 91 (control): rtl/slice/ciu_ring_node.sv:84: u_slice4.u_ring_node.send stuck at 1 in '~send', in the logic of u_slice4.u_ring_node.out_valid

@@ -187,8 +187,8 @@ Open (each with its figure in signoff/pending):
   check does not read), the ready tracker's tail-state check (argued
   equivalent and checked in the pipeline model, not proved on the RTL),
   and two ring hold terms at the top that no port can show
-  (runs/mutants.rst). The top's mutant run on the current bench has not
-  been read.
+  (runs/mutants.rst). On the current bench the top's mutant check passes
+  its bars with those three survivors.
 - The known weakness of a very short core reset during a ring access
   (doc/design_review.rst, case C4), and the requester rule for a tag
   reissued in the cycle of its old completion.
