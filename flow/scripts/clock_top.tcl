@@ -294,11 +294,13 @@ proc balance_clock_sinks {clock insertion summary {share 0.9} {rounds 3}} {
       lassign $chain net_name count
       set xs 0.0
       set ys 0.0
+      # At the clock pins: a slice's centre lies inside its blockage, and
+      # legalizing moved slice 0's chain 155 um to the slice's far edge
+      # (run T21, +209 ps at slice 0 after repair)
       foreach name $pins {
-        set inst [[sta::sta_to_db_pin $name] getInst]
-        set box [$inst getBBox]
-        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+        lassign [[sta::sta_to_db_pin $name] getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
       }
       set x [expr {$xs / [llength $pins] / $dbu}]
       set y [expr {$ys / [llength $pins] / $dbu}]
@@ -353,4 +355,184 @@ proc estimate_parasitics_for_balance {} {
   if {![info exists ::balance_routed] || !$::balance_routed} {
     estimate_parasitics -placement
   }
+}
+
+# ----------------------------------------------------------------------------
+# Late sinks
+# ----------------------------------------------------------------------------
+# The tree builder splits the sinks as if the L were its bounding box, so a
+# few registers near the inner corner hang on branches from the far end of
+# a leg, behind repair buffers 100 to 220 um apart (run T20: 122.3 ps of
+# clock slew at TT on 19 pins, port registers up to 97 ps late). Each
+# register that arrives late or sits far from its driver is moved to the
+# nearest leaf buffer of the same clock whose output arrives near the
+# registers' median, and buffers left without loads are removed.
+
+# Leaf drivers of a clock: {driver pin {net x y arrival loads}}, positions in um
+proc clock_leaf_drivers {registers dbu} {
+  set leaves {}
+  dict for {pin corners} $registers {
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set iterm [sta::sta_to_db_pin $other]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![dict exists $leaves $other]} {
+        lassign [$iterm getAvgXY] found x y
+        set arrival [get_property $other arrival_max_rise]
+        dict set leaves $other [list net [$iterm getNet] x [expr {$x / $dbu}] y [expr {$y / $dbu}] \
+          arrival $arrival loads 0 name [$inst getName]]
+      }
+      dict set leaves $other loads [expr {[dict get $leaves $other loads] + 1}]
+    }
+  }
+  return $leaves
+}
+
+# Driver pin of a register clock pin, or empty
+proc clock_driver_of {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set iterm [sta::sta_to_db_pin $other]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Buffers whose output drives nothing, removed until none is left
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        lappend dead $inst
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      break
+    }
+    foreach inst $dead {
+      set output_net [[$inst findITerm Y] getNet]
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL" && ![llength [$output_net getITerms]] && ![llength [$output_net getBTerms]]} {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc rehook_late_sinks {clock summary {late 25.0} {far 60.0} {reach 45.0} {extra_loads 6}} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [::clock_arrival::measure $clock] name registers means
+  if {![dict size $means]} {
+    return 0
+  }
+  set leaves [clock_leaf_drivers $registers $dbu]
+  set latencies {}
+  dict for {pin corners} $registers {
+    lappend latencies [expr {1e12 * [dict get $corners slow]}]
+  }
+  set median [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+  # Wire and load of a leaf net, from the leaves' own median step
+  set steps {}
+  dict for {pin corners} $registers {
+    set driver [clock_driver_of $pin]
+    if {$driver ne "" && [dict exists $leaves $driver]} {
+      lappend steps [expr {1e12 * [dict get $corners slow] - [dict get $leaves $driver arrival]}]
+    }
+  }
+  set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+
+  set out [open $summary a]
+  puts $out [format "== late sinks of %s (slow corner): median %.1f ps, leaf net step %.1f ps, %d leaf drivers" \
+    $clock $median $step [dict size $leaves]]
+  set moved 0
+  set kept 0
+  set moves {}
+  set added {}
+  dict for {pin corners} $registers {
+    set latency [expr {1e12 * [dict get $corners slow]}]
+    set driver [clock_driver_of $pin]
+    if {$driver eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set distance [expr {abs($x - $dx / $dbu) + abs($y - $dy / $dbu)}]
+    if {$latency - $median <= $late && $distance <= $far} {
+      continue
+    }
+    # Nearest leaf whose estimate lies closest to the median
+    set best ""
+    set best_cost inf
+    dict for {leaf values} $leaves {
+      if {$leaf eq $driver} {
+        continue
+      }
+      set reach_um [expr {abs($x - [dict get $values x]) + abs($y - [dict get $values y])}]
+      set taken [expr {[dict exists $added $leaf] ? [dict get $added $leaf] : 0}]
+      if {$reach_um > $reach || $taken >= $extra_loads} {
+        continue
+      }
+      set estimate [expr {[dict get $values arrival] + $step}]
+      set cost [expr {abs($estimate - $median) + 0.5 * $reach_um}]
+      if {$cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+        set best_estimate $estimate
+        set best_reach $reach_um
+      }
+    }
+    if {$best eq "" || abs($best_estimate - $median) >= abs($latency - $median) - 10.0} {
+      incr kept
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $leaves $best net]
+    dict incr added $best
+    incr moved
+    lappend moves [list $latency [format "  %-50s %7.1f ps, driver at %5.1f um, to %s at %4.1f um, about %.1f ps" \
+      [sta::get_full_name $pin] $latency $distance [dict get $leaves $best name] $best_reach $best_estimate]]
+  }
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 19] {
+    puts $out [lindex $move 1]
+  }
+  set removed [remove_unloaded_clock_buffers]
+  puts $out "$clock: $moved registers moved (latest 20 above), $kept left without a better leaf, $removed buffers without loads removed"
+  close $out
+  utl::info FLW 73 "$clock: $moved late or far registers moved to nearer leaf buffers, $removed buffers removed"
+  return $moved
 }

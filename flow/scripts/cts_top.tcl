@@ -62,6 +62,11 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/constraints_top.tcl
 estimate_parasitics -placement
 report_corner_slack $summary "after the tree, before repair"
+foreach clock {core_clk ring_clk} {
+  rehook_late_sinks $clock $summary
+}
+estimate_parasitics -placement
+report_corner_slack $summary "after the late sinks"
 report_slice_balance $summary $insertion_ps
 centre_slice_offsets core_clk $insertion_ps
 # ring_clk reached the slices 139 ps before to 279 ps after its registers
