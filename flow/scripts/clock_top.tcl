@@ -536,3 +536,52 @@ proc rehook_late_sinks {clock summary {late 25.0} {far 60.0} {reach 45.0} {extra
   utl::info FLW 73 "$clock: $moved late or far registers moved to nearer leaf buffers, $removed buffers removed"
   return $moved
 }
+
+# Sinks still far from their driver once moved, mostly ring_clk registers in
+# the elbow whose nearest leaf stood 80 to 130 um away (run T23: 180 ps of
+# clock slew at SS), get a buffer of their own at their centre, one for each
+# driver and 40 um square.
+proc buffer_far_clock_sinks {clock summary {far 60.0} {square 40.0}} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [::clock_arrival::measure $clock] name registers means
+  set pins [dict keys $registers]
+  for {set k 0} {$k < 8} {incr k} {
+    lappend pins [get_pins u_slice$k/$clock]
+  }
+  set groups {}
+  foreach pin $pins {
+    set driver [clock_driver_of $pin]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / $dbu <= $far} {
+      continue
+    }
+    set cell [list [sta::get_full_name $driver] [expr {int($x / $dbu / $square)}] [expr {int($y / $dbu / $square)}]]
+    dict lappend groups $cell $pin
+  }
+  set out [open $summary a]
+  set added 0
+  dict for {cell group} $groups {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $group {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set x [expr {$xs / [llength $group] / $dbu}]
+    set y [expr {$ys / [llength $group] / $dbu}]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$::first_tag -load_pins $group \
+      -location [list $x $y] -buffer_name far_${clock}_$added -net_name far_${clock}_net_$added]
+    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+    puts $out [format "  %s: %d sinks at %.1f, %.1f um from %s" far_${clock}_$added [llength $group] $x $y [lindex $cell 0]]
+    incr added
+  }
+  puts $out "$clock: $added buffers for sinks over $far um from their driver"
+  close $out
+  utl::info FLW 74 "$clock: $added buffers for sinks over $far um from their driver"
+  return $added
+}

@@ -66,6 +66,10 @@ foreach clock {core_clk ring_clk} {
   rehook_late_sinks $clock $summary
 }
 estimate_parasitics -placement
+foreach clock {core_clk ring_clk} {
+  buffer_far_clock_sinks $clock $summary
+}
+estimate_parasitics -placement
 report_corner_slack $summary "after the late sinks"
 report_slice_balance $summary $insertion_ps
 centre_slice_offsets core_clk $insertion_ps
