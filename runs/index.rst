@@ -78,6 +78,9 @@ S31  slice     S30 routed, ECO without margin         routed ECO   -44.0    -1.9
 T21  top       taps for each leg, T20's placement     clock tree   -186.4   -          -154.1 FF -          -     -        top_route.rst
 T21  top       001b3e2 on S31 views, 60 um clock wire global route -469.9   -43.78     -130.8    1,815      -     -        top_route.rst
 T21  top       001b3e2 on S31 views, T20's tree       global route -143.9   -3.22      -139.7    249        -     -        top_route.rst
+T22  top       f949fea, T20's stage rows              global route -38.3    -0.07      -19.8     0          -     -        top_route.rst
+T23  top       T22, chains at the pins, late sinks    global route -7.8     -0.01      -1.7      0          -     -        top_route.rst
+T24  top       T23, buffers for far sinks             global route -7.2     -0.01      -29.8 FF  0          -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -135,3 +138,7 @@ and S30 and S31 as in runs/slice_route.rst. The ninth pass: T21 on commit
 split at 60 um, a delay chain for each 40 um area) was stopped in its
 detailed route, and a trial of taps for each leg of the L on T20's
 placement, judged after its tree stage.
+
+The tenth pass: T22 on commit f949fea (T21 with slice 0's stage rows at
+T20's extent), and T23 and T24 on T22's placement with the tree stage's
+sink fixes of commits b9b3d92 and d8e80cf.

@@ -563,3 +563,58 @@ the RTL, the slice views and slice 0's stage rows all changed at once, the
 cause of the overflow is not separated. The global route was judged worse
 than T20's, so its detailed route was not started, and slice 0's stage rows
 were given back their T20 extent. The route bound of 20 iterations stays.
+
+T22 to T24: the sink balance at the clock pins
+==============================================
+
+T22 is commit f949fea: T21's RTL and views with slice 0's stage rows back
+at T20's extent (make top-place, then make top-grt, four threads). It
+routed globally with no overflow and -38.3 ps at SS, so the shortened rows,
+not the RTL or the final slice views, made T21's 249 overflows. Slice 0's
+core_clk pin still arrived 149.5 ps after the registers' mean (T20: 148.9).
+
+The cause is in the sink balance of the tree stage. It placed each delay
+chain at the centre of its sinks' instances, and a slice's centre lies in
+its blockage, so legalizing moved slice 0's chain 155 um to the slice's
+west edge (x 7.4 um, y 88.4 um, traced in T22's tree database), and every
+other slice's chain to the free row nearest its centre (slice 1's 74 um
+from its pin, slice 3's at the die's east margin). The chains are now
+placed at the clock pins (commit b9b3d92). The same commit moves every
+register that arrives over 25 ps after the registers' median, or sits over
+60 um from its driver, to a leaf buffer of its own clock within 45 um whose
+output arrives near the median, and removes the buffers left without
+loads; this takes the sinks at the inner corner off the branches from the
+column's north end. On T21's placement (a trial, four threads) the tree
+stage then ended with setup +6.2 ps and hold met at both corners (T21 with
+T20's tree: -66.2 ps and -122.2 ps at FF), and its global route read
+-136.7 ps with 229 overflows at the same place as T21's, again from the
+shortened rows.
+
+T23 is T22's placement with that tree stage (eight threads). It moved 978
+core_clk registers and removed 161 buffers. Its global route met hold at
+SS within 1.7 ps and missed setup by 7.8 ps on two counter bits. Fifteen
+ring_clk registers in the elbow were still 80 to 130 um from their leaf
+(180 ps of clock slew at SS after the tree stage), since ring_clk has only
+eight leaves. Sinks still over 60 um from their driver now get a buffer at
+their centre, one for each driver and 40 um square (commit d8e80cf): on
+T23's tree database that added five buffers and left no clock pin over
+60 ps at SS. T24 is T23 with that change.
+
+The following table gives the tree stage's own estimates and those of the
+global route.
+
+=====================================  ==============  ==============  ==============
+Figure (SS unless stated)              T22             T23             T24
+=====================================  ==============  ==============  ==============
+tree stage: setup WNS                  -38.5 ps        -20.3 ps        -1.9 ps
+tree stage: hold WNS, SS / FF          -45.5 / -107.1  +7.3 / +6.3     +8.4 / -2.5
+balance buffers, core_clk              2,960           2,380           2,332
+worst slice offset, core_clk           225.9 ps        26.3 ps         29.6 ps
+clock slew, core_clk registers         165.5 ps        49.0 ps         49.0 ps
+clock slew, ring_clk registers         82.5 ps         180.9 ps        20.3 ps
+global route: setup WNS / TNS          -38.3 / -0.07   -7.8 / -0.01    -7.2 / -0.01
+global route: hold WNS, SS / FF        -19.8 / -62.2   -1.7 / -18.3    +1.7 / -29.8
+global route: overflow                 0               0               0
+global route: slice offset, core_clk   149.5 ps        25.3 ps         27.7 ps
+global route: slice offset, ring_clk   77.9 ps         75.2 ps         94.9 ps
+=====================================  ==============  ==============  ==============

@@ -89,6 +89,20 @@ overflows at the column's start above the corner and -143.9 ps at SS
 rows went back to T20's extent (runs/top_route.rst). The top's best routed
 figures are still T20's.
 
+The tenth pass (commits b9b3d92 onward) found the cause of slice 0's late
+clock. The tree stage's sink balance placed each delay chain at the centre
+of its sinks' instances, which for a slice lies inside its blockage, so the
+legalizer moved slice 0's chain 155 um to the slice's far edge. With the
+chains at the clock pins, late or far registers moved to a nearer leaf
+buffer, and a buffer for sinks still far from their driver, T24 (T22's
+placement: commit f949fea, slice 0's stage rows at T20's extent) ended its
+tree stage at -1.9 ps with hold met at SS, slice offsets within 29.6 ps and
+no register clock pin over 49 ps of slew at SS, and routed globally with
+no overflow, -7.2 ps of setup on one endpoint and -29.8 ps of hold at FF
+(T20: -82.5 ps and -48.7 ps). T22, the same placement with the old tree
+stage, read -38.3 ps with slice 0 149.5 ps late, which also shows that the
+shortened stage rows made T21's overflow (runs/top_route.rst).
+
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
 endpoints, hold met, no slew pin) and T15 (the top routed with 1,342
@@ -171,8 +185,10 @@ Open (each with its figure in signoff/pending):
 - Top clocks: T15's trees passed the clocks check; T20's fail it (122.3 ps
   clock slew at the new reset stage flops, port register skew 97.0 ps).
   The tree builder hangs sinks at the inner corner on branches from the
-  column's north end; taps per leg, shorter clock wires and the
-  obstruction-aware option did not help (T21, runs/top_route.rst).
+  column's north end, and the sink balance legalized slice 0's chain far
+  from its pin. T24's tree stage moves those sinks and places the chains at
+  the pins (clock slew at most 49 ps at SS, slice offsets within 29.6 ps at
+  the tree stage); its routed sign-off has not run yet.
 - Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
   inner corner; no ECO ran on it. T20's timing
   sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
