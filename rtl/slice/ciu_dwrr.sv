@@ -67,6 +67,7 @@ module ciu_dwrr
   logic [TENANTS-1:0][5:0]       weight;
   logic [TENANTS-1:0]            turn;
   logic [TENANTS-1:0]            last_granted;
+  logic [TENANTS-1:0]            held_pick;
   logic [2:0]                    egress_credits;
   logic [3:0]                    release_credits;
 
@@ -170,10 +171,12 @@ module ciu_dwrr
   logic [TENANTS-1:0]                          grant_tenant_onehot;
 
   // Mask of tenants above the last granted one, a prefix OR of its one-hot
-  // register
+  // line. Last cycle's grant is still in held_pick, under grant_valid.
+  logic [TENANTS-1:0]           pointer_line;
   logic [LEVELS:0][TENANTS-1:0] granted_prefix;
 
-  assign granted_prefix[0] = last_granted;
+  assign pointer_line = grant_valid ? held_pick : last_granted;
+  assign granted_prefix[0] = pointer_line;
 
   for (genvar k = 0; k < LEVELS; k++) begin : g_granted_level
     for (genvar t = 0; t < TENANTS; t++) begin : g_bit
@@ -303,7 +306,6 @@ module ciu_dwrr
   // select is off the grant loop. Selected within the loop, by the 96-way
   // AND-OR after the tenant search, they set the slice's setup miss at
   // sign-off (run S31, -44.0 ps at SS on 176 endpoints, to refill_request).
-  logic [TENANTS-1:0]                  held_pick;
   logic [TENANTS-1:0]                  held_second;
   logic [TENANTS-1:0][OFFER_BITS-1:0]  held_offer;
 
@@ -358,19 +360,25 @@ module ciu_dwrr
 
   assign reload = any_base & ~any_deficit;
 
+  // The decrements are formed ahead of the search, and the grant and the
+  // reload, which both arrive after it, only select among the four values.
   for (genvar t = 0; t < TENANTS; t++) begin : g_deficit
-    logic [6:0] deficit_base;
+    logic [6:0] weight_less;
     logic [6:0] deficit_less;
+    logic [6:0] reload_value;
+    logic [6:0] hold_value;
 
-    assign deficit_base = reload ? {1'b0, weight[t]} : deficit_less_one[t];
-    assign deficit_less = deficit_base - 7'd1;
+    assign weight_less = {1'b0, weight[t]} - 7'd1;
+    assign deficit_less = deficit_less_one[t] - 7'd1;
+    assign reload_value = grant_tenant_onehot[t] ? weight_less : {1'b0, weight[t]};
+    assign hold_value = grant_tenant_onehot[t] ? deficit_less : deficit_less_one[t];
 
     always_ff @(posedge clock) begin
       if (reset) begin
         deficit_less_one[t] <= 7'h7F;
         turn[t] <= 1'b0;
       end else begin
-        deficit_less_one[t] <= grant_tenant_onehot[t] ? deficit_less : deficit_base;
+        deficit_less_one[t] <= reload ? reload_value : hold_value;
         if (grant_tenant_onehot[t]) begin
           turn[t] <= ~turn[t];
         end
@@ -378,12 +386,15 @@ module ciu_dwrr
     end
   end
 
-  // After reset the last tenant counts as granted, so tenant 0 comes first
+  // The last grant is kept a cycle late, from the held pick, so that it
+  // needs nothing from the search. Loaded from the pick within the loop, it
+  // read -45.9 ps at SS at the global route of run S32b. After reset the
+  // last tenant counts as granted, so tenant 0 comes first.
   always_ff @(posedge clock) begin
     if (reset) begin
       last_granted <= TENANTS'(1) << (TENANTS - 1);
-    end else if (any_base) begin
-      last_granted <= tenant_pick;
+    end else begin
+      last_granted <= pointer_line;
     end
   end
 
