@@ -215,132 +215,97 @@ module ciu_ready_tracker
   assign link_head_valid = |(head_valid & link_stream_line);
 
   // Every register below is written through one-hot selects, so each bit is
-  // a single AND-OR of its sources. Both outcomes of the grant are formed
-  // ahead of it, and grant_stream, which arrives last after the tenant
-  // search, only selects one of them at each register's input. Written with
-  // the grant inside the selects, the update took about 310 ps after it at
-  // the global route of S28's RTL (-22.9 ps at SS to next_arrived).
+  // a single AND-OR of its sources.
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic advance;
     logic link_here;
     logic start;
     logic refill_here;
     logic hit_next;
+    logic next_from_link;
+    logic head_from_next;
+    logic head_from_link;
+    logic head_hold;
+    logic next_hold;
+    logic chunk_step;
 
+    assign advance = grant_stream[s] & stream_last[s];
     assign link_here = link_done & link_stream_line[s];
     assign start = link_here & ~head_valid[s];
     assign refill_here = refill_valid & refill_stream_line[s];
     assign head_hit[s] = beat_accept & head_valid[s] & (stream_head[s] == beat_slot);
     assign hit_next = beat_accept & next_state[s][1] & (stream_next[s] == beat_slot);
 
+    // A link behind the head, or behind the next slot when the head leaves
+    assign next_from_link = advance ? (link_here & (next_state[s] == NEXT_TAIL))
+                                    : (link_here & head_valid[s] & (next_state[s] == NEXT_NONE));
+
+    assign head_from_next = advance & next_state[s][1];
+    assign head_from_link = (advance & ~next_state[s][1]) | start;
+    assign head_hold = ~(advance | start);
+    assign next_hold = ~(next_from_link | refill_here);
+    assign chunk_step = grant_stream[s] & head_hold;
+
     assign stream_last[s] = stream_chunk[s] == stream_length[s][5:4];
     assign stream_next_known[s] = next_state[s] != NEXT_UNKNOWN;
     assign stream_next_linked[s] = next_state[s] == NEXT_LINKED;
 
-    // Register inputs without [0] and with [1] a grant of this stream
-    logic [1:0]       head_valid_after;
-    logic [1:0]       ready_after;
-    logic [1:0][7:0]  head_after;
-    logic [1:0][5:0]  length_after;
-    logic [1:0][1:0]  chunk_after;
-    logic [1:0][1:0]  state_after;
-    logic [1:0][7:0]  next_after;
-    logic [1:0][5:0]  next_length_after;
-    logic [1:0]       next_arrived_after;
-
-    for (genvar g = 0; g < 2; g++) begin : g_outcome
-      localparam bit GRANTED = g == 1;
-
-      logic advance;
-      logic next_from_link;
-      logic head_from_next;
-      logic head_from_link;
-      logic head_hold;
-      logic next_hold;
-      logic chunk_step;
-      logic [1:0] state;
-
-      assign advance = GRANTED & stream_last[s];
-
-      // A link behind the head, or behind the next slot when the head leaves
-      assign next_from_link = advance ? (link_here & (next_state[s] == NEXT_TAIL))
-                                      : (link_here & head_valid[s] & (next_state[s] == NEXT_NONE));
-
-      assign head_from_next = advance & next_state[s][1];
-      assign head_from_link = (advance & ~next_state[s][1]) | start;
-      assign head_hold = ~(advance | start);
-      assign next_hold = ~(next_from_link | refill_here);
-      assign chunk_step = GRANTED & head_hold;
-
-      // Head valid and ready
-      assign head_valid_after[g] = (head_from_next | link_here) | (head_hold & head_valid[s]);
-      assign ready_after[g] = (head_from_next & (next_arrived[s] | hit_next))
-                            | (head_from_link & link_here & link_arrived)
-                            | (head_hold & (stream_ready[s] | head_hit[s]));
-
-      // Head slot, length and chunk index
-      assign head_after[g] = ({8{head_from_next}} & stream_next[s])
-                           | ({8{head_from_link}} & link_slot)
-                           | ({8{head_hold}} & stream_head[s]);
-      assign length_after[g] = ({6{head_from_next}} & next_length[s])
-                             | ({6{head_from_link}} & link_length)
-                             | ({6{head_hold}} & stream_length[s]);
-      assign chunk_after[g] = {2{head_hold}} & (stream_chunk[s] + {1'b0, chunk_step});
-
-      // Next-slot state
-      always_comb begin
-        if (advance) begin
-          if (next_state[s] == NEXT_LINKED) begin
-            state = NEXT_UNKNOWN;
-          end else if (next_from_link) begin
-            state = NEXT_TAIL;
-          end else begin
-            state = NEXT_NONE;
-          end
-        end else if (start) begin
-          state = NEXT_NONE;
-        end else if (next_from_link) begin
-          state = NEXT_TAIL;
-        end else if (link_here & (next_state[s] == NEXT_TAIL)) begin
-          state = NEXT_LINKED;
-        end else if (refill_here) begin
-          state = refill_linked ? NEXT_LINKED : NEXT_TAIL;
-        end else begin
-          state = next_state[s];
-        end
-      end
-
-      assign state_after[g] = state;
-
-      // Next slot, length and arrival
-      assign next_after[g] = ({8{next_from_link}} & link_slot)
-                           | ({8{refill_here}} & refill_slot)
-                           | ({8{next_hold}} & stream_next[s]);
-      assign next_length_after[g] = ({6{next_from_link}} & link_length)
-                                  | ({6{refill_here}} & refill_length)
-                                  | ({6{next_hold}} & next_length[s]);
-      assign next_arrived_after[g] = (next_from_link & link_arrived)
-                                   | (refill_here & refill_arrived)
-                                   | (next_hold & (next_arrived[s] | hit_next));
-    end
-
+    // Head valid and ready
     always_ff @(posedge clock) begin
       if (reset) begin
         head_valid[s] <= 1'b0;
         stream_ready[s] <= 1'b0;
       end else begin
-        head_valid[s] <= grant_stream[s] ? head_valid_after[1] : head_valid_after[0];
-        stream_ready[s] <= grant_stream[s] ? ready_after[1] : ready_after[0];
+        head_valid[s] <= (head_from_next | link_here) | (head_hold & head_valid[s]);
+        stream_ready[s] <= (head_from_next & (next_arrived[s] | hit_next))
+                         | (head_from_link & link_here & link_arrived)
+                         | (head_hold & (stream_ready[s] | head_hit[s]));
       end
     end
 
+    // Head slot, length and chunk index
     always_ff @(posedge clock) begin
-      stream_head[s] <= grant_stream[s] ? head_after[1] : head_after[0];
-      stream_length[s] <= grant_stream[s] ? length_after[1] : length_after[0];
-      stream_chunk[s] <= grant_stream[s] ? chunk_after[1] : chunk_after[0];
-      next_state[s] <= grant_stream[s] ? state_after[1] : state_after[0];
-      stream_next[s] <= grant_stream[s] ? next_after[1] : next_after[0];
-      next_length[s] <= grant_stream[s] ? next_length_after[1] : next_length_after[0];
-      next_arrived[s] <= grant_stream[s] ? next_arrived_after[1] : next_arrived_after[0];
+      stream_head[s] <= ({8{head_from_next}} & stream_next[s])
+                      | ({8{head_from_link}} & link_slot)
+                      | ({8{head_hold}} & stream_head[s]);
+      stream_length[s] <= ({6{head_from_next}} & next_length[s])
+                        | ({6{head_from_link}} & link_length)
+                        | ({6{head_hold}} & stream_length[s]);
+      stream_chunk[s] <= {2{head_hold}} & (stream_chunk[s] + {1'b0, chunk_step});
+    end
+
+    // Next-slot state
+    always_ff @(posedge clock) begin
+      if (advance) begin
+        if (next_state[s] == NEXT_LINKED) begin
+          next_state[s] <= NEXT_UNKNOWN;
+        end else if (next_from_link) begin
+          next_state[s] <= NEXT_TAIL;
+        end else begin
+          next_state[s] <= NEXT_NONE;
+        end
+      end else if (start) begin
+        next_state[s] <= NEXT_NONE;
+      end else if (next_from_link) begin
+        next_state[s] <= NEXT_TAIL;
+      end else if (link_here & (next_state[s] == NEXT_TAIL)) begin
+        next_state[s] <= NEXT_LINKED;
+      end else if (refill_here) begin
+        next_state[s] <= refill_linked ? NEXT_LINKED : NEXT_TAIL;
+      end
+    end
+
+    // Next slot, length and arrival
+    always_ff @(posedge clock) begin
+      stream_next[s] <= ({8{next_from_link}} & link_slot)
+                      | ({8{refill_here}} & refill_slot)
+                      | ({8{next_hold}} & stream_next[s]);
+      next_length[s] <= ({6{next_from_link}} & link_length)
+                      | ({6{refill_here}} & refill_length)
+                      | ({6{next_hold}} & next_length[s]);
+      next_arrived[s] <= (next_from_link & link_arrived)
+                       | (refill_here & refill_arrived)
+                       | (next_hold & (next_arrived[s] | hit_next));
     end
   end
 
