@@ -4,7 +4,10 @@
 
 module ciu_cbuf
   import ciu_pkg::*;
-(
+#(
+  localparam int TENANT_BITS = $clog2(TENANTS),
+  localparam int STREAM_BITS = TENANT_BITS + 1
+) (
   input  logic                      clock,
   input  logic                      reset,
   input  logic                      scan_en,
@@ -16,7 +19,7 @@ module ciu_cbuf
   input  logic                      beat_issued,
   input  logic                      beat_arrived,
   input  logic                      beat_head_hit,
-  input  logic [STREAMS-1:0]        beat_head_line,
+  input  logic [STREAM_BITS-1:0]    beat_head_stream,
   output logic                      beat_accept,
   output logic                      beat_drop,
 
@@ -177,14 +180,12 @@ module ciu_cbuf
   // ungated clock, so that the grant loop takes it without a decoder and
   // without the gated branch's later clock. Sign-off of run S25 (routed,
   // before any ECO) read -97.6 ps at SS from the encoded stream register,
-  // on the gated clock, through its decode and the tenant search. The lines
-  // come straight from the head hits, not through an encode and a decode of
-  // the stream, which took about 250 ps from beat_slot at the global route
-  // of run S32b (-23.6 ps at SS to bypass_line). A load without a hit
-  // leaves every line 0 while bypass_valid stays 0, so no line is read.
+  // on the gated clock, through its decode and the tenant search.
   always_ff @(posedge clock) begin
     if (bypass_load) begin
-      bypass_line <= beat_head_line;
+      for (int s = 0; s < STREAMS; s++) begin
+        bypass_line[s] <= beat_head_stream == STREAM_BITS'(s);
+      end
     end
   end
 

@@ -57,6 +57,7 @@ module ciu_dwrr
   output logic                      reg_error
 );
 
+  localparam int FIELD_BITS = 25;
   localparam logic [12:0] ID_ADDRESS = 13'h080;
 
   // ==========================================================================
@@ -66,8 +67,7 @@ module ciu_dwrr
   logic [TENANTS-1:0][6:0]       deficit_less_one;
   logic [TENANTS-1:0][5:0]       weight;
   logic [TENANTS-1:0]            turn;
-  logic [TENANTS-1:0]            last_granted;
-  logic [TENANTS-1:0]            held_pick;
+  logic [TENANT_BITS-1:0]        pointer;
   logic [2:0]                    egress_credits;
   logic [3:0]                    release_credits;
 
@@ -164,39 +164,43 @@ module ciu_dwrr
   // only picks a result, which keeps its 64-input OR off the search path.
   localparam int SEARCHES = 4;
 
-  logic [TENANTS-1:0]                          above_granted;
+  logic [TENANTS-1:0]                          above_pointer;
   logic [SEARCHES-1:0][TENANTS-1:0]            request;
   logic [SEARCHES-1:0][LEVELS:0][TENANTS-1:0]  prefix;
   logic [SEARCHES-1:0][TENANTS-1:0]            first;
   logic [TENANTS-1:0]                          grant_tenant_onehot;
 
-  // Mask of tenants above the last granted one, a prefix OR of its one-hot
-  // line. Last cycle's grant is still in held_pick, under grant_valid.
-  logic [TENANTS-1:0]           pointer_line;
-  logic [LEVELS:0][TENANTS-1:0] granted_prefix;
+  // Mask of tenants above the pointer, from the pointer's upper and lower
+  // bits decoded separately
+  localparam int LOW_BITS    = 3;
+  localparam int UPPER_LINES = (TENANTS + 7) / 8;
 
-  assign pointer_line = grant_valid ? held_pick : last_granted;
-  assign granted_prefix[0] = pointer_line;
+  logic [UPPER_LINES-1:0] upper_above;
+  logic [UPPER_LINES-1:0] upper_equal;
+  logic [7:0]             lower_above;
 
-  for (genvar k = 0; k < LEVELS; k++) begin : g_granted_level
-    for (genvar t = 0; t < TENANTS; t++) begin : g_bit
-      if (((t >> k) & 1) == 1) begin : g_merge
-        assign granted_prefix[k+1][t] = granted_prefix[k][t] | granted_prefix[k][((t >> k) << k) - 1];
-      end else begin : g_pass
-        assign granted_prefix[k+1][t] = granted_prefix[k][t];
-      end
-    end
+  assign upper_above[0] = 1'b0;
+  assign lower_above[0] = 1'b0;
+
+  for (genvar i = 0; i < UPPER_LINES; i++) begin : g_upper
+    assign upper_equal[i] = (TENANT_BITS-LOW_BITS)'(i) == pointer[TENANT_BITS-1:LOW_BITS];
   end
 
-  assign above_granted[0] = 1'b0;
-
-  for (genvar t = 1; t < TENANTS; t++) begin : g_mask
-    assign above_granted[t] = granted_prefix[LEVELS][t-1];
+  for (genvar i = 1; i < UPPER_LINES; i++) begin : g_upper_above
+    assign upper_above[i] = (TENANT_BITS-LOW_BITS)'(i) > pointer[TENANT_BITS-1:LOW_BITS];
   end
 
-  assign request[0] = tenant_funded & above_granted;
+  for (genvar i = 1; i < 8; i++) begin : g_lower
+    assign lower_above[i] = LOW_BITS'(i) > pointer[LOW_BITS-1:0];
+  end
+
+  for (genvar t = 0; t < TENANTS; t++) begin : g_mask
+    assign above_pointer[t] = upper_above[t/8] | (upper_equal[t/8] & lower_above[t%8]);
+  end
+
+  assign request[0] = tenant_funded & above_pointer;
   assign request[1] = tenant_funded;
-  assign request[2] = tenant_base & above_granted;
+  assign request[2] = tenant_base & above_pointer;
   assign request[3] = tenant_base;
 
   for (genvar n = 0; n < SEARCHES; n++) begin : g_search
@@ -231,56 +235,79 @@ module ciu_dwrr
   assign tenant_pick = any_deficit ? funded_pick : base_pick;
   assign grant_tenant_onehot = tenant_pick & {TENANTS{egress_ok}};
 
-  // grant_stream, which changes the streams' state, carries the credit.
+  // pick_stream selects the granted fields; grant_stream, which changes the
+  // streams' state, carries the credit.
+  logic [STREAMS-1:0] pick_stream;
+
   for (genvar t = 0; t < TENANTS; t++) begin : g_grant
-    assign grant_stream[2*t] = tenant_pick[t] & ~tenant_second[t] & egress_ok;
-    assign grant_stream[2*t+1] = tenant_pick[t] & tenant_second[t] & egress_ok;
+    assign pick_stream[2*t] = tenant_pick[t] & ~tenant_second[t];
+    assign pick_stream[2*t+1] = tenant_pick[t] & tenant_second[t];
+    assign grant_stream[2*t] = pick_stream[2*t] & egress_ok;
+    assign grant_stream[2*t+1] = pick_stream[2*t+1] & egress_ok;
   end
 
   // ==========================================================================
-  // Offers
+  // Granted stream fields
   // ==========================================================================
 
-  // Each tenant offers the fields of the stream that a grant would take,
-  // chosen by tenant_second ahead of the search.
-  localparam int OFFER_BITS = 8 + 8 + 4 + 2;
+  // The granted stream's fields are taken by an AND-OR over the one-hot
+  // grant, written as one reduction per bit so that it maps to a tree.
+  logic [FIELD_BITS-1:0][STREAMS-1:0] field_masked;
+  logic [TENANT_BITS-1:0][TENANTS-1:0] tenant_masked;
+  logic [TENANTS-1:0]                  second_granted;
+  logic [FIELD_BITS-1:0]               selected;
+  logic [TENANT_BITS-1:0]              selected_tenant;
+  logic                                selected_stream;
+  logic [7:0]                          selected_head;
+  logic [7:0]                          selected_next;
+  logic [3:0]                          selected_bytes;
+  logic [1:0]                          selected_chunk;
+  logic                                selected_last;
+  logic                                selected_linked;
+  logic                                selected_bypass;
 
-  logic [TENANTS-1:0]                 offer_last;
-  logic [TENANTS-1:0]                 offer_refill;
-  logic [TENANTS-1:0]                 offer_bypass;
-  logic [TENANTS-1:0][OFFER_BITS-1:0] offer;
+  for (genvar s = 0; s < STREAMS; s++) begin : g_field
+    logic [FIELD_BITS-1:0] field;
 
-  for (genvar t = 0; t < TENANTS; t++) begin : g_offer
-    logic [OFFER_BITS-1:0] field_first;
-    logic [OFFER_BITS-1:0] field_second;
+    assign field = {stream_head[s], stream_next[s], stream_length[s][3:0], stream_chunk[s],
+                    stream_last[s], stream_next_linked[s], bypass_here[s]};
 
-    assign field_first = {stream_head[2*t], stream_next[2*t], stream_length[2*t][3:0], stream_chunk[2*t]};
-    assign field_second = {stream_head[2*t+1], stream_next[2*t+1], stream_length[2*t+1][3:0],
-                           stream_chunk[2*t+1]};
-
-    assign offer[t] = tenant_second[t] ? field_second : field_first;
-    assign offer_last[t] = tenant_second[t] ? stream_last[2*t+1] : stream_last[2*t];
-    assign offer_refill[t] = tenant_second[t] ? stream_last[2*t+1] & stream_next_linked[2*t+1]
-                                              : stream_last[2*t] & stream_next_linked[2*t];
-    assign offer_bypass[t] = tenant_second[t] ? bypass_here[2*t+1] : bypass_here[2*t];
+    for (genvar b = 0; b < FIELD_BITS; b++) begin : g_bit
+      assign field_masked[b][s] = field[b] & pick_stream[s];
+    end
   end
 
-  // ==========================================================================
-  // Flags taken in the grant cycle
-  // ==========================================================================
+  for (genvar b = 0; b < FIELD_BITS; b++) begin : g_selected
+    assign selected[b] = |field_masked[b];
+  end
 
-  // The last, refill and bypass flags feed the credit counter, the bypass
-  // register and the link table's port in the next cycle, so they are
-  // selected by the search's pick within the loop, one bit each.
-  logic selected_last;
-  logic selected_refill;
-  logic selected_bypass;
+  for (genvar t = 0; t < TENANTS; t++) begin : g_encode
+    assign second_granted[t] = pick_stream[2*t+1];
 
-  assign selected_last = |(tenant_pick & offer_last);
-  assign selected_refill = |(tenant_pick & offer_refill);
-  assign selected_bypass = |(tenant_pick & offer_bypass);
+    for (genvar b = 0; b < TENANT_BITS; b++) begin : g_bit
+      assign tenant_masked[b][t] = ((t >> b) & 1) == 1 ? tenant_pick[t] : 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < TENANT_BITS; b++) begin : g_tenant_bit
+    assign selected_tenant[b] = |tenant_masked[b];
+  end
+
+  assign selected_stream = |second_granted;
+
+  assign selected_head = selected[24:17];
+  assign selected_next = selected[16:9];
+  assign selected_bytes = selected[8:5];
+  assign selected_chunk = selected[4:3];
+  assign selected_last = selected[2];
+  assign selected_linked = selected[1];
+  assign selected_bypass = selected[0];
 
   assign bypass_used = any_base & selected_bypass;
+
+  // ==========================================================================
+  // Grant and refill registers
+  // ==========================================================================
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -288,69 +315,24 @@ module ciu_dwrr
       refill_valid <= 1'b0;
     end else begin
       grant_valid <= any_base;
-      refill_valid <= any_base & selected_refill;
+      refill_valid <= any_base & selected_last & selected_linked;
     end
   end
 
   always_ff @(posedge clock) begin
+    grant_tenant <= selected_tenant;
+    grant_stream_bit <= selected_stream;
+    grant_slot <= selected_head;
+    grant_chunk <= selected_chunk;
+    grant_last_bytes <= selected_bytes;
     grant_last <= selected_last;
     grant_bypass <= selected_bypass;
+    refill_stream <= {selected_tenant, selected_stream};
+    refill_slot <= selected_next;
   end
 
   // ==========================================================================
-  // Granted fields
-  // ==========================================================================
-
-  // The pick and every tenant's offer are registered at the grant edge, and
-  // the granted fields are selected from them in the next cycle, so the
-  // select is off the grant loop. Selected within the loop, by the 96-way
-  // AND-OR after the tenant search, they set the slice's setup miss at
-  // sign-off (run S31, -44.0 ps at SS on 176 endpoints, to refill_request).
-  logic [TENANTS-1:0]                  held_second;
-  logic [TENANTS-1:0][OFFER_BITS-1:0]  held_offer;
-
-  always_ff @(posedge clock) begin
-    held_pick <= tenant_pick;
-    held_second <= tenant_second;
-    held_offer <= offer;
-  end
-
-  logic [OFFER_BITS-1:0][TENANTS-1:0]  offer_masked;
-  logic [TENANT_BITS-1:0][TENANTS-1:0] tenant_masked;
-  logic [OFFER_BITS-1:0]               selected;
-  logic [TENANT_BITS-1:0]              selected_tenant;
-  logic                                selected_stream;
-
-  for (genvar t = 0; t < TENANTS; t++) begin : g_held
-    for (genvar b = 0; b < OFFER_BITS; b++) begin : g_bit
-      assign offer_masked[b][t] = held_offer[t][b] & held_pick[t];
-    end
-
-    for (genvar b = 0; b < TENANT_BITS; b++) begin : g_tenant_bit
-      assign tenant_masked[b][t] = ((t >> b) & 1) == 1 ? held_pick[t] : 1'b0;
-    end
-  end
-
-  for (genvar b = 0; b < OFFER_BITS; b++) begin : g_selected
-    assign selected[b] = |offer_masked[b];
-  end
-
-  for (genvar b = 0; b < TENANT_BITS; b++) begin : g_selected_tenant
-    assign selected_tenant[b] = |tenant_masked[b];
-  end
-
-  assign selected_stream = |(held_pick & held_second);
-
-  assign grant_tenant = selected_tenant;
-  assign grant_stream_bit = selected_stream;
-  assign grant_slot = selected[21:14];
-  assign refill_slot = selected[13:6];
-  assign grant_last_bytes = selected[5:2];
-  assign grant_chunk = selected[1:0];
-  assign refill_stream = {selected_tenant, selected_stream};
-
-  // ==========================================================================
-  // Deficits, stream turns and last grant
+  // Deficits, stream turns and pointer
   // ==========================================================================
 
   // Deficits are held as deficit minus one (-1 to 63): the sign bit marks an
@@ -360,25 +342,19 @@ module ciu_dwrr
 
   assign reload = any_base & ~any_deficit;
 
-  // The decrements are formed ahead of the search, and the grant and the
-  // reload, which both arrive after it, only select among the four values.
   for (genvar t = 0; t < TENANTS; t++) begin : g_deficit
-    logic [6:0] weight_less;
+    logic [6:0] deficit_base;
     logic [6:0] deficit_less;
-    logic [6:0] reload_value;
-    logic [6:0] hold_value;
 
-    assign weight_less = {1'b0, weight[t]} - 7'd1;
-    assign deficit_less = deficit_less_one[t] - 7'd1;
-    assign reload_value = grant_tenant_onehot[t] ? weight_less : {1'b0, weight[t]};
-    assign hold_value = grant_tenant_onehot[t] ? deficit_less : deficit_less_one[t];
+    assign deficit_base = reload ? {1'b0, weight[t]} : deficit_less_one[t];
+    assign deficit_less = deficit_base - 7'd1;
 
     always_ff @(posedge clock) begin
       if (reset) begin
         deficit_less_one[t] <= 7'h7F;
         turn[t] <= 1'b0;
       end else begin
-        deficit_less_one[t] <= reload ? reload_value : hold_value;
+        deficit_less_one[t] <= grant_tenant_onehot[t] ? deficit_less : deficit_base;
         if (grant_tenant_onehot[t]) begin
           turn[t] <= ~turn[t];
         end
@@ -386,15 +362,11 @@ module ciu_dwrr
     end
   end
 
-  // The last grant is kept a cycle late, from the held pick, so that it
-  // needs nothing from the search. Loaded from the pick within the loop, it
-  // read -45.9 ps at SS at the global route of run S32b. After reset the
-  // last tenant counts as granted, so tenant 0 comes first.
   always_ff @(posedge clock) begin
     if (reset) begin
-      last_granted <= TENANTS'(1) << (TENANTS - 1);
-    end else begin
-      last_granted <= pointer_line;
+      pointer <= TENANT_BITS'(TENANTS - 1);
+    end else if (any_base) begin
+      pointer <= selected_tenant;
     end
   end
 
@@ -437,9 +409,6 @@ module ciu_dwrr
   // ==========================================================================
   // Weight registers
   // ==========================================================================
-
-  localparam int LOW_BITS    = 3;
-  localparam int UPPER_LINES = (TENANTS + 7) / 8;
 
   logic                   address_is_weight;
   logic                   address_is_id;

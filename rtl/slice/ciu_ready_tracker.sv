@@ -17,7 +17,7 @@ module ciu_ready_tracker
   output logic                      beat_issued,
   output logic                      beat_arrived,
   output logic                      beat_head_hit,
-  output logic [STREAMS-1:0]        beat_head_line,
+  output logic [STREAM_BITS-1:0]    beat_head_stream,
 
   // Issue FIFO entry
   input  logic [7:0]                entry_slot,
@@ -314,7 +314,18 @@ module ciu_ready_tracker
   // ==========================================================================
 
   // At most one head holds a given slot, so the hits are one-hot.
-  assign beat_head_line = head_hit;
+  logic [STREAM_BITS-1:0][STREAMS-1:0] hit_masked;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_hit
+    for (genvar b = 0; b < STREAM_BITS; b++) begin : g_bit
+      assign hit_masked[b][s] = ((s >> b) & 1) == 1 ? head_hit[s] : 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < STREAM_BITS; b++) begin : g_hit_bit
+    assign beat_head_stream[b] = |hit_masked[b];
+  end
+
   assign beat_head_hit = |head_hit;
 
 endmodule

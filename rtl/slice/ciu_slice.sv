@@ -131,7 +131,7 @@ module ciu_slice
   logic                     beat_issued;
   logic                     beat_arrived;
   logic                     beat_head_hit;
-  logic [STREAMS-1:0]       beat_head_line;
+  logic [STREAM_BITS-1:0]   beat_head_stream;
 
   logic                     entry_write;
   logic                     entry_issued;
@@ -221,7 +221,7 @@ module ciu_slice
     .beat_issued      (beat_issued),
     .beat_arrived     (beat_arrived),
     .beat_head_hit    (beat_head_hit),
-    .beat_head_line   (beat_head_line),
+    .beat_head_stream (beat_head_stream),
     .beat_accept      (beat_accept),
     .beat_drop        (cpl_drop),
     .grant_valid      (grant_valid),
@@ -244,7 +244,7 @@ module ciu_slice
     .beat_issued        (beat_issued),
     .beat_arrived       (beat_arrived),
     .beat_head_hit      (beat_head_hit),
-    .beat_head_line     (beat_head_line),
+    .beat_head_stream   (beat_head_stream),
     .entry_slot         (issue_slot),
     .entry_write        (entry_write),
     .entry_issued       (entry_issued),

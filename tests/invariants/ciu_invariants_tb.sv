@@ -86,7 +86,7 @@ module ciu_invariants_tb;
   logic                   beat_valid, beat_issued, beat_arrived, beat_head_hit;
   logic [7:0]             beat_slot;
   logic [511:0]           beat_data;
-  logic [STREAMS-1:0]     beat_head_line;
+  logic [STREAM_BITS-1:0] beat_head_stream;
   logic                   beat_accept, beat_drop;
   logic                   cbuf_grant_valid, cbuf_grant_bypass, cbuf_bypass_used;
   logic [7:0]             cbuf_grant_slot;
@@ -106,7 +106,7 @@ module ciu_invariants_tb;
     .beat_issued      (beat_issued),
     .beat_arrived     (beat_arrived),
     .beat_head_hit    (beat_head_hit),
-    .beat_head_line   (beat_head_line),
+    .beat_head_stream (beat_head_stream),
     .beat_accept      (beat_accept),
     .beat_drop        (beat_drop),
     .grant_valid      (cbuf_grant_valid),
@@ -164,7 +164,7 @@ module ciu_invariants_tb;
     beat_issued       <= ($urandom % 8) != 0;
     beat_arrived      <= ($urandom % 8) == 0;
     beat_head_hit     <= ($urandom % 2) != 0;
-    beat_head_line    <= STREAMS'(1) << ($urandom % STREAMS);
+    beat_head_stream  <= STREAM_BITS'($urandom % STREAMS);
     cbuf_grant_valid  <= ($urandom % 2) != 0;
     cbuf_grant_bypass <= ($urandom % 4) == 0;
     cbuf_grant_slot   <= 8'($urandom);
