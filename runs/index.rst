@@ -78,6 +78,10 @@ S31  slice     S30 routed, ECO without margin         routed ECO   -44.0    -1.9
 T21  top       taps for each leg, T20's placement     clock tree   -186.4   -          -154.1 FF -          -     -        top_route.rst
 T21  top       001b3e2 on S31 views, 60 um clock wire global route -469.9   -43.78     -130.8    1,815      -     -        top_route.rst
 T21  top       001b3e2 on S31 views, T20's tree       global route -143.9   -3.22      -139.7    249        -     -        top_route.rst
+S32a slice     S28's RTL again, four threads          global route -24.0    -0.70      -26.8 FF  0          -     6,690    slice_route.rst
+S32b slice     grant fields after the grant (5a65f4d) global route -45.9    -1.37      -7.5 FF   0          -     7,162    slice_route.rst
+S32c slice     late selects (8d45979)                 global route -44.6    -1.98      -19.7 FF  0          -     7,221    slice_route.rst
+S32d slice     stream selects taken back (9f873d8)    global route -37.5    -1.89      -17.7 FF  0          -     7,291    slice_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -135,3 +139,7 @@ and S30 and S31 as in runs/slice_route.rst. The ninth pass: T21 on commit
 split at 60 um, a delay chain for each 40 um area) was stopped in its
 detailed route, and a trial of taps for each leg of the L on T20's
 placement, judged after its tree stage.
+
+The tenth pass: S32a to S32d, the grant fields selected in the cycle after
+the grant, each from synthesis to global route; none came within reach of
+S28's RTL, none was routed, and the slice's RTL went back to S28's.

@@ -660,3 +660,81 @@ Setup at SS is the only miss, as S28's ECO read it to the picosecond: the
 flow repeats exactly at a fixed thread count. Hold passes at every corner
 (+6.8 ps). Cell area is 6,684.6 um2, power 46.0 mW. runs/signoff.csv holds
 this run's figures.
+
+S32: granted fields selected after the grant (commits 5a65f4d to 9f873d8)
+=========================================================================
+
+S32 is the grant-loop change that S28's record asked for: the granted
+stream's fields leave the loop's cycle. S28's global route spends 317 ps of
+the worst path (u_cbuf.g_bank[3].buffer_valid_copy to grant_last_bytes[1])
+in the 96-way field select after the tenant pick, which arrives at
+1,126.6 ps against a required time of 1,419.1 ps.
+
+Commit 5a65f4d registers, at the grant edge, the search's one-hot pick and
+every tenant's offer (head, next, length[3:0] and chunk of the stream that
+tenant_second chooses ahead of the search), and selects the grant fields
+from them in the next cycle. The last, refill and bypass flags, which the
+credit counter, the link table's port and the bypass register need at the
+next edge, stay in the loop as one-bit selects. Every port carries the same
+value in every cycle as before, so the latency stays 10 cycles. Commit
+8d45979 then moved the late terms to the last select of each register
+(grant and reload for the deficits, the grant for every stream register),
+loaded the one-hot last grant a cycle late from the held pick, and loaded
+the bypass entry's stream lines straight from the head hits. Commit 9f873d8
+took the stream registers' form back. Each state passed the bench (16 of
+16, egress 100%, latency 10) and the register invariants. Yosys proves the
+ready tracker of 8d45979 equal to its former RTL (8,615 equivalence cells).
+A bounded check of 8d45979's ciu_dwrr against its former RTL (SymbiYosys,
+every input free after two reset cycles) found every output equal in its
+first seven steps; an unbounded proof (abc pdr) did not end in 47 minutes.
+Neither check is committed.
+
+Each state ran from synthesis to global route in a build root of its own,
+on four threads. S32a is S28's RTL (commit f949fea) and repeats S28's
+figures exactly.
+
+=====================================  ========  ========  ========  ========
+Figure (flow's own reports)            S32a      S32b      S32c      S32d
+=====================================  ========  ========  ========  ========
+commit                                 f949fea   5a65f4d   8d45979   9f873d8
+cells after synthesis                  39,413    42,721    43,128    42,490
+setup WNS at SS, tree, before repair   -36.2     -34.6     -103.0    -60.0
+setup TNS at SS, tree, before repair   -2.52 ns  -0.10 ns  -5.39 ns  -1.84 ns
+setup WNS at SS, tree, after repair    -2.7      +6.9      +2.1      +4.2
+setup WNS at SS, global route          -24.0     -45.9     -44.6     -37.5
+setup TNS at SS, global route          -0.70 ns  -1.37 ns  -1.98 ns  -1.89 ns
+failing endpoints, global route        102       147       152       200
+hold WNS at SS / FF, global route      -24.7 /   -1.2 /    -1.7 /    -9.8 /
+                                       -26.8     -7.5      -19.7     -17.7
+global-route overflow                  0         0         0         0
+cells at global route                  49,188    51,067    51,230    51,909
+standard-cell area (um2)               6,690     7,162     7,221     7,291
+=====================================  ========  ========  ========  ========
+
+S32b's worst path ends at the one-hot last-grant register (-45.9 ps) and
+the deficits follow (-28.3 ps). Both run through one net behind the
+eligibility's OR tree, buffered to 111 loads at 1,182 ps, and then 85 ps of
+wire; beat_slot to bypass_line (-23.6 ps) and the stream updates follow.
+S32c's late selects cleared those, but forming every stream register with and without a grant
+doubled the loads of beat_accept's head-hit terms:
+
+::
+
+    S32c  -44.6 ps  beat_slot[0] to stream_ready[71], through beat_accept (fanout 41 at 1,176 ps)
+    S32d  -37.5 ps  grant_bypass to u_dwrr.release_credits[0]
+
+S32d's worst path reaches the pick region at 1,024 ps and then spends
+269 ps in the one-bit select of the granted stream's last flag (OA211,
+AO21, OR3 and two OR4 across the tenants) before the credit counter. The
+deficits (-26.7 ps), stream_ready (-25.0 ps) and the stream updates
+(-24.0 ps) follow. The select's delay comes from its depth and the
+tenants' spread across the slice, not from its width, so a one-bit select
+costs about what the 25-bit one did, and any flag that the loop needs at
+the next edge keeps one in the cycle. The 1,200 offer and pick flops
+(+3,100 to +3,700 cells) spread the loop further: the grant reaches the
+stream registers of S32c at about 1,335 ps.
+
+No state came within reach of S32a at global route, so none was routed,
+and the slice's RTL went back to S28's (commit b022578). What is left in
+reach lies in the eligibility and the credit terms ahead of the search, not
+after it.

@@ -40,7 +40,11 @@ The second changed the plan after its review, so it had one more review
 of its own (doc/design_review.rst, section Stage register per slice). A
 seventh, commit 354d6da (the slice's granted fields selected per search),
 read 73.7 ps worse at global route (run S29) and was taken back in commit
-1e08036.
+1e08036. An eighth, commits 5a65f4d to 9f873d8 (the granted fields
+selected in the cycle after the grant from per-tenant offer registers,
+then late selects for the grant and reload), read -45.9, -44.6 and
+-37.5 ps at global route (runs S32b to S32d, against -24.0 ps for S28's
+RTL) and was taken back in commit b022578.
 
 ## Targets and results
 
@@ -166,8 +170,12 @@ Open (each with its figure in signoff/pending):
   eligibility terms through the tenant search and the 96-way field select,
   about 1.2 ns of logic and wire at SS. Four RTL changes moved the path's
   start, not its length, and a fifth (the select per search, S29) made it
-  longer; an ECO margin (S30) made it worse. Closing it needs the field
-  select out of the loop's cycle, which has not been written.
+  longer; an ECO margin (S30) made it worse. A sixth took the field select
+  out of the loop's cycle (S32, taken back): the one-bit selects of the
+  flags that the loop needs at the next edge cost about what the 25-bit
+  select did, and the 1,200 added flops spread the loop, so global route
+  read -37.5 ps at best. What is left lies in the eligibility and credit
+  terms ahead of the search.
 - Top clocks: T15's trees passed the clocks check; T20's fail it (122.3 ps
   clock slew at the new reset stage flops, port register skew 97.0 ps).
   The tree builder hangs sinks at the inner corner on branches from the
