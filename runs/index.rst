@@ -81,6 +81,10 @@ T21  top       001b3e2 on S31 views, T20's tree       global route -143.9   -3.2
 T22  top       f949fea, T20's stage rows              global route -38.3    -0.07      -19.8     0          -     -        top_route.rst
 T23  top       T22, chains at the pins, late sinks    global route -7.8     -0.01      -1.7      0          -     -        top_route.rst
 T24  top       T23, buffers for far sinks             global route -7.2     -0.01      -29.8 FF  0          -     -        top_route.rst
+S32a slice     S28's RTL again, four threads          global route -24.0    -0.70      -26.8 FF  0          -     6,690    slice_route.rst
+S32b slice     grant fields after the grant (5a65f4d) global route -45.9    -1.37      -7.5 FF   0          -     7,162    slice_route.rst
+S32c slice     late selects (8d45979)                 global route -44.6    -1.98      -19.7 FF  0          -     7,221    slice_route.rst
+S32d slice     stream selects taken back (9f873d8)    global route -37.5    -1.89      -17.7 FF  0          -     7,291    slice_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -140,5 +144,8 @@ detailed route, and a trial of taps for each leg of the L on T20's
 placement, judged after its tree stage.
 
 The tenth pass: T22 on commit f949fea (T21 with slice 0's stage rows at
-T20's extent), and T23 and T24 on T22's placement with the tree stage's
-sink fixes of commits b9b3d92 and d8e80cf.
+T20's extent), T23 and T24 on T22's placement with the tree stage's sink
+fixes of commits b9b3d92 and d8e80cf, and S32a to S32d, the slice's grant
+fields selected in the cycle after the grant, each from synthesis to
+global route; none of the S32 trials came within reach of S28's RTL, none
+was routed, and the slice's RTL went back to S28's.
