@@ -44,25 +44,6 @@ read_routed_parasitics $spef_dir
 report_corner_slack $summary "routed, before the ECO"
 
 # ----------------------------------------------------------------------------
-# Clock sinks (top only)
-# ----------------------------------------------------------------------------
-# The top's trees are balanced on estimated wires in the tree stage. On the
-# extracted wires, each sink that still arrives early (a register, or a
-# slice clock pin with the slice's insertion delay) gets buffers in front
-# of it, as in the tree stage (balance_clock_sinks in clock_top.tcl). The
-# new nets carry no wires until they are routed, so their delay reads
-# short, never long, and the rounds measure the step from them.
-if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
-  source $::env(SCRIPTS_DIR)/clock_top.tcl
-  set ::balance_routed 1
-  set insertion [slice_insertion]
-  foreach clock {core_clk ring_clk} {
-    balance_clock_sinks $clock $insertion $summary 0.9 2
-  }
-  report_slice_balance $summary $insertion
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Cells and their pins before the edits, so that only nets whose pins were
@@ -91,6 +72,28 @@ foreach inst [$block getInsts] {
 # The incremental router follows every edit from here on and gives the nets
 # whose pins change new guides
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock sinks (top only)
+# ----------------------------------------------------------------------------
+# The top's trees are balanced on estimated wires in the tree stage. On the
+# extracted wires, each sink that still arrives early (a register, or a
+# slice clock pin with the slice's insertion delay) gets buffers in front
+# of it, as in the tree stage (balance_clock_sinks in clock_top.tcl). The
+# new nets carry no wires until they are routed, so their delay reads
+# short, never long, and the rounds measure the step from them. The buffers
+# go in after the incremental router starts and the pins are recorded:
+# ahead of them, the nets they split kept their old wires and guides, and
+# the ECO's detailed route on T20 stopped with DRT-0206 on two of them.
+if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
+  source $::env(SCRIPTS_DIR)/clock_top.tcl
+  set ::balance_routed 1
+  set insertion [slice_insertion]
+  foreach clock {core_clk ring_clk} {
+    balance_clock_sinks $clock $insertion $summary 0.9 2
+  }
+  report_slice_balance $summary $insertion
+}
 
 # Slew and capacitance first: the first sign-off run found 40 pins over the
 # slow corner's 320 ps. Run after the setup repair's resizing, it stopped at
