@@ -618,3 +618,42 @@ global route: overflow                 0               0               0
 global route: slice offset, core_clk   149.5 ps        25.3 ps         27.7 ps
 global route: slice offset, ring_clk   77.9 ps         75.2 ps         94.9 ps
 =====================================  ==============  ==============  ==============
+
+T24 routed and signed off for timing, clocks, electrical and routing
+--------------------------------------------------------------------
+
+T24's detailed route (make top-route, eight threads, 6,214 s) fell from
+23,166 violations after the first iteration to 5 after the 20th (T20: 117
+after 12): two M2 spacings to the notch's obstruction at x 194.06 um and
+three shorts beside slice 0's stage rows at the inner corner. It was filled
+and streamed (TOP_FINAL_SOURCE = 6_3_route) and signed off with --only
+corners,parasitics,slack,clocks,electrical,routing (eight threads, 35
+minutes). The clock slew check passes for the first time since T15, and
+setup at SS is within 21.3 ps, on 21 endpoints of the egress ready inputs
+of the slices (runs/ciu_top_signoff_t24_routed.txt):
+
+::
+
+    fail setup/func/SS: -0.02125 ns (at least 0), egr_ready[4] to u_slice4/egr_ready; 21 of 22582 endpoints miss, by 0.1347 ns in all
+    fail hold/func/FF: -0.063166 ns (at least 0), u_counters.count[1][301]$_SDFF_PP0_/QN to u_counters.count[1][302]$_SDFF_PP0_/D; 674 of 22681 endpoints miss, by 12.48 ns in all
+    pass slew/func/TT 43.006 ps (at most 60), cpl_south_data[40]$_DFF_P_/CLK; 0 of 8939 pins over
+    fail port_skew/func/FF/core_clk: 0.072938 ns (at most 0.0588), u_cpl_ingress.ready_held$_SDFF_PN0_/CLK at 0.5976, mean 0.5246; 20 of 585 port registers over
+
+The port registers that miss are late, and more so at FF (+51.6 ps at SS,
++65.7 at TT, +72.9 at FF for u_cpl_ingress.ready_held), so wire rather than
+buffers makes their delay; the tree stage moves a late sink by its
+slow-corner latency alone. The following table compares T24 with T20 at
+the same sign-off checks, before any ECO.
+
+=====================================  ==============  ==============
+Sign-off figure                        T20             T24
+=====================================  ==============  ==============
+setup WNS, func SS                     -121.6 ps       -21.3 ps
+setup endpoints missing, func SS       385             21
+hold WNS, SS / FF                      -60.7 / -93.3   -32.0 / -63.2
+hold endpoints missing, FF             787             674
+clock slew at TT, worst                122.3 ps        43.0 ps
+core_clk port registers, FF            97.0 ps         72.9 ps
+slew pins at SS                        876             928
+router violations, last iteration      117             5
+=====================================  ==============  ==============

@@ -11,7 +11,7 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T10 (before the stage registers), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T24 (before its ECO), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
 ![Routed slice S31 (after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
@@ -105,7 +105,13 @@ no register clock pin over 49 ps of slew at SS, and routed globally with
 no overflow, -7.2 ps of setup on one endpoint and -29.8 ps of hold at FF
 (T20: -82.5 ps and -48.7 ps). T22, the same placement with the old tree
 stage, read -38.3 ps with slice 0 149.5 ps late, which also shows that the
-shortened stage rows made T21's overflow (runs/top_route.rst).
+shortened stage rows made T21's overflow. T24's detailed route ended at 5
+violations after 20 iterations (T20: 117), and its sign-off before any ECO
+(timing, clocks, electrical and routing) read setup -21.3 ps at SS on 21
+endpoints, hold -63.2 ps at FF, clock slew 43.0 ps at TT (passing) and
+core_clk port registers up to 72.9 ps from their mean at FF
+(runs/top_route.rst, runs/ciu_top_signoff_t24_routed.txt). These are the
+top's best routed figures.
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
@@ -138,10 +144,11 @@ views derated by 10%, so they are estimates.
 | Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
 | Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Top setup, SS | as the slice | **-121.6 ps at sign-off** (T20 routed, no ECO, timing checks alone: core_rst_late merged into slice 7's reset stage, kept apart since 001b3e2); T15: -279.8 ps | runs/top_route.rst |
-| Top hold | met | **-60.7 ps at SS, -93.3 ps at FF** (T20 sign-off, timing checks alone, no ECO; T15: -52.1 and -60.3 ps) | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | **122.3 ps on 19 pins** (T20 sign-off, the new reset stage flops among them); T15: 54.7 ps, passed | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T20 at global route: core_clk within 21.1 ps but slice 0 at 148.9 ps (limit 58.8), ring_clk within 38.7 ps at SS and 81.3 ps at FF (limit 250); T10 routed: core_clk 195.6 ps, ring_clk 413.3 ps | runs/top_route.rst |
+| Top setup, SS | as the slice | **-21.3 ps at sign-off** on 21 endpoints, egr_ready inputs of the slices (T24 routed, no ECO); T20: -121.6 ps | runs/top_route.rst |
+| Top hold | met | **-32.0 ps at SS, -63.2 ps at FF** (T24 sign-off, no ECO; T20: -60.7 and -93.3 ps) | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | 43.0 ps, passes (T24 sign-off); T20: 122.3 ps on 19 pins | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | T24 at global route: core_clk within 27.7 ps (limit 58.8), ring_clk within 94.9 ps (limit 250); T20: slice 0 at 148.9 ps | runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | **72.9 ps at FF, 65.7 ps at TT** (T24 sign-off, 20 and 17 of 585, u_cpl_ingress.ready_held); 51.6 ps at SS passes | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10, before the stages; not run since) | runs/flat_timing.rst |
@@ -195,16 +202,16 @@ Open (each with its figure in signoff/pending):
   The tree builder hangs sinks at the inner corner on branches from the
   column's north end, and the sink balance legalized slice 0's chain far
   from its pin. T24's tree stage moves those sinks and places the chains at
-  the pins (clock slew at most 49 ps at SS, slice offsets within 29.6 ps at
-  the tree stage); its routed sign-off has not run yet.
-- Top: T20 (spine 28.08 um, reset stages) routed to 117 violations at the
-  inner corner; no ECO ran on it. T20's timing
-  sign-off (no ECO): setup -121.6 ps, hold -60.7 ps at SS and -93.3 ps at
-  FF, 876 slew pins, and the clocks check fails (clock slew 122.3 ps at TT
-  on 19 pins, port register skew up to 97.0 ps). At T20's global
-  route, slice 0's core_clk pin arrives 148.9 ps after the registers'
-  mean. The top's ir check passes on T20 (0.92% VDD, 0.64% VSS); drc
-  and lvs of the top have not run on the current RTL.
+  the pins: T24's routed sign-off passes the clock slew (43.0 ps at TT),
+  but core_clk port registers stand up to 72.9 ps from their mean at FF
+  (65.7 at TT, against 58.8), late by wire that the tree stage, judging at
+  SS alone, does not see.
+- Top: T24 routed to 5 violations (two M2 spacings at the notch's edge,
+  three shorts beside slice 0's stage rows); its sign-off before any ECO
+  reads setup -21.3 ps at SS, hold -32.0 ps at SS and -63.2 ps at FF, and
+  928 slew pins. Its ECO on the sign-off parasitics is the next stage; the
+  top's ECO had not run before. The top's ir check passes on T20 (0.92%
+  VDD, 0.64% VSS); drc and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew have not run on the current RTL.
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
