@@ -493,20 +493,25 @@ LVS inside them are not checked.
 
 The following rest on estimates or are open.
 
-* Timing of T10 rests on slice views from S22's clock-tree database, not on
-  S23's final views.
-* The top's clock trees were balanced on estimated wires. Routed, the slice
-  clock pins arrive up to 195.6 ps (core_clk) and 413.3 ps (ring_clk) before
-  the top's registers (T10), and flat, registers across a slice boundary
-  spread by up to 167 ps (core_clk) and 355 ps (ring_clk) against 58.8 and
-  250 (runs/flat_timing.rst).
-* Flat timing across both levels misses: func SS setup -380.5 ps (the west
-  trunk into u_slice7), hold -64.1 ps at SS and -35.8 ps at FF.
-* No ECO has run on either level. The slice's sign-off setup is -154.5 ps
-  and hold -35.8 ps at FF (S23), the top's setup -252.0 ps and hold
-  -157.0 ps at SS (T10).
-* S23's detailed route leaves 442 violations and T10's 216, so the GDS of
-  neither level is clean in DRC and LVS.
-* The stage register of section 5 is in the RTL on both paths, and its
-  latency of 10 cycles was measured by the top's bench, but no top has yet
-  been placed, routed or timed with it.
+* The top's timing rests on the views of S31's final slice, written one
+  corner a session from its extracted wires. The slice passes every
+  sign-off check but setup, which misses by 44.0 ps at SS (S31).
+* The top's clock trees are balanced on estimated wires in the tree stage.
+  T24's tree stage placed every slice clock pin within 29.6 ps of the
+  registers' mean, and its routed sign-off passes the clock slew limit
+  (43.0 ps at TT), but core_clk port registers stand up to 72.9 ps from
+  their mean at FF against 58.8 ps.
+* T24 routed, before any ECO, misses setup by 21.3 ps at SS (the egr_ready
+  inputs of the slices) and hold by 63.2 ps at FF, with 928 pins over the
+  slew limit. Its detailed route left 5 violations, 3 of them shorts, so
+  the top's GDS is not clean in LVS.
+* Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
+  at SS in func, from egr_ready[4] to a credit register in u_slice4: the
+  input delay counts from a register clock pin inside a slice, and no
+  reconvergence credit applies between that pin and the capturing
+  register. Flat hold misses by 32.0 ps at SS and 63.2 ps at FF
+  (runs/flat_timing.rst).
+* The stage register of section 5 is in the RTL on both paths. T24 placed
+  and routed it, and no reset or completion path into a far slice is among
+  its sign-off misses; check-budgets has not passed in all eight contexts
+  (runs/flat_timing.rst).

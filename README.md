@@ -151,7 +151,7 @@ views derated by 10%, so they are estimates.
 | Top port registers against their mean | within 58.8 ps | **72.9 ps at FF, 65.7 ps at TT** (T24 sign-off, 20 and 17 of 585, u_cpl_ingress.ready_held); 51.6 ps at SS passes | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | **func SS setup -380.5 ps, hold -64.1 ps; FF hold -35.8 ps**; shift setup met (S23 and T10, before the stages; not run since) | runs/flat_timing.rst |
+| Setup and hold, flat, both modes | met | **func SS setup -111.0 ps (egr_ready into slice 4), hold -32.0 ps; FF hold -63.2 ps**; shift setup met (T24 routed before its ECO, with S31; budgets 9,680 faults, skew across slice ports up to 150.7 ps); T10 with S23: -380.5 ps | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); top passes, 0.92% VDD and 0.64% VSS (T20, sign-off ir check alone, with S31's slice GDS; T10: 3.88% and 3.50%) | runs/top_grid.rst |
 
 ## Status
@@ -212,7 +212,10 @@ Open (each with its figure in signoff/pending):
   928 slew pins. Its ECO on the sign-off parasitics is the next stage; the
   top's ECO had not run before. The top's ir check passes on T20 (0.92%
   VDD, 0.64% VSS); drc and lvs of the top have not run on the current RTL.
-- Flat timing, budgets and skew have not run on the current RTL.
+- Flat timing, budgets and skew fail on T24 (before its ECO) with S31:
+  func setup -111.0 ps at SS, hold -63.2 ps at FF, 9,680 budget faults
+  (worst rel_valid out of slice 7, -328.8 ps), registers across slice
+  ports spread by up to 150.7 ps against 58.8 (runs/flat_timing.rst).
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
