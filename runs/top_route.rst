@@ -657,3 +657,18 @@ core_clk port registers, FF            97.0 ps         72.9 ps
 slew pins at SS                        876             928
 router violations, last iteration      117             5
 =====================================  ==============  ==============
+
+T24's ECO (unfinished)
+----------------------
+
+The top's first ECO (make top-eco on T24's sign-off parasitics, eight
+threads, flow of commit 8fe06da) added 1,515 core_clk and 16 ring_clk
+balance buffers on the extracted wires and 3,281 hold buffers (25 pins left
+for lack of setup slack), padded the 29 cells around the routed
+violations, and changed 8,823 nets. Its detailed route fell from 43,987
+violations after the first iteration to 75 after the fifteenth, at about
+ten minutes an iteration, when this record was written; it was not filled,
+streamed or signed off. A first trial of the same ECO on T20's routed
+database had stopped in its detailed route with DRT-0206 on two clock nets
+that the balance split before the incremental router started, which
+commit 8fe06da mended; T24's ECO passed that point.

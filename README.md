@@ -209,8 +209,9 @@ Open (each with its figure in signoff/pending):
 - Top: T24 routed to 5 violations (two M2 spacings at the notch's edge,
   three shorts beside slice 0's stage rows); its sign-off before any ECO
   reads setup -21.3 ps at SS, hold -32.0 ps at SS and -63.2 ps at FF, and
-  928 slew pins. Its ECO on the sign-off parasitics is the next stage; the
-  top's ECO had not run before. The top's ir check passes on T20 (0.92%
+  928 slew pins. Its ECO on the sign-off parasitics (3,281 hold buffers,
+  1,531 clock balance buffers) had routed to 75 violations after 15
+  iterations when last read, unfinished and not signed off. The top's ir check passes on T20 (0.92%
   VDD, 0.64% VSS); drc and lvs of the top have not run on the current RTL.
 - Flat timing, budgets and skew fail on T24 (before its ECO) with S31:
   func setup -111.0 ps at SS, hold -63.2 ps at FF, 9,680 budget faults
