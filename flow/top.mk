@@ -158,13 +158,14 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_grt.odb $(TOP_STAMPS)/6_3_route.md5
 	$(call openroad_stage,$(TOP),detail_route.tcl,6_3_route,$(TOP_ROUTE_SETTINGS))
 
 # The top's ECO also delays slice clock pins that arrive early on the
-# extracted wires. TOP_ECO_SPEF_DIR names a sign-off run's parasitics of
-# the routed database, as for the slice.
+# extracted wires, and moves port registers that arrive late at either
+# corner up their clock chains (clock_eco.tcl). TOP_ECO_SPEF_DIR names a
+# sign-off run's parasitics of the routed database, as for the slice.
 TOP_ECO_SPEF_DIR ?=
 TOP_ECO_SPEF     := $(if $(TOP_ECO_SPEF_DIR),$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef)
 
 $(TOP_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
 
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS) \

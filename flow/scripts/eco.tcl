@@ -93,6 +93,16 @@ if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
     balance_clock_sinks $clock $insertion $summary 0.9 2
   }
   report_slice_balance $summary $insertion
+  # Then the port registers that stand late at either corner
+  source $::env(SCRIPTS_DIR)/clock_eco.tcl
+  step_back_late_port_registers core_clk $summary
+  set spread [port_register_spread [port_register_latencies core_clk]]
+  set out [open $summary a]
+  foreach scene {slow fast} {
+    puts $out [format "after (moved pins unrouted): %s mean %.1f, latest +%.1f, earliest -%.1f" $scene \
+      [dict get $spread $scene mean] [dict get $spread $scene late] [dict get $spread $scene early]]
+  }
+  close $out
 }
 
 # Slew and capacitance first: the first sign-off run found 40 pins over the
