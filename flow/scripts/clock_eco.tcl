@@ -14,7 +14,10 @@
 # trunk reaches over 85 to 100 um of wire: such a leaf arrives 17 ps after
 # the mean at SS but 63 ps after it at FF, where the cells are faster and
 # the wire is not, and the balance chains behind it add 26 ps at SS and
-# 15 ps at FF each.
+# 15 ps at FF each. The tree stage cannot see this: on its placement
+# estimates (T24's tree database) the port registers' mean latency is
+# 580.7 ps at SS against 814.2 ps routed, and none stands more than 33.4 ps
+# after it at SS or 20.2 ps at FF.
 #
 # On the ECO's extracted wires, each port register later than `late` ps
 # after the port registers' mean at either corner moves up its chain of
