@@ -166,8 +166,11 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend hold_skipped $pin_name
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
+    # At the pin, not at the cell's origin: for a slice input the origin is
+    # the slice's lower-left corner, and T24's first ECO left the buffers
+    # there, 1.4 to 2.3 ns of slew and -758.7 ps of setup at SS into
+    # u_slice1's completion inputs at sign-off
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     for {set k 0} {$k < $count} {incr k} {
       set buffer [insert_buffer -buffer_cell $delay_master -load_pins $pin \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
