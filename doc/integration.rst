@@ -496,15 +496,19 @@ The following rest on estimates or are open.
 * The top's timing rests on the views of S31's final slice, written one
   corner a session from its extracted wires. The slice passes every
   sign-off check but setup, which misses by 44.0 ps at SS (S31).
-* The top's clock trees are balanced on estimated wires in the tree stage.
-  T24's tree stage placed every slice clock pin within 29.6 ps of the
-  registers' mean, and its routed sign-off passes the clock slew limit
-  (43.0 ps at TT), but core_clk port registers stand up to 72.9 ps from
-  their mean at FF against 58.8 ps.
-* T24 routed, before any ECO, misses setup by 21.3 ps at SS (the egr_ready
-  inputs of the slices) and hold by 63.2 ps at FF, with 928 pins over the
-  slew limit. Its detailed route left 5 violations, 3 of them shorts, so
-  the top's GDS is not clean in LVS.
+* The top's clock trees are balanced on estimated wires in the tree stage
+  and again on extracted wires in the ECO. T24's tree stage placed every
+  slice clock pin within 29.6 ps of the registers' mean. After the ECO
+  (run T24e) the sign-off clocks check passes: port registers within
+  50.4 ps of their mean at FF against 58.8 ps, and clock slew 53.1 ps at
+  TT against 60 ps.
+* T24e, T24 after its first ECO, meets hold at SS and misses it by
+  19.9 ps at FF on 26 endpoints. Its setup miss of 758.7 ps at SS comes
+  from the ECO's hold buffers of slice inputs, which stood at the slices'
+  lower-left corners (mended in the flow, not yet run); before the ECO
+  T24 missed setup by 21.3 ps at SS. T24e's route left 3 violations, one
+  of them a short to VDD, so the top's GDS is not clean in LVS. The drc
+  check passes on T24 before its ECO.
 * Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
   at SS in func, from egr_ready[4] to a credit register in u_slice4: the
   input delay counts from a register clock pin inside a slice, and no

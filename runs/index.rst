@@ -82,6 +82,7 @@ T22  top       f949fea, T20's stage rows              global route -38.3    -0.0
 T23  top       T22, chains at the pins, late sinks    global route -7.8     -0.01      -1.7      0          -     -        top_route.rst
 T24  top       T23, buffers for far sinks             global route -7.2     -0.01      -29.8 FF  0          -     -        top_route.rst
 T24  top       T24 routed in 20 iterations, sign-off  routed       -21.3    -0.13      -63.2 FF  -          5     -        top_route.rst
+T24e top       T24 after its ECO, sign-off            ECO          -758.7   -13.74     -19.9 FF  -          3     -        top_route.rst
 S32a slice     S28's RTL again, four threads          global route -24.0    -0.70      -26.8 FF  0          -     6,690    slice_route.rst
 S32b slice     grant fields after the grant (5a65f4d) global route -45.9    -1.37      -7.5 FF   0          -     7,162    slice_route.rst
 S32c slice     late selects (8d45979)                 global route -44.6    -1.98      -19.7 FF  0          -     7,221    slice_route.rst
@@ -150,3 +151,11 @@ fixes of commits b9b3d92 and d8e80cf, and S32a to S32d, the slice's grant
 fields selected in the cycle after the grant, each from synthesis to
 global route; none of the S32 trials came within reach of S28's RTL, none
 was routed, and the slice's RTL went back to S28's.
+
+The eleventh pass: T24e, T24's routed database after the top's first ECO
+on its sign-off parasitics (flow of commit b59bdd3), signed off for timing,
+clocks, electrical, routing and lvs; its DRC column is the sign-off
+routing check's count. The ECO's hold buffers of slice inputs stood at the
+slices' lower-left corners, which made its setup figure (commit 6b40c26
+places them at the pin). The top's drc check passes on T24 before the ECO
+(runs/ciu_top_drc_t24.txt).

@@ -658,17 +658,71 @@ slew pins at SS                        876             928
 router violations, last iteration      117             5
 =====================================  ==============  ==============
 
-T24's ECO (unfinished)
-----------------------
+T24's ECO (T24e)
+----------------
 
-The top's first ECO (make top-eco on T24's sign-off parasitics, eight
-threads, flow of commit 8fe06da) added 1,515 core_clk and 16 ring_clk
-balance buffers on the extracted wires and 3,281 hold buffers (25 pins left
-for lack of setup slack), padded the 29 cells around the routed
-violations, and changed 8,823 nets. Its detailed route fell from 43,987
-violations after the first iteration to 75 after the fifteenth, at about
-ten minutes an iteration, when this record was written; it was not filled,
-streamed or signed off. A first trial of the same ECO on T20's routed
-database had stopped in its detailed route with DRT-0206 on two clock nets
-that the balance split before the incremental router started, which
-commit 8fe06da mended; T24's ECO passed that point.
+The top's first ECO (make top-eco on T24's routed sign-off parasitics,
+eight threads) was ended by a session's stop in its detailed route, and
+was run again from its start on the same inputs (flow of commit b59bdd3,
+whose ECO is that of commit 8fe06da). Up to its detailed route it
+repeated the first run's figures: 1,515 core_clk and 16 ring_clk balance
+buffers on the extracted wires, 3,281 hold buffers (25 pins left for lack
+of setup slack), 29 cells padded around the routed violations, 8,823 nets
+changed and the wires of 31,026 nets (the changed ones and those of the
+33,384 cells within 1 um of the 5,488 new, moved or resized cells)
+destroyed. Its detailed route fell from 43,987 violations after the first
+iteration to 4 after the twentieth, in 10,019 s; the whole stage took
+10,599 s with a peak of 16.8 GB. Before its route, on the sign-off
+parasitics with the changed nets unrouted, it read setup +2.6 ps and hold
++10.3 ps at SS and hold -25.6 ps at FF.
+
+The sink balance took the core_clk registers to 852.0 to 914.6 ps at SS
+(90% of them by 874.6 ps), but spread them from 514.7 to 623.1 ps at FF,
+1,356 sinks beyond 29.4 ps of the median there; the balance judges the
+slow corner alone.
+
+Filled and streamed, T24e was signed off with --only
+corners,parasitics,slack,clocks,electrical,routing,lvs (eight threads,
+runs/ciu_top_signoff_t24_eco.txt):
+
+* slack: setup -758.7 ps at SS on 57 endpoints (-442.2 ps at TT, -295.1 ps
+  at FF), worst g_stage[1].beat_data[223] to u_slice1/cpl_data[223];
+  hold met at SS, -2.1 ps at TT on 2 endpoints and -19.9 ps at FF on 26
+  (u_counters.count bit to bit; T24 before the ECO: -63.2 ps on 674).
+* clocks: passes. Port registers within 22.5 ps of their mean at SS,
+  38.5 ps at TT and 50.4 ps at FF (u_cpl_ingress.ready_held, against a
+  mean that the balance raised from 524.6 to 546.0 ps at FF); clock slew
+  53.1 ps at TT.
+* electrical: 640 pins over the slew limit at SS (worst 2.323 ns at the
+  input of eco_hold_193944101) and 77 over their capacitance limit (worst
+  the port buffer input689/Y, 241.5 fF against 184.3, as before the ECO).
+* routing: 3 violations, an M2 spacing between net31869 and the notch's
+  obstruction at x 194.06 um, y 232.3 um, an M3 spacing between
+  cpl_south_data[397] and VSS and an M3 short between _07549_ and VDD at
+  x 176.3 to 176.7 um, y 174.7 to 174.9 um beside slice 0's stage rows;
+  no open net.
+* lvs: the short to VDD alone; every other item passes.
+
+The setup miss is the ECO's own. Its hold repair placed each delay buffer
+at the origin of the failing pin's cell, which for a slice input is the
+slice's lower-left corner: eco_hold_218444346, in front of
+u_slice1/cpl_data[223], stood at (180.1, 8.4) um beside u_slice1's origin
+(178.0, 10.8) um, 190 um from its driver at (272.4, 172.0) um, and the
+inverter driving it saw 84.4 fF and 1.38 ns of slew. Commit 6b40c26 puts
+each hold buffer at its pin. The ECO on the sign-off parasitics of T24
+was started again with that fix and with the port register step of
+commit 18c80f9 (which moved 25 port registers up their clock chains on
+the balanced tree); it had not finished when this record was written.
+
+T24's drc
+---------
+
+The drc check (signoff run --only drc, six threads, 6,220 s) passes on
+T24's routed GDS before its ECO (runs/ciu_top_drc_t24.txt): the database's
+wires and cells are all in the GDS, and the deck's 258 rules find nothing
+judged in the 1,170 of the die's 5,848 windows that the check draws;
+272,811 markers lie in 17 rules that the check names as broken by stock
+blocks too and does not judge. No M6.W.2 marker (T10: 1,344, at the
+grid's via stacks) is among the markers of the windows drawn; the stacks
+have had at most eight rows of cuts since commit 43a2f3c. The same check on T24e's GDS was running when this record was
+written.

@@ -11,7 +11,7 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T24 (before its ECO), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T24e (T24 after its first ECO), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
 ![Routed slice S31 (after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
@@ -111,7 +111,22 @@ violations after 20 iterations (T20: 117), and its sign-off before any ECO
 endpoints, hold -63.2 ps at FF, clock slew 43.0 ps at TT (passing) and
 core_clk port registers up to 72.9 ps from their mean at FF
 (runs/top_route.rst, runs/ciu_top_signoff_t24_routed.txt). These are the
-top's best routed figures.
+top's best routed setup figures.
+
+The eleventh pass (commits 18c80f9 onward) ran the top's first ECO on
+T24's routed sign-off parasitics to its end (T24e, flow of commit
+b59bdd3): its detailed route ended at 4 markers after 20 iterations, and
+its sign-off (timing, clocks, electrical, routing, lvs) passed the clocks
+check (port registers within 50.4 ps of their mean at FF, clock slew
+53.1 ps at TT), met hold at SS and read -19.9 ps at FF on 26 endpoints,
+with 3 routing violations and one short in lvs. Its setup, -758.7 ps at SS
+into u_slice1's completion inputs, and 640 slew pins are the ECO's own:
+its hold buffers of slice inputs stood at the slices' lower-left corners,
+which commit 6b40c26 mends. The drc check passes on T24 before the ECO
+(1,170 windows drawn by the check; runs/ciu_top_drc_t24.txt). The ECO with
+that fix and with a step that moves late port registers up their clock
+chains (commit 18c80f9) was started again and had not ended at this
+README's commit (runs/top_route.rst, runs/ciu_top_signoff_t24_eco.txt).
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
@@ -144,11 +159,13 @@ views derated by 10%, so they are estimates.
 | Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
 | Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Top setup, SS | as the slice | **-21.3 ps at sign-off** on 21 endpoints, egr_ready inputs of the slices (T24 routed, no ECO); T20: -121.6 ps | runs/top_route.rst |
-| Top hold | met | **-32.0 ps at SS, -63.2 ps at FF** (T24 sign-off, no ECO; T20: -60.7 and -93.3 ps) | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | 43.0 ps, passes (T24 sign-off); T20: 122.3 ps on 19 pins | runs/top_route.rst |
+| Top setup, SS | as the slice | **-21.3 ps at sign-off** on 21 endpoints, egr_ready inputs of the slices (T24 routed, no ECO); after T24's ECO (T24e) -758.7 ps from hold buffers misplaced at the slices' corners (fixed, not yet rerun); T20: -121.6 ps | runs/top_route.rst |
+| Top hold | met | met at SS, **-2.1 ps at TT, -19.9 ps at FF** on 26 endpoints (T24e sign-off, after the ECO); T24 before it: -32.0 and -63.2 ps | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | 53.1 ps, passes (T24e sign-off; T24 before its ECO 43.0 ps); T20: 122.3 ps on 19 pins | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T24 at global route: core_clk within 27.7 ps (limit 58.8), ring_clk within 94.9 ps (limit 250); T20: slice 0 at 148.9 ps | runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | **72.9 ps at FF, 65.7 ps at TT** (T24 sign-off, 20 and 17 of 585, u_cpl_ingress.ready_held); 51.6 ps at SS passes | runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | passes: 22.5 ps at SS, 38.5 ps at TT, 50.4 ps at FF (T24e sign-off, the clocks check passing); T24 before its ECO: 72.9 ps at FF | runs/top_route.rst |
+| Top routing, DRC, LVS | clean | routing 3 violations and lvs one short (T24e sign-off; at the notch's edge and beside slice 0's stage rows); drc passes on T24 before its ECO, 1,170 windows drawn by the check | runs/top_route.rst |
+| Top slew and capacitance | Liberty's and the SDC's limits | 640 slew pins (worst 2.323 ns at the misplaced hold buffers) and 77 capacitance pins (T24e); T24 before its ECO: 928 and 5 | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
 | Setup and hold, flat, both modes | met | **func SS setup -111.0 ps (egr_ready into slice 4), hold -32.0 ps; FF hold -63.2 ps**; shift setup met (T24 routed before its ECO, with S31; budgets 9,680 faults, skew across slice ports up to 150.7 ps); T10 with S23: -380.5 ps | runs/flat_timing.rst |
@@ -197,22 +214,18 @@ Open (each with its figure in signoff/pending):
   select did, and the 1,200 added flops spread the loop, so global route
   read -37.5 ps at best. What is left lies in the eligibility and credit
   terms ahead of the search.
-- Top clocks: T15's trees passed the clocks check; T20's fail it (122.3 ps
-  clock slew at the new reset stage flops, port register skew 97.0 ps).
-  The tree builder hangs sinks at the inner corner on branches from the
-  column's north end, and the sink balance legalized slice 0's chain far
-  from its pin. T24's tree stage moves those sinks and places the chains at
-  the pins: T24's routed sign-off passes the clock slew (43.0 ps at TT),
-  but core_clk port registers stand up to 72.9 ps from their mean at FF
-  (65.7 at TT, against 58.8), late by wire that the tree stage, judging at
-  SS alone, does not see.
-- Top: T24 routed to 5 violations (two M2 spacings at the notch's edge,
-  three shorts beside slice 0's stage rows); its sign-off before any ECO
-  reads setup -21.3 ps at SS, hold -32.0 ps at SS and -63.2 ps at FF, and
-  928 slew pins. Its ECO on the sign-off parasitics (3,281 hold buffers,
-  1,531 clock balance buffers) had routed to 75 violations after 15
-  iterations when last read, unfinished and not signed off. The top's ir check passes on T20 (0.92%
-  VDD, 0.64% VSS); drc and lvs of the top have not run on the current RTL.
+- Top clocks: the clocks check passes on T24e (port registers within
+  50.4 ps of their mean at FF, clock slew 53.1 ps at TT). Registers across
+  the slice boundaries (flat check-skew) spread by up to 150.7 ps on T24
+  before its ECO, 89.8 ps of it within each slice's own tree; not run on
+  T24e.
+- Top: T24e (T24 after its first ECO) reads setup -758.7 ps at SS from
+  the ECO's own misplaced hold buffers at slice inputs (commit 6b40c26
+  places them at the pin; the ECO runs again), hold -19.9 ps at FF, 640
+  slew and 77 capacitance pins, 3 routing violations and one short. T24
+  before its ECO reads setup -21.3 ps at SS. drc passes on T24 before its
+  ECO; the top's ir check passes on T20 (0.92% VDD, 0.64% VSS) and was not
+  run on T24.
 - Flat timing, budgets and skew fail on T24 (before its ECO) with S31:
   func setup -111.0 ps at SS, hold -63.2 ps at FF, 9,680 budget faults
   (worst rel_valid out of slice 7, -328.8 ps), registers across slice
