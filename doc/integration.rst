@@ -508,7 +508,7 @@ The following rest on estimates or are open.
   lower-left corners (mended in the flow, not yet run); before the ECO
   T24 missed setup by 21.3 ps at SS. T24e's route left 3 violations, one
   of them a short to VDD, so the top's GDS is not clean in LVS. The drc
-  check passes on T24 before its ECO.
+  check passes on T24 and on T24e.
 * Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
   at SS in func, from egr_ready[4] to a credit register in u_slice4: the
   input delay counts from a register clock pin inside a slice, and no

@@ -158,4 +158,4 @@ clocks, electrical, routing and lvs; its DRC column is the sign-off
 routing check's count. The ECO's hold buffers of slice inputs stood at the
 slices' lower-left corners, which made its setup figure (commit 6b40c26
 places them at the pin). The top's drc check passes on T24 before the ECO
-(runs/ciu_top_drc_t24.txt).
+and on T24e (runs/ciu_top_drc_t24.txt).
