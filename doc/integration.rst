@@ -509,6 +509,10 @@ The following rest on estimates or are open.
   T24 missed setup by 21.3 ps at SS. T24e's route left 3 violations, one
   of them a short to VDD, so the top's GDS is not clean in LVS. The drc
   check passes on T24 and on T24e.
+* On T24e, after the ECO, flat setup misses by 969.3 ps into u_slice1
+  through the misplaced hold buffers, flat hold by 22.9 ps at SS and
+  60.7 ps at FF, and check-budgets finds 11,720 faults
+  (runs/flat_timing.rst, section T24e and S31).
 * Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
   at SS in func, from egr_ready[4] to a credit register in u_slice4: the
   input delay counts from a register clock pin inside a slice, and no

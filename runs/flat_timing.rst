@@ -89,3 +89,44 @@ ports spread by 125 to 151 ps at SS and 96 to 130 ps at FF (limit 58.8);
 each slice's own registers spread by 89.8 ps at SS within the slice, so
 the slice's tree alone is over the limit. The long leg's budgets and the
 flat checks stay open on these figures.
+
+T24e and S31
+============
+
+The three checks ran again on the sign-off outputs of T24e (T24 after its
+first ECO) and S31's final slice (make check-flat check-budgets
+check-skew with CHECK_TOP_OUT naming T24e's sign-off run, two threads a
+session, about 17 minutes a session). All three fail. The reports are in
+runs/flat/, the files ending in -t24e.
+
+=====  ======  =========  ==========  =======  ========  =========  =======
+Mode   Corner  Setup WNS  Setup TNS   Failing  Hold WNS  Hold TNS   Failing
+=====  ======  =========  ==========  =======  ========  =========  =======
+func   SS      -969.3     -40,448.6   1,552    -22.9     -206.4     27
+func   FF      -529.0     -4,106.3    19       -60.7     -21,617.4  1,259
+shift  SS      +2,269.8   0           0        -22.9     -206.4     27
+shift  FF      +2,665.1   0           0        -60.7     -21,617.7  1,260
+=====  ======  =========  ==========  =======  ========  =========  =======
+
+The setup figures are those of the ECO's hold buffers of slice inputs,
+which stood at the slices' lower-left corners (runs/top_route.rst, section
+T24's ECO): the worst path is g_stage[1].beat_data[223] into u_slice1, and
+by slice the worst setup reads -68 (slice 0), -969 (1), -97, -136, -118,
+-51, -55 and -120 ps (slice 7) at SS. Flat hold at the slice boundaries
+still misses by 22.9 ps at SS and 60.7 ps at FF (completion data into
+u_slice1): the top's ECO mends hold on the top's paths, which T24e's own
+sign-off meets at SS, timing each slice by its Liberty view; the flat
+paths end on the registers inside the slices (why the two differ was not
+read this pass).
+
+check-budgets finds 11,720 faults (T24 before its ECO: 9,680); the worst
+are u_slice1's completion inputs (-1,103.5 ps input setup, the misplaced
+buffers), the release outputs of slice 7 (rel_valid, -372.3 ps output
+setup at SS) and slice 6 (-283.0 ps), and input hold of the completion
+data, -100.8 ps at SS. check-skew finds the registers on paths across
+each slice's core_clk ports spread by 144.4 to 165.3 ps at SS and 105.6 to
+155.8 ps at FF (T24 before its ECO: 125 to 151 ps at SS), against 58.8;
+each slice's own registers still spread by 89.8 ps at SS. The ECO's sink
+balance raised the top's early registers toward the 90th percentile at SS
+(the top's registers now spread 72.5 ps), while the slices' registers
+stand 84 to 111 ps after the top's mean.

@@ -168,7 +168,7 @@ views derated by 10%, so they are estimates.
 | Top slew and capacitance | Liberty's and the SDC's limits | 640 slew pins (worst 2.323 ns at the misplaced hold buffers) and 77 capacitance pins (T24e); T24 before its ECO: 928 and 5 | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | **func SS setup -111.0 ps (egr_ready into slice 4), hold -32.0 ps; FF hold -63.2 ps**; shift setup met (T24 routed before its ECO, with S31; budgets 9,680 faults, skew across slice ports up to 150.7 ps); T10 with S23: -380.5 ps | runs/flat_timing.rst |
+| Setup and hold, flat, both modes | met | **T24e with S31: func SS setup -969.3 ps (the ECO's misplaced buffers into slice 1; -136 ps at worst elsewhere), hold -22.9 ps; FF hold -60.7 ps**; shift setup met (budgets 11,720 faults, skew across slice ports up to 165.3 ps); T24 before its ECO: -111.0 ps; T10 with S23: -380.5 ps | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); top passes, 0.92% VDD and 0.64% VSS (T20, sign-off ir check alone, with S31's slice GDS; T10: 3.88% and 3.50%) | runs/top_grid.rst |
 
 ## Status
@@ -226,10 +226,13 @@ Open (each with its figure in signoff/pending):
   before its ECO reads setup -21.3 ps at SS. drc passes on T24 and on
   T24e; the top's ir check passes on T20 (0.92% VDD, 0.64% VSS) and was not
   run on T24.
-- Flat timing, budgets and skew fail on T24 (before its ECO) with S31:
-  func setup -111.0 ps at SS, hold -63.2 ps at FF, 9,680 budget faults
-  (worst rel_valid out of slice 7, -328.8 ps), registers across slice
-  ports spread by up to 150.7 ps against 58.8 (runs/flat_timing.rst).
+- Flat timing, budgets and skew fail on T24e with S31: func setup
+  -969.3 ps at SS from the ECO's misplaced hold buffers into u_slice1
+  (-51 to -136 ps into the other slices), hold -22.9 ps at SS and
+  -60.7 ps at FF, 11,720 budget faults (worst besides u_slice1: rel_valid
+  out of slice 7, -372.3 ps), registers across slice ports spread by up
+  to 165.3 ps against 58.8 (runs/flat_timing.rst; T24 before its ECO:
+  -111.0 ps, 9,680 faults, 150.7 ps).
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
