@@ -727,3 +727,22 @@ grid's via stacks) is among the markers of the windows drawn; the stacks
 have had at most eight rows of cuts since commit 43a2f3c. The same check passes on T24e's GDS, after the ECO (6,104 s;
 273,686 markers in the rules it does not judge), so the ciu_top:drc
 pending row is removed.
+
+T24f: the ECO with its hold buffers at the pin
+----------------------------------------------
+
+The ECO run again on T24's routed database and sign-off parasitics with
+commit 6b40c26 (hold buffers at the failing pin) and commit 18c80f9 (late
+port registers moved up their clock chains; 25 moved) took 10,487 s in its
+detailed route and ended at 16 markers after 20 iterations (T24e: 4).
+Its sign-off with the same --only list (runs/ciu_top_signoff_t24f.txt;
+the routing check had not ended when this record was written) reads:
+setup -18.4 ps at SS on 2 endpoints (u_counters.count bit to bit; T24e
+-758.7 ps, T24 before any ECO -21.3 ps), hold -6.7 ps at SS, -10.6 ps at
+TT and -13.8 ps at FF on 68 endpoints (the worst on a scan chain link
+between cpl_south_data registers), the clocks check passing, 378 slew pins at SS
+(worst 498 ps at the scan enable pins of g_stage[7]'s stage registers)
+and 5 capacitance pins (the port buffers input689 and input683), and 6
+shorts in lvs. These are the top's best timing figures so far; flat
+timing, budgets, skew and drc were not run on T24f.
+

@@ -127,6 +127,11 @@ T24e (1,170 windows drawn by the check; runs/ciu_top_drc_t24.txt). The ECO with
 that fix and with a step that moves late port registers up their clock
 chains (commit 18c80f9) was started again and had not ended at this
 README's commit (runs/top_route.rst, runs/ciu_top_signoff_t24_eco.txt).
+That run (T24f) then ended at 16 router markers; its sign-off read setup
+-18.4 ps at SS on 2 endpoints, hold -13.8 ps at FF, the clocks check
+passing, 378 slew pins and 6 shorts in lvs (runs/ciu_top_signoff_t24f.txt;
+its routing check, flat timing and drc not run or not ended). These are
+the top's best timing figures.
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
