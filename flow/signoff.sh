@@ -3,7 +3,8 @@
 # signoff.sh: both levels to sign-off from a clean checkout
 # ============================================================================
 # Each level is routed, signed off once for its extracted parasitics,
-# repaired by the ECO on them, filled, streamed and signed off in full. The
+# repaired by the ECO on them, filled, streamed and signed off in full; the
+# top's ECO runs twice, the second time on the first one's parasitics. The
 # slice comes first, because the top is built on its views. The project's
 # own checks run last, on the outputs of the two full runs. Any failing step
 # stops the sequence; a sign-off verdict other than PASS is reported and the
@@ -68,6 +69,11 @@ judge ciu_top "$OUT/ciu_top_routed" --only corners,parasitics,slack,clocks
 export TOP_ECO_SPEF_DIR="$OUT/ciu_top_routed/parasitics"
 make_level top-eco
 make_level TOP_FINAL_SOURCE=6_4_eco top-final top-gds
+# A second ECO pass on the first one's database and its own parasitics
+judge ciu_top "$OUT/ciu_top_eco" --only corners,parasitics,slack
+export TOP_ECO2_SPEF_DIR="$OUT/ciu_top_eco/parasitics"
+make_level top-eco2
+make_level TOP_FINAL_SOURCE=6_5_eco2 top-final top-gds
 judge ciu_top "$OUT/ciu_top" --record
 
 # ----------------------------------------------------------------------------

@@ -123,17 +123,18 @@ TOP_ROUTE_END_ITER ?= 19
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
-# The routed database that is filled: the detailed route's, or the ECO's
-# (TOP_FINAL_SOURCE=6_4_eco), which has not run on the top
+# The routed database that is filled: the detailed route's, or an ECO's
+# (TOP_FINAL_SOURCE=6_4_eco or 6_5_eco2)
 TOP_FINAL_SOURCE  ?= 6_3_route
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-final top-gds
 
 top-cts:   $(TOP_BUILD)/6_1_cts.odb
 top-grt:   $(TOP_BUILD)/6_2_grt.odb
 top-route: $(TOP_BUILD)/6_3_route.odb
 top-eco:   $(TOP_BUILD)/6_4_eco.odb
+top-eco2:  $(TOP_BUILD)/6_5_eco2.odb
 top-final: $(TOP_BUILD)/reports/6_final_summary.txt
 top-gds:   $(TOP_BUILD)/6_final.gds
 
@@ -165,11 +166,26 @@ TOP_ECO_SPEF_DIR ?=
 TOP_ECO_SPEF     := $(if $(TOP_ECO_SPEF_DIR),$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef)
 
 $(TOP_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
 
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS) \
-	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SLICE_CLOCKS=1)
+	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SLICE_CLOCKS=1 ECO_EXTRACTED_ELECTRICAL=1)
+
+# A second pass of the same repair on the first one's database and its own
+# sign-off parasitics (TOP_ECO2_SPEF_DIR), without the clock steps: on T24f
+# the clocks check passed after the first pass, while hold at FF, two setup
+# endpoints, 378 slew pins and 16 router markers were left.
+TOP_ECO2_SPEF_DIR ?=
+TOP_ECO2_SPEF     := $(if $(TOP_ECO2_SPEF_DIR),$(TOP_ECO2_SPEF_DIR)/SS.spef $(TOP_ECO2_SPEF_DIR)/FF.spef)
+
+$(TOP_STAMPS)/6_5_eco2.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO2_SPEF))
+
+$(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_5_eco2.md5
+	$(call openroad_stage,$(TOP),eco.tcl,6_5_eco2,$(TOP_ROUTE_SETTINGS) \
+	  ECO_SOURCE=6_4_eco ECO_STAGE=6_5_eco2 ECO_SPEF_DIR=$(TOP_ECO2_SPEF_DIR) \
+	  ECO_SLICE_CLOCKS=0 ECO_EXTRACTED_ELECTRICAL=1)
 
 $(TOP_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))

@@ -4,7 +4,12 @@
 
 source $::env(SCRIPTS_DIR)/corners.tcl
 source $::env(SCRIPTS_DIR)/checks.tcl
-load_checkpoint $build/6_3_route.odb
+# The routed database that is repaired (ECO_SOURCE, the detailed route's by
+# default) and the stage that the repair writes (ECO_STAGE): the top runs a
+# second pass on the first one's database and its sign-off parasitics.
+set from_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_3_route"}]
+set stage  [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_4_eco"}]
+load_checkpoint $build/$from_stage.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -15,7 +20,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$max_layer 0.25
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set summary $reports/6_4_eco_summary.txt
+set summary $reports/${stage}_summary.txt
 file delete $summary
 
 # ----------------------------------------------------------------------------
@@ -111,7 +116,24 @@ if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
 # reached 1 of its 2 pins). On S25's ECO, without a margin, sign-off found
 # 12 pins 1 to 3% over the limit (330 ps against 320) on the extracted
 # wires that this repair had passed, so it keeps 10% of the limit in hand.
+# On the top, the pins that the extracted wires show over their limits are
+# repaired by the shape of their nets first (eco_electrical.tcl): T24f's
+# sign-off still found 378 slew pins after this repair. Their drivers' nets
+# keep the extracted wire to the old loads until they are routed again, so
+# the resizer is kept off them while it repairs the rest.
+if {[info exists ::env(ECO_EXTRACTED_ELECTRICAL)] && $::env(ECO_EXTRACTED_ELECTRICAL)} {
+  source $::env(SCRIPTS_DIR)/eco_electrical.tcl
+  set repaired_nets [repair_extracted_electrical $summary $reports/${stage}_extracted_violators.txt]
+} else {
+  set repaired_nets {}
+}
+foreach net $repaired_nets {
+  $net setDoNotTouch 1
+}
 repair_design -verbose -slew_margin 10 -cap_margin 10
+foreach net $repaired_nets {
+  $net setDoNotTouch 0
+}
 
 # Setup repair only where setup fails. Each of repair's moves on the routed
 # database is followed by a legalization of every cell, so its hold repair
@@ -188,7 +210,7 @@ report_corner_slack $summary "after repair, changed nets unrouted"
 # the router finds room there. On S25's slice, all 15 stood under M5
 # supply straps where hold buffers and logic were packed side by side.
 set spot_cells {}
-set spot_file $reports/6_3_route_drc.rpt
+set spot_file $reports/${from_stage}_drc.rpt
 if {[file exists $spot_file]} {
   set channel [open $spot_file]
   set text [read $channel]
@@ -247,7 +269,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 110 "[llength $changed] nets changed by the ECO"
-global_route -end_incremental -congestion_report_file $reports/6_4_eco_markers.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_markers.rpt
 
 # ECO_REROUTE = changed routes only the changed nets and those of moved
 # cells again; all routes every signal wire again from the guides. With
@@ -340,7 +362,7 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   set route_limit [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
 set t0 [clock seconds]
-detailed_route -output_drc $reports/6_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_limit
+detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_limit
 utl::info FLW 111 "detailed route of the ECO in [expr {[clock seconds] - $t0}] s"
 
 # ----------------------------------------------------------------------------
@@ -352,12 +374,12 @@ check_macros
 check_supplies
 check_unconstrained
 
-write_db $build/6_4_eco.odb
+write_db $build/$stage.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set markers [open $reports/6_4_eco_drc.rpt]
+set markers [open $reports/${stage}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $markers]]
 close $markers
 set out [open $summary a]
@@ -371,10 +393,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_corner_slack $summary "after the ECO, extracted with the kit's rules"
 report_clock_tree $summary
 
-set timing $reports/6_4_eco_timing.txt
+set timing $reports/${stage}_timing.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {net slew cap fanout input_pin} -digits 1 > $timing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
-  > $reports/6_4_eco_electrical.txt
+  > $reports/${stage}_electrical.txt
