@@ -130,3 +130,62 @@ each slice's own registers still spread by 89.8 ps at SS. The ECO's sink
 balance raised the top's early registers toward the 90th percentile at SS
 (the top's registers now spread 72.5 ps), while the slices' registers
 stand 84 to 111 ps after the top's mean.
+
+T24f and S31
+============
+
+The three checks ran on the sign-off outputs of T24f (T24's ECO run again
+with its hold buffers at the failing pin) and S31's final slice, from a
+separate checkout whose build folder held copies of T24f's and S31's
+databases (one thread a session, three sessions side by side, 19 to 23
+minutes a session). All three fail. The reports are in runs/flat/, the
+files ending in -t24f.
+
+=====  ======  =========  ==========  =======  ========  =========  =======
+Mode   Corner  Setup WNS  Setup TNS   Failing  Hold WNS  Hold TNS   Failing
+=====  ======  =========  ==========  =======  ========  =========  =======
+func   SS      -120.3     -18,606.7   1,480    -23.9     -223.5     30
+func   FF      +182.1     0           0        -60.8     -23,551.3  1,335
+shift  SS      +2,270.9   0           0        -23.9     -223.5     30
+shift  FF      +2,666.5   0           0        -60.8     -23,551.2  1,335
+=====  ======  =========  ==========  =======  ========  =========  =======
+
+With the buffers at their pins, the setup path through slice 1 is gone:
+the worst setup is u_slice7/rel_valid into u_rel_merge (-120.3 ps at SS),
+and by slice the worst setup reads -30, -51, -98, -84, -116, -48, -53 and
+-120 ps at SS. Hold across the slice boundaries still misses by 23.9 ps at
+SS (g_stage[0].record_tenant into u_slice0) and 60.8 ps at FF
+(g_stage[1].beat_data into u_slice1), while T24f's own sign-off reads hold
+-6.7 ps at SS and -13.8 ps at FF.
+
+check-budgets finds 12,046 faults: output setup of rel_valid out of slice
+7 (-372.6 ps at SS) and slice 6 (-274.5 ps), input setup of slice 4's
+completion data (-211.6 ps) and input hold of the completion data (-100.0
+ps at SS). check-skew finds the registers on paths across each slice's
+core_clk ports spread by 143.9 to 191.1 ps at SS and 109.0 to 153.8 ps at
+FF; the top's registers spread 81.6 ps at SS (826.3 to 907.9 ps), and the
+slices' registers stand 85 to 109 ps after the top's mean, each slice's
+own registers spread by 89.8 ps.
+
+Why the top's view and the flat paths differ
+--------------------------------------------
+
+The slice's Liberty views, which the top's tree, ECO and sign-off time the
+slices by, were written on the kit's extraction of S31's routed database,
+while the flat checks read the sign-off command's parasitics of the same
+database. The two disagree on the slice's clock tree: on the kit's
+extraction the slice's registers and memories stand 93 to 206 ps after its
+core_clk pin at SS, on sign-off's 156 to 358 ps (report_clock_latency on
+S31's final database with the timing derate removed, as the view writer
+runs). The view's core_clk tree path is 207.4 ps at SS (mean of rise and
+fall) and 119.3 ps at FF; written on sign-off's parasitics (make
+slice-abstract with SLICE_ABSTRACT_SPEF_DIR, commit d51592a) it becomes
+344.7 and 231.3 ps. The top balanced its slice pins on the first figures,
+so the slices' registers arrive about 100 ps after the top's, which is
+the offset that check-skew reads, and the slices' input hold arcs miss the
+same late capture, which is the hold that the flat paths miss and the
+top's sign-off does not see. Run T25 builds the top's tree again from
+T24's placement on the new views (runs/index.rst); its results are
+recorded where it ran. The slice's own register spread (89.8 ps) is above
+the 58.8 ps limit by itself, so check-skew cannot pass on S31's tree
+whatever the offset.
