@@ -116,14 +116,22 @@ ABSTRACT_SOURCE ?= 5_place
 ABSTRACT_TREE   := $(if $(filter 6_%,$(ABSTRACT_SOURCE)),1,0)
 ABSTRACT_ROUTED := $(if $(filter 6_3% 6_4% 6_final,$(ABSTRACT_SOURCE)),1,0)
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/$(SLICE)_$(corner).lib)
+# A routed source is timed on a sign-off run's parasitics of the same
+# database where SLICE_ABSTRACT_SPEF_DIR names them, else on the kit's
+# extraction. On S31 the kit's extraction puts the slice's registers 93 to
+# 206 ps after its clock pin at SS, sign-off's 156 to 358 ps; the top,
+# balanced on the first, found the slices' registers 84 to 111 ps after its
+# own in the flat skew check of T24e.
+SLICE_ABSTRACT_SPEF_DIR ?=
+SLICE_ABSTRACT_SPEF     := $(if $(SLICE_ABSTRACT_SPEF_DIR),$(foreach corner,SS FF TT,$(SLICE_ABSTRACT_SPEF_DIR)/$(corner).spef))
 
 slice-abstract: $(SLICE_VIEWS)
 
 $(SLICE_STAMPS)/abstract.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/abstract.tcl $(SLICE_SDC) $(COMMON_TCL))
+	+$(call stamp,$(SCRIPTS_DIR)/abstract.tcl $(SLICE_SDC) $(COMMON_TCL) $(SLICE_ABSTRACT_SPEF))
 
 $(SLICE_BUILD)/$(SLICE)_%.lib: $(SLICE_BUILD)/$(ABSTRACT_SOURCE).odb $(SLICE_STAMPS)/abstract.md5
-	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< ABSTRACT_TREE=$(ABSTRACT_TREE) ABSTRACT_ROUTED=$(ABSTRACT_ROUTED) SDC_NO_DRIVERS=1)
+	$(call openroad_stage,$(SLICE),abstract.tcl,abstract_$*,$(SLICE_SETTINGS) CORNER=$* ABSTRACT_DB=$< ABSTRACT_TREE=$(ABSTRACT_TREE) ABSTRACT_ROUTED=$(ABSTRACT_ROUTED) ABSTRACT_SPEF_DIR=$(SLICE_ABSTRACT_SPEF_DIR) SDC_NO_DRIVERS=1)
 
 $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/$(SLICE)_SS.lib
 	@test -f $@

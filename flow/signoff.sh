@@ -59,6 +59,9 @@ make_level slice-eco
 make_level SLICE_FINAL_SOURCE=6_4_eco slice-final slice-gds
 make_level ABSTRACT_SOURCE=6_final slice-abstract
 judge ciu_slice "$OUT/ciu_slice" --record
+# The top is built on views timed on the slice's sign-off parasitics
+export SLICE_ABSTRACT_SPEF_DIR="$OUT/ciu_slice/parasitics"
+make_level ABSTRACT_SOURCE=6_final slice-abstract
 
 # ----------------------------------------------------------------------------
 # Top
