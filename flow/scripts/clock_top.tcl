@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Mean of rise and fall of the max_clock_tree_path on a clock pin of the
-# slice view, and its fastest clock-to-output arc at the smallest load, in ps
+# slice view, its fastest clock-to-output arc at the smallest load, and the
+# mean of rise and fall of its min_clock_tree_path, in ps
 proc view_clock_figures {lib_file clock} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -14,27 +15,35 @@ proc view_clock_figures {lib_file clock} {
   }
   set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}
   if {![regexp -start $start $pattern $text -> rise fall]} {
-    return [list 0.0 inf]
+    return [list 0.0 inf 0.0]
+  }
+  set shortest 0.0
+  set pattern {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}
+  if {[regexp -start $start $pattern $text -> min_rise min_fall]} {
+    set shortest [expr {($min_rise + $min_fall) / 2.0}]
   }
   set fastest inf
   set pattern [format {related_pin : "%s";\s*timing_type : rising_edge;\s*cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\([^)]*\);\s*values\("([-0-9.eE]+)} $clock]
   foreach {match value} [regexp -all -inline $pattern $text] {
     set fastest [expr {min($fastest, $value)}]
   }
-  return [list [expr {($rise + $fall) / 2.0}] $fastest]
+  return [list [expr {($rise + $fall) / 2.0}] $fastest $shortest]
 }
 
 # Insertion delay of each slice clock at the slow and fast corners, in ps,
 # as {clock {slow ps fast ps}}. Empty where the view's arcs leave the tree
-# out: every clock-to-output arc then starts before the tree path ends.
+# out: every clock-to-output arc then starts before the shortest tree path
+# ends. The longest tree path is no bound: on views timed on sign-off's
+# parasitics (S31 at SS: 233 to 353 ps), registers near the pins drive
+# outputs before the latest register is clocked.
 proc slice_insertion {} {
   set found {}
   foreach clock {core_clk ring_clk} {
     foreach {scene kit_corner} {slow SS fast FF} {
-      lassign [view_clock_figures $::env(EXTRA_LIBS_$kit_corner) $clock] tree fastest
-      if {$tree > 0 && $fastest < $tree} {
-        utl::info FLW 67 [format "%s view: %s tree path %.1f ps, fastest clock-to-output %.1f ps" \
-          $kit_corner $clock $tree $fastest]
+      lassign [view_clock_figures $::env(EXTRA_LIBS_$kit_corner) $clock] tree fastest shortest
+      if {$tree > 0 && $fastest < $shortest} {
+        utl::info FLW 67 [format "%s view: %s tree paths %.1f to %.1f ps, fastest clock-to-output %.1f ps" \
+          $kit_corner $clock $shortest $tree $fastest]
         return {}
       }
       dict set found $clock $scene $tree
