@@ -3,13 +3,13 @@
 # ============================================================================
 # The resizer's repair_design judges each net that it adds as wire-free,
 # because the extracted parasitics describe only the nets that were routed.
-# On T24's ECO (T24f) it put a BUFx2 repeater 17 um after its driver and
-# left 174 um of wire to the next buffer (472 ps of slew at sign-off), and it
-# left nets that only the extracted wires show as slow: a placement buffer
-# (BUFx24) feeding 99 scan enable pins over 55 um read 548 ps at FF, because
-# the router chained the pins on the lower layers. This pass works from the
-# violators that sign-off's parasitics show and repairs each net by its
-# shape, with buffers placed where the loads are:
+# On T24's ECO (T24f) it put BUFx2 repeaters 17 to 19 um after their
+# drivers with up to 186 um of wire to the next buffer (472 ps of slew at
+# sign-off), and it left nets that only the extracted wires show as slow: a
+# placement buffer (BUFx24) feeding 99 scan enable pins over 55 um read
+# 548 ps at FF, because the router chained the pins on the lower layers.
+# This pass works from the violators that sign-off's parasitics show and
+# repairs each net by its shape, with buffers placed where the loads are:
 #   - the loads are grouped by recursive halving until each group holds at
 #     most ECO_GROUP_LOADS pins in a box of ECO_GROUP_UM; with more than one
 #     group, each gets a buffer at its centroid;
