@@ -8,7 +8,7 @@ PLAN_TABLES    ?= $(ROOT)/doc/floorplan_tables.rst
 
 # The tables name the runs that made the databases, which no database
 # records, so these are set again whenever a database is replaced.
-PLAN_TOP_RUN   ?= T20
+PLAN_TOP_RUN   ?= T24g
 PLAN_SLICE_RUN ?= S31
 
 .PHONY: plan-tables

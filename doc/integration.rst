@@ -495,24 +495,29 @@ The following rest on estimates or are open.
 
 * The top's timing rests on the views of S31's final slice, written one
   corner a session from its extracted wires. The slice passes every
-  sign-off check but setup, which misses by 44.0 ps at SS (S31).
+  sign-off check but setup, which misses by 44.0 ps at SS (S31). Those
+  views were timed on the kit's extraction, which puts the slice's
+  registers 93 to 206 ps after its core_clk pin at SS where the sign-off
+  command's parasitics put them 156 to 358 ps after it; their clock tree
+  path (207.4 ps at SS, 119.3 ps at FF) is therefore short by about
+  137 ps at SS. make signoff now writes the views on the slice's sign-off
+  parasitics (344.7 and 231.3 ps). The top of run T25 is built on them
+  through its global route; no top on them has been signed off.
 * The top's clock trees are balanced on estimated wires in the tree stage
-  and again on extracted wires in the ECO. T24's tree stage placed every
-  slice clock pin within 29.6 ps of the registers' mean. After the ECO
-  (run T24e) the sign-off clocks check passes: port registers within
-  50.4 ps of their mean at FF against 58.8 ps, and clock slew 53.1 ps at
-  TT against 60 ps.
-* T24e, T24 after its first ECO, meets hold at SS and misses it by
-  19.9 ps at FF on 26 endpoints. Its setup miss of 758.7 ps at SS comes
-  from the ECO's hold buffers of slice inputs, which stood at the slices'
-  lower-left corners (mended in the flow, not yet run); before the ECO
-  T24 missed setup by 21.3 ps at SS. T24e's route left 3 violations, one
-  of them a short to VDD, so the top's GDS is not clean in LVS. The drc
-  check passes on T24 and on T24e.
-* On T24e, after the ECO, flat setup misses by 969.3 ps into u_slice1
-  through the misplaced hold buffers, flat hold by 22.9 ps at SS and
-  60.7 ps at FF, and check-budgets finds 11,720 faults
-  (runs/flat_timing.rst, section T24e and S31).
+  and again on extracted wires in the first ECO. After two ECO passes (run
+  T24g) the sign-off clocks check passes: port registers within 39.9 ps
+  of their mean at SS against 58.8 ps, and clock slew 42.8 ps at TT
+  against 60 ps. Balanced on the short views, the slices' registers stand
+  85 to 110 ps after the top's in the flat checks.
+* T24g meets hold at SS and TT and misses it by 13.5 ps at FF on 3
+  endpoints; it misses setup by 6.2 ps at SS on one endpoint, both within
+  the top's counters. Its route left 9 violations, two of them shorts, so
+  the top's GDS is not clean in LVS. The drc check passes on T24, T24e and
+  T24f.
+* On T24g, flat setup misses by 123.9 ps at SS (rel_valid out of slice 7
+  into the release merge), flat hold by 25.1 ps at SS and 57.4 ps at FF at
+  the slice boundaries, and check-budgets finds 12,074 faults
+  (runs/flat_timing.rst, section T24g and S31).
 * Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
   at SS in func, from egr_ready[4] to a credit register in u_slice4: the
   input delay counts from a register clock pin inside a slice, and no

@@ -189,3 +189,31 @@ T24's placement on the new views (runs/index.rst); its results are
 recorded where it ran. The slice's own register spread (89.8 ps) is above
 the 58.8 ps limit by itself, so check-skew cannot pass on S31's tree
 whatever the offset.
+
+T24g and S31
+============
+
+The three checks ran on the sign-off outputs of T24g (T24f after a second
+ECO pass on its own parasitics) and S31's final slice, the same way as on
+T24f (reports in runs/flat/, the files ending in -t24g). All three fail,
+by about what they did on T24f: the second pass changed the top's own
+paths, and the boundary misses come from the slice views (section Why the
+top's view and the flat paths differ).
+
+=====  ======  =========  ==========  =======  ========  =========  =======
+Mode   Corner  Setup WNS  Setup TNS   Failing  Hold WNS  Hold TNS   Failing
+=====  ======  =========  ==========  =======  ========  =========  =======
+func   SS      -123.9     -18,735.4   1,484    -25.1     -165.7     14
+func   FF      +193.0     0           0        -57.4     -22,173.4  1,271
+shift  SS      +2,933.9   0           0        -25.1     -165.7     14
+shift  FF      +3,277.0   0           0        -57.4     -22,177.0  1,274
+=====  ======  =========  ==========  =======  ========  =========  =======
+
+The worst setup is again u_slice7/rel_valid into u_rel_merge (-123.9 ps
+at SS; by slice -29 to -124 ps), the worst hold g_stage[0].record_tenant
+into u_slice0 at SS (-25.1 ps) and g_stage[1].beat_slot into u_slice1 at
+FF (-57.4 ps). check-budgets finds 12,074 faults (rel_valid output setup
+-376.2 ps at slice 7, egr_ready input setup -120.0 ps at slice 4, input
+hold -100.1 ps at SS). check-skew finds the registers across each slice's
+core_clk ports spread by 142.6 to 191.4 ps at SS and 110.3 to 155.0 ps at
+FF; the slices' registers stand 85 to 110 ps after the top's mean at SS.

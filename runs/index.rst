@@ -84,6 +84,9 @@ T24  top       T23, buffers for far sinks             global route -7.2     -0.0
 T24  top       T24 routed in 20 iterations, sign-off  routed       -21.3    -0.13      -63.2 FF  -          5     -        top_route.rst
 T24e top       T24 after its ECO, sign-off            ECO          -758.7   -13.74     -19.9 FF  -          3     -        top_route.rst
 T24f top       T24e, buffers at the pin, port step    ECO          -18.4    -0.03      -13.8 FF  -          15    -        top_route.rst
+T24g top       T24f, second ECO pass, net repair      ECO          -6.2     -0.01      -13.5 FF  -          9     -        top_route.rst
+T25  top       T24's placement, sign-off views        clock tree   -14.4    -0.06      -22.0 FF  -          -     -        top_route.rst
+T25  top       T25 global route                       global route -31.9    -0.56      -37.0 FF  0          -     -        top_route.rst
 S32a slice     S28's RTL again, four threads          global route -24.0    -0.70      -26.8 FF  0          -     6,690    slice_route.rst
 S32b slice     grant fields after the grant (5a65f4d) global route -45.9    -1.37      -7.5 FF   0          -     7,162    slice_route.rst
 S32c slice     late selects (8d45979)                 global route -44.6    -1.98      -19.7 FF  0          -     7,221    slice_route.rst

@@ -11,7 +11,7 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T24e (T24 after its first ECO), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T24g (T24 after its two ECO passes), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
 ![Routed slice S31 (after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
@@ -129,9 +129,43 @@ chains (commit 18c80f9) was started again and had not ended at this
 README's commit (runs/top_route.rst, runs/ciu_top_signoff_t24_eco.txt).
 That run (T24f) then ended at 16 router markers; its sign-off read setup
 -18.4 ps at SS on 2 endpoints, hold -13.8 ps at FF, the clocks check
-passing, 378 slew pins and 6 shorts in lvs (runs/ciu_top_signoff_t24f.txt;
-its routing check, flat timing and drc not run or not ended). These are
-the top's best timing figures.
+passing, 378 slew pins, 15 routing violations and 6 shorts in lvs, and
+its drc check passes (runs/ciu_top_signoff_t24f.txt,
+runs/ciu_top_drc_t24.txt).
+
+The twelfth pass (commits ef0265e onward) ran a second ECO pass on T24f's
+routed database and its own sign-off parasitics (T24g, flow of commit
+ef0265e). T24f's 378 slew pins were nets that only the extracted wires
+show as slow: scan enable nets of 48 to 99 pins chained on the lower
+layers, and BUFx2 repeaters that the first ECO's repair_design had put 17
+to 19 um after their drivers, timing the new nets as wire-free. The ECO
+now repairs the pins that sign-off's parasitics show over their limits by
+the nets' shape (load groups with a buffer each, repeaters along far
+nets) before repair_design. T24g's detailed route ended at 10 markers
+after 20 iterations, and its sign-off (timing, clocks, electrical,
+routing, lvs; runs/ciu_top_signoff_t24g.txt) read **setup -6.2 ps at SS
+on one endpoint, hold met at SS and TT and -13.5 ps at FF on 3
+endpoints**, the clocks check passing (port registers within 39.9 ps of
+their mean at SS, clock slew 42.8 ps at TT), 28 slew pins at SS and none
+at FF, no capacitance pin, 9 routing violations and 2 shorts in lvs. These
+are the top's best figures (runs/top_route.rst, section T24g).
+
+The same pass found why the top's own sign-off and the flat checks
+disagree at the slice boundaries. The slice's Liberty views were written
+on the kit's extraction, which puts the slice's registers 93 to 206 ps
+after its clock pin at SS, while the sign-off command's parasitics of the
+same database put them 156 to 358 ps after it. The top balanced its slice
+pins on the view's 207.4 ps, so in the flat checks the slices' registers
+stand about 100 ps after the top's, and the slices' input hold misses by
+what the view did not show. make signoff now writes the slice's views on
+its sign-off parasitics (commit d51592a; 344.7 ps at SS, 231.3 ps at FF).
+T25, T24's placement with its tree and routes built again on those views,
+routed globally with no overflow, setup -31.9 ps at SS and hold -37.0 ps
+at FF (T24: -7.2 and -29.8 ps); its detailed route was ended once by the
+kernel's out-of-memory killer, with the flat checks running beside it, and
+runs again, not ended at this README's
+commit (runs/flat_timing.rst, section Why the top's view and the flat
+paths differ; runs/top_route.rst, section T25).
 
 The sixth pass made S28 (slice routed with 1 violation; after its ECO,
 timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
@@ -164,16 +198,16 @@ views derated by 10%, so they are estimates.
 | Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
 | Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Top setup, SS | as the slice | **-21.3 ps at sign-off** on 21 endpoints, egr_ready inputs of the slices (T24 routed, no ECO); after T24's ECO (T24e) -758.7 ps from hold buffers misplaced at the slices' corners (fixed, not yet rerun); T20: -121.6 ps | runs/top_route.rst |
-| Top hold | met | met at SS, **-2.1 ps at TT, -19.9 ps at FF** on 26 endpoints (T24e sign-off, after the ECO); T24 before it: -32.0 and -63.2 ps | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | 53.1 ps, passes (T24e sign-off; T24 before its ECO 43.0 ps); T20: 122.3 ps on 19 pins | runs/top_route.rst |
+| Top setup, SS | as the slice | **-6.2 ps at sign-off** on one endpoint, u_counters bit to bit (T24g, after two ECO passes); T24f -18.4 ps; T24 before any ECO -21.3 ps; T20: -121.6 ps | runs/top_route.rst |
+| Top hold | met | met at SS and TT, **-13.5 ps at FF** on 3 endpoints, u_counters bit to bit (T24g sign-off); T24f: -13.8 ps at FF on 68; T24 before any ECO: -32.0 ps at SS and -63.2 ps at FF | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | 42.8 ps, passes (T24g sign-off; T24e 53.1 ps); T20: 122.3 ps on 19 pins | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T24 at global route: core_clk within 27.7 ps (limit 58.8), ring_clk within 94.9 ps (limit 250); T20: slice 0 at 148.9 ps | runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | passes: 22.5 ps at SS, 38.5 ps at TT, 50.4 ps at FF (T24e sign-off, the clocks check passing); T24 before its ECO: 72.9 ps at FF | runs/top_route.rst |
-| Top routing, DRC, LVS | clean | routing 3 violations and lvs one short (T24e sign-off; at the notch's edge and beside slice 0's stage rows); drc passes on T24 and on T24e, 1,170 windows drawn by the check | runs/ciu_top_drc_t24.txt |
-| Top slew and capacitance | Liberty's and the SDC's limits | 640 slew pins (worst 2.323 ns at the misplaced hold buffers) and 77 capacitance pins (T24e); T24 before its ECO: 928 and 5 | runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | passes: 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF (T24g sign-off, the clocks check passing); T24 before its ECO: 72.9 ps at FF | runs/top_route.rst |
+| Top routing, DRC, LVS | clean | routing 9 violations and lvs 2 shorts (T24g sign-off; one at the notch's edge, the rest where the completion trunk turns beside slice 0 and along the south band's top edge); T24e: 3 and one; drc passes on T24, T24e and T24f, 1,170 windows drawn by the check | runs/ciu_top_drc_t24.txt |
+| Top slew and capacitance | Liberty's and the SDC's limits | 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin (T24g); T24f: 378 and 5; T24 before its ECO: 928 and 5 | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | **T24e with S31: func SS setup -969.3 ps (the ECO's misplaced buffers into slice 1; -136 ps at worst elsewhere), hold -22.9 ps; FF hold -60.7 ps**; shift setup met (budgets 11,720 faults, skew across slice ports up to 165.3 ps); T24 before its ECO: -111.0 ps; T10 with S23: -380.5 ps | runs/flat_timing.rst |
+| Setup and hold, flat, both modes | met | **T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps; FF hold -57.4 ps**; shift setup met (budgets 12,074 faults, skew across slice ports up to 191.4 ps); the slice views' clock tree on the kit's extraction is the cause found (views on sign-off's parasitics since commit d51592a, not yet routed at the top); T10 with S23: -380.5 ps | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); top passes, 0.92% VDD and 0.64% VSS (T20, sign-off ir check alone, with S31's slice GDS; T10: 3.88% and 3.50%) | runs/top_grid.rst |
 
 ## Status
@@ -219,25 +253,30 @@ Open (each with its figure in signoff/pending):
   select did, and the 1,200 added flops spread the loop, so global route
   read -37.5 ps at best. What is left lies in the eligibility and credit
   terms ahead of the search.
-- Top clocks: the clocks check passes on T24e (port registers within
-  50.4 ps of their mean at FF, clock slew 53.1 ps at TT). Registers across
-  the slice boundaries (flat check-skew) spread by up to 150.7 ps on T24
-  before its ECO, 89.8 ps of it within each slice's own tree; not run on
-  T24e.
-- Top: T24e (T24 after its first ECO) reads setup -758.7 ps at SS from
-  the ECO's own misplaced hold buffers at slice inputs (commit 6b40c26
-  places them at the pin; the ECO runs again), hold -19.9 ps at FF, 640
-  slew and 77 capacitance pins, 3 routing violations and one short. T24
-  before its ECO reads setup -21.3 ps at SS. drc passes on T24 and on
-  T24e; the top's ir check passes on T20 (0.92% VDD, 0.64% VSS) and was not
-  run on T24.
-- Flat timing, budgets and skew fail on T24e with S31: func setup
-  -969.3 ps at SS from the ECO's misplaced hold buffers into u_slice1
-  (-51 to -136 ps into the other slices), hold -22.9 ps at SS and
-  -60.7 ps at FF, 11,720 budget faults (worst besides u_slice1: rel_valid
-  out of slice 7, -372.3 ps), registers across slice ports spread by up
-  to 165.3 ps against 58.8 (runs/flat_timing.rst; T24 before its ECO:
-  -111.0 ps, 9,680 faults, 150.7 ps).
+- Top clocks: the clocks check passes on T24g (port registers within
+  39.9 ps of their mean at SS, clock slew 42.8 ps at TT). Registers across
+  the slice boundaries (flat check-skew) spread by up to 191.4 ps at SS on
+  T24g: the slices' registers stand 85 to 110 ps after the top's, because
+  the top balanced its slice pins on views whose clock tree was timed on
+  the kit's extraction (207.4 ps at SS against sign-off's 344.7 ps), and
+  each slice's own registers spread by 89.8 ps, above the 58.8 ps limit by
+  themselves. The views are now written on sign-off's parasitics (commit
+  d51592a); T25, the top's tree and routes on them, has reached its global
+  route (slice pins within -19.4 to +11.5 ps of the registers at SS).
+- Top: T24g (T24 after two ECO passes) reads setup -6.2 ps at SS on one
+  endpoint and hold -13.5 ps at FF on 3, both bit to bit in u_counters
+  where the balance's delay chains skew neighbouring registers, 28 slew
+  pins at SS, 9 routing violations and 2 shorts in lvs (at the notch's
+  edge, where the completion trunk turns beside slice 0, and along the
+  south band's top edge). drc passes on T24, T24e and T24f; the top's ir
+  check passes on T20 (0.92% VDD, 0.64% VSS) and was not run on T24.
+- Flat timing, budgets and skew fail on T24g with S31: func setup
+  -123.9 ps at SS (rel_valid out of slice 7), hold -25.1 ps at SS and
+  -57.4 ps at FF at the slice boundaries, 12,074 budget faults, registers
+  across slice ports spread by up to 191.4 ps against 58.8
+  (runs/flat_timing.rst). The views' clock tree is the cause found for the
+  boundary hold and skew; rel_valid's output setup and the input setup of
+  egr_ready are not mended.
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
