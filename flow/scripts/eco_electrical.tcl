@@ -108,6 +108,20 @@ proc eco_insert {master loads x y prefix} {
   return $buffer
 }
 
+# Centroid of {iterm x y} items and the timer's pins of their iterms
+proc eco_centroid {items} {
+  set sx 0.0
+  set sy 0.0
+  set pins {}
+  foreach item $items {
+    lassign $item iterm x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}] $pins]
+}
+
 # Repeaters in front of the load pins, from the far end back to the driver
 proc eco_repeat {master loads dx dy tx ty repeat_dbu} {
   set d [expr {abs($tx - $dx) + abs($ty - $dy)}]
@@ -185,17 +199,7 @@ proc repair_extracted_electrical {summary report} {
     set line [format "  %-22s %3d loads, %2d groups:" $name [llength $loads] [llength $groups]]
     if {[llength $groups] > 1} {
       foreach group $groups {
-        set sx 0.0
-        set sy 0.0
-        set gpins {}
-        foreach item $group {
-          lassign $item iterm x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-          lappend gpins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-        set cx [expr {$sx / [llength $group]}]
-        set cy [expr {$sy / [llength $group]}]
+        lassign [eco_centroid $group] cx cy gpins
         set buffer [eco_insert $group_master $gpins $cx $cy eco_group]
         incr grouped
         set r [eco_repeat $repeat_master [list [get_pins [get_full_name $buffer]/A]] $dx $dy $cx $cy $repeat_dbu]
@@ -209,16 +213,8 @@ proc repair_extracted_electrical {summary report} {
         set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
       }
       if {$far > $repeat_dbu} {
-        set sx 0.0
-        set sy 0.0
-        set gpins {}
-        foreach item $loads {
-          lassign $item iterm x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-          lappend gpins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-        set r [eco_repeat $repeat_master $gpins $dx $dy [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}] $repeat_dbu]
+        lassign [eco_centroid $loads] cx cy gpins
+        set r [eco_repeat $repeat_master $gpins $dx $dy $cx $cy $repeat_dbu]
         incr repeated $r
         append line [format " %.0f um, %d repeaters" [expr {$far / $dbu}] $r]
       } else {
