@@ -310,10 +310,10 @@ Other targets:
 | Command | Result |
 |---|---|
 | make slice | slice through placement, report and floorplan check |
-| make slice-abstract | the slice's LEF and one Liberty per corner |
+| make slice-abstract | the slice's LEF and one Liberty per corner, timed on a sign-off run's parasitics where SLICE_ABSTRACT_SPEF_DIR names them (make signoff does) |
 | make top-place | top through placement with the slice's abstract |
 | make slice-cts slice-grt slice-route slice-eco slice-final slice-gds | slice clock trees, routing, ECO, fill and GDS |
-| make top-cts top-grt top-route top-final top-gds | the same stages of the top |
+| make top-cts top-grt top-route top-eco top-eco2 top-final top-gds | the same stages of the top, with its two ECO passes (each on the parasitics of a sign-off run named by TOP_ECO_SPEF_DIR and TOP_ECO2_SPEF_DIR) |
 | make check-scan-slice check-scan-top check-xprop | scan shift through every chain, four-state reset |
 | make check-invariants check-invariants-fault | the slice's duplicated registers under random inputs (tests/invariants), and the same bench failing on RTL with each copy broken; both run in make ci |
 | make check-own | the project's own timing and floorplan checks on the sign-off outputs |
