@@ -512,8 +512,8 @@ The following rest on estimates or are open.
 * T24g meets hold at SS and TT and misses it by 13.5 ps at FF on 3
   endpoints; it misses setup by 6.2 ps at SS on one endpoint, both within
   the top's counters. Its route left 9 violations, two of them shorts, so
-  the top's GDS is not clean in LVS. The drc check passes on T24, T24e and
-  T24f.
+  the top's GDS is not clean in LVS. The drc check passes on T24, T24e,
+  T24f and T24g.
 * On T24g, flat setup misses by 123.9 ps at SS (rel_valid out of slice 7
   into the release merge), flat hold by 25.1 ps at SS and 57.4 ps at FF at
   the slice boundaries, and check-budgets finds 12,074 faults

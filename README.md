@@ -147,8 +147,8 @@ routing, lvs; runs/ciu_top_signoff_t24g.txt) read **setup -6.2 ps at SS
 on one endpoint, hold met at SS and TT and -13.5 ps at FF on 3
 endpoints**, the clocks check passing (port registers within 39.9 ps of
 their mean at SS, clock slew 42.8 ps at TT), 28 slew pins at SS and none
-at FF, no capacitance pin, 9 routing violations and 2 shorts in lvs. These
-are the top's best figures (runs/top_route.rst, section T24g).
+at FF, no capacitance pin, 9 routing violations and 2 shorts in lvs, and
+its drc check passes. These are the top's best figures (runs/top_route.rst, section T24g).
 
 The same pass found why the top's own sign-off and the flat checks
 disagree at the slice boundaries. The slice's Liberty views were written
@@ -203,7 +203,7 @@ views derated by 10%, so they are estimates.
 | Top clock slew at TT | at most 60 ps | 42.8 ps, passes (T24g sign-off; T24e 53.1 ps); T20: 122.3 ps on 19 pins | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T24 at global route: core_clk within 27.7 ps (limit 58.8), ring_clk within 94.9 ps (limit 250); T20: slice 0 at 148.9 ps | runs/top_route.rst |
 | Top port registers against their mean | within 58.8 ps | passes: 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF (T24g sign-off, the clocks check passing); T24 before its ECO: 72.9 ps at FF | runs/top_route.rst |
-| Top routing, DRC, LVS | clean | routing 9 violations and lvs 2 shorts (T24g sign-off; one at the notch's edge, the rest where the completion trunk turns beside slice 0 and along the south band's top edge); T24e: 3 and one; drc passes on T24, T24e and T24f, 1,170 windows drawn by the check | runs/ciu_top_drc_t24.txt |
+| Top routing, DRC, LVS | clean | routing 9 violations and lvs 2 shorts (T24g sign-off; one at the notch's edge, the rest where the completion trunk turns beside slice 0 and along the south band's top edge); T24e: 3 and one; drc passes on T24, T24e, T24f and T24g, 1,170 windows drawn by the check | runs/ciu_top_drc_t24.txt |
 | Top slew and capacitance | Liberty's and the SDC's limits | 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin (T24g); T24f: 378 and 5; T24 before its ECO: 928 and 5 | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | 53.0% | make slice-check |
@@ -268,7 +268,7 @@ Open (each with its figure in signoff/pending):
   where the balance's delay chains skew neighbouring registers, 28 slew
   pins at SS, 9 routing violations and 2 shorts in lvs (at the notch's
   edge, where the completion trunk turns beside slice 0, and along the
-  south band's top edge). drc passes on T24, T24e and T24f; the top's ir
+  south band's top edge). drc passes on T24, T24e, T24f and T24g; the top's ir
   check passes on T20 (0.92% VDD, 0.64% VSS) and was not run on T24.
 - Flat timing, budgets and skew fail on T24g with S31: func setup
   -123.9 ps at SS (rel_valid out of slice 7), hold -25.1 ps at SS and
