@@ -14,6 +14,7 @@
     "rtl/slice/ciu_ready_tracker.sv",
     "rtl/slice/ciu_dwrr.sv",
     "rtl/slice/ciu_egress.sv",
+    "rtl/slice/ciu_release_queue.sv",
     "rtl/slice/ciu_slice.sv"
   ],
   "inc": [],

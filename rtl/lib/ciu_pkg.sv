@@ -18,6 +18,10 @@ package ciu_pkg;
   // Release credits, one per entry of the top's release FIFO of a slice
   localparam int RELEASE_CREDITS = 8;
 
+  // Entries of a slice's release queue, one per stream: the most slots whose
+  // last chunks the deficit round-robin can grant in one round
+  localparam int RELEASE_QUEUE = STREAMS;
+
   // Weights
   localparam logic [5:0] WEIGHT_RESET = 6'd3;
 

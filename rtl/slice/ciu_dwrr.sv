@@ -7,7 +7,8 @@ module ciu_dwrr
 #(
   localparam int TENANT_BITS = $clog2(TENANTS),
   localparam int STREAM_BITS = TENANT_BITS + 1,
-  localparam int LEVELS      = $clog2(TENANTS)
+  localparam int LEVELS      = $clog2(TENANTS),
+  localparam int RELEASE_BITS = $clog2(RELEASE_QUEUE + 1)
 ) (
   input  logic                      clock,
   input  logic                      reset,
@@ -69,7 +70,7 @@ module ciu_dwrr
   logic [TENANTS-1:0]            turn;
   logic [TENANT_BITS-1:0]        pointer;
   logic [2:0]                    egress_credits;
-  logic [3:0]                    release_credits;
+  logic [RELEASE_BITS-1:0]       release_credits;
 
   // ==========================================================================
   // Stream eligibility
@@ -384,15 +385,16 @@ module ciu_dwrr
   always_ff @(posedge clock) begin
     if (reset) begin
       egress_credits <= 3'd4;
-      release_credits <= 4'(ciu_pkg::RELEASE_CREDITS);
-      release_nonzero <= ciu_pkg::RELEASE_CREDITS != 0;
+      release_credits <= RELEASE_BITS'(RELEASE_QUEUE);
+      release_nonzero <= RELEASE_QUEUE != 0;
     end else begin
       egress_credits <= egress_credits - {2'd0, any_base} + {2'd0, egress_credit_return};
-      release_credits <= release_credits - {3'd0, release_spend} + {3'd0, release_credit_return};
+      release_credits <= release_credits - RELEASE_BITS'(release_spend)
+                                         + RELEASE_BITS'(release_credit_return);
       case ({release_spend, release_credit_return})
-        2'b10:   release_nonzero <= release_credits != 4'd1;
-        2'b01:   release_nonzero <= release_credits != 4'hF;
-        default: release_nonzero <= release_credits != 4'd0;
+        2'b10:   release_nonzero <= release_credits != RELEASE_BITS'(1);
+        2'b01:   release_nonzero <= release_credits != '1;
+        default: release_nonzero <= release_credits != '0;
       endcase
     end
   end
@@ -401,7 +403,7 @@ module ciu_dwrr
   // this check in every cycle after reset.
   always_ff @(posedge clock) begin
     if (!reset) begin
-      assert (release_nonzero == (release_credits != 4'd0))
+      assert (release_nonzero == (release_credits != '0))
         else $error("ciu_dwrr: release_nonzero differs from release_credits != 0");
     end
   end

@@ -91,6 +91,9 @@ module ciu_slice
   logic         issue_stream;
   logic [5:0]   issue_length;
   logic         release_credit;
+  logic         released_valid;
+  logic [7:0]   released_slot;
+  logic         release_entry_freed;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -288,7 +291,7 @@ module ciu_slice
     .bypass_line           (bypass_line),
     .bypass_used           (bypass_used),
     .egress_credit_return  (egress_credit_return),
-    .release_credit_return (release_credit),
+    .release_credit_return (release_entry_freed),
     .grant_valid           (grant_valid),
     .grant_tenant          (grant_tenant),
     .grant_stream_bit      (grant_stream_bit),
@@ -334,8 +337,20 @@ module ciu_slice
     .egress_last           (egr_last),
     .egress_bytes          (egr_bytes),
     .egress_ready          (egr_ready),
-    .release_valid         (rel_valid),
-    .release_slot          (rel_slot)
+    .release_valid         (released_valid),
+    .release_slot          (released_slot)
+  );
+
+  // Released slots wait here, in grant order, for room in the top's merge
+  ciu_release_queue u_release_queue (
+    .clock               (core_clk),
+    .reset               (core_reset),
+    .push_valid          (released_valid),
+    .push_slot           (released_slot),
+    .merge_credit_return (release_credit),
+    .release_valid       (rel_valid),
+    .release_slot        (rel_slot),
+    .entry_freed         (release_entry_freed)
   );
 
   // ==========================================================================

@@ -184,8 +184,8 @@ module ciu_invariants_tb;
       reach_spend  += (u_dwrr.release_spend & ~release_credit_return) ? 1 : 0;
       reach_return += (~u_dwrr.release_spend & release_credit_return) ? 1 : 0;
       reach_both   += (u_dwrr.release_spend & release_credit_return) ? 1 : 0;
-      reach_empty  += (u_dwrr.release_credits == 4'd0) ? 1 : 0;
-      reach_wrap   += (u_dwrr.release_credits == 4'hF) ? 1 : 0;
+      reach_empty  += (u_dwrr.release_credits == '0) ? 1 : 0;
+      reach_wrap   += (u_dwrr.release_credits == '1) ? 1 : 0;
       reach_load   += u_cbuf.buffer_load ? 1 : 0;
     end
   end

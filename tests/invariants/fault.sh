@@ -29,8 +29,8 @@ fault() {
 }
 
 fault release_nonzero slice/ciu_dwrr.sv \
-  "2'b10:   release_nonzero <= release_credits != 4'd1;" \
-  "2'b10:   release_nonzero <= release_credits != 4'd0;" \
+  "2'b10:   release_nonzero <= release_credits != RELEASE_BITS'(1);" \
+  "2'b10:   release_nonzero <= release_credits != RELEASE_BITS'(0);" \
   "release_nonzero differs from release_credits"
 fault buffer_valid_copy slice/ciu_cbuf.sv \
   "buffer_valid_copy <= buffer_load;" \
