@@ -394,8 +394,8 @@ the order between streams, and between slices, is free.
 
 Each slice's tags are released in the order in which the last chunks of their
 slots were granted. The order between slices is free, apart from the merge's
-rotating priority, which starts after the last slice served and at slice 0
-after a core reset. A counter read includes every event that reached its
+rotating priority, which starts after the last slice served (lane 1's slice
+when both lanes carry a tag) and at slice 0 after a core reset. A counter read includes every event that reached its
 counting point more than two core cycles before the core side makes the
 access, and no event after it. The access follows the request flit by a
 number of ring and core cycles that is not specified.
@@ -482,7 +482,8 @@ that none does.
        +test=random (tags reused after their release)
    * - egr_ready held at 0
      - The chunk stays on the port with egr_valid at 1. The slice grants at
-       most four chunks ahead, and none is lost or repeated.
+       most four chunks beyond the one held on the port, five in all, and
+       none is lost or repeated.
      - +test=backpressure
    * - Release FIFO of a slice full
      - The slice grants no slot's last chunk until a credit returns. Other

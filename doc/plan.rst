@@ -239,8 +239,8 @@ because its data has already left the bank.
 
 The top keeps an 8-entry FIFO per slice and returns rel_credit, registered,
 when an entry leaves. Up to two tags leave per cycle, at most one per slice,
-by a rotating priority that starts after the last slice served (slice 0 after
-reset). rel_valid[1] is 1 only with rel_valid[0].
+by a rotating priority that starts after the last slice served (lane 1's
+slice when both lanes carry a tag, slice 0 after reset). rel_valid[1] is 1 only with rel_valid[0].
 
 The top keeps six 32-bit wrapping counters per slice, listed below with the
 point at which each event is counted.
@@ -316,7 +316,9 @@ chunks, within the limits below.
 
 The workload run of the testbench measures the figures below at TENANTS 48,
 in the sign-off bench check of the top with the stage. Every slice measured
-the same latency.
+the same latency. egr_chunk_pct is measured with all eight slices draining
+held 64-byte slots of every tenant, in both streams, at the reset weights,
+and is the worst slice's chunks per cycle from its first chunk to its last.
 
 ======================== ========= ========= ================================
 Figure                   Measured  Goal      Status

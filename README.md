@@ -184,7 +184,7 @@ views derated by 10%, so they are estimates.
 |---|---|---|---|
 | Completion beats accepted | at least 98% | 100% | slice sign-off bench, S31 |
 | Issue records accepted | at least 98% | 100% | slice sign-off bench, S31 |
-| Egress chunks per slice cycle in the drain | at least 95% | 100% | slice sign-off bench, S31 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% | slice sign-off bench, S31 |
 | Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S31 |
 | Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.2% by the design's own bench) | slice sign-off, S31 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads); the egress flag reset is caught since the bench checks the flags after each core reset | slice function checks on commit 4a83d24's bench; runs/mutants.rst |
