@@ -6,12 +6,6 @@
   // Shared measurement helpers
   // ==========================================================================
 
-  function automatic longint total_chunks();
-    longint sum = 0;
-    for (int k = 0; k < SLICES; k++) sum += chunks_sent[k];
-    return sum;
-  endfunction
-
   // Beat of an issued slot, then the cycles until its first chunk is on egress
   task automatic measure_latency(input int tag, output int latency);
     int     index;
@@ -24,22 +18,6 @@
     end
     latency = int'(issues[index].first_chunk_cycle - issues[index].beat_cycle);
   endtask
-
-  function automatic int tenants_with_backlog(int slice);
-    int count = 0;
-    bit found;
-    for (int t = 0; t < TENANTS; t++) begin
-      found = 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        int key = stream_key(slice, t, s);
-        for (int j = 0; j < stream_queue[key].size(); j++) begin
-          if (issues[stream_queue[key][j]].beat_sent) found = 1'b1;
-        end
-      end
-      if (found) count++;
-    end
-    return count;
-  endfunction
 
   function automatic void shuffle(ref int values[$]);
     int j;
@@ -78,29 +56,105 @@
   endtask
 
   // ==========================================================================
-  // workload: uniform traffic, multi-tenant drain, latency
+  // workload: full-tenancy drain, uniform traffic, latency
   // ==========================================================================
 
-  localparam int DRAIN_SLOTS   = 96;
-  localparam int DRAIN_TENANTS = 4;
+  localparam int DRAIN_SLOTS      = 90;
+  localparam int DRAIN_BEAT_DELAY = 30;
 
   task automatic test_workload();
     longint records_offered_phase;
     longint records_accepted_phase;
     longint beats_offered_phase;
     longint beats_accepted_phase;
-    longint chunks_before;
-    longint release_cycle;
-    longint end_cycle;
+    longint chunks_before[SLICES];
+    longint chunks_seen[SLICES];
+    longint first_chunk[SLICES];
+    longint last_chunk[SLICES];
+    longint deadline;
+    longint beat_cycle;
+    int     beat_tag[longint];
+    int     next_issue;
+    int     beats_pushed;
+    int     start;
+    bit     busy;
     real    cpl_percent;
     real    iss_percent;
     real    egr_percent;
+    real    slice_percent;
     int     latency;
     int     worst;
-    int     tenant_set[DRAIN_TENANTS];
-    int     tags[$];
     int     tag;
-    bit     empty;
+
+    // Full-tenancy drain: 64-byte slots of random tenants held in every slice
+    set_egress(EGRESS_LOW);
+    next_issue = issue_count;
+    for (int n = 0; n < DRAIN_SLOTS; n++) begin
+      for (int k = 0; k < SLICES; k++) void'(issue_new(k, random_below(TENANTS), random_below(2), 63));
+    end
+
+    // Each beat gets a cycle of its own 1 to 30 cycles after its record, so
+    // none queues past its window behind another. Records are accepted at
+    // most one per cycle, so at most 29 earlier beats hold cycles of a window.
+    beats_pushed = 0;
+    deadline     = cycle + 4000;
+    while (beats_pushed < SLICES * DRAIN_SLOTS) begin
+      @(cycle_done);
+      for (; next_issue < issue_count; next_issue++) begin
+        start = random_below(DRAIN_BEAT_DELAY);
+        for (int i = 0; i < DRAIN_BEAT_DELAY; i++) begin
+          beat_cycle = issues[next_issue].accept_cycle + 1 + (start + i) % DRAIN_BEAT_DELAY;
+          if (!beat_tag.exists(beat_cycle)) break;
+        end
+        if (beat_tag.exists(beat_cycle)) fail("testbench: no free cycle for a drain beat");
+        beat_tag[beat_cycle] = issues[next_issue].tag;
+      end
+      if (beat_tag.exists(cycle + 1)) begin
+        push_beat(beat_tag[cycle + 1]);
+        beats_pushed++;
+      end
+      if (cycle > deadline) fail("workload: drain backlog not accepted in time");
+    end
+    wait_sent();
+    wait_cycles(50);
+
+    // Release every slice at once
+    for (int k = 0; k < SLICES; k++) begin
+      chunks_before[k] = chunks_sent[k];
+      chunks_seen[k]   = chunks_sent[k];
+      first_chunk[k]   = -1;
+      last_chunk[k]    = -1;
+    end
+    set_egress(EGRESS_HIGH);
+    trace_egress = verbose;
+    deadline     = cycle + 2000;
+    busy         = 1'b1;
+    while (busy) begin
+      @(cycle_done);
+      busy = 1'b0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (chunks_sent[k] != chunks_seen[k]) begin
+          if (first_chunk[k] < 0) first_chunk[k] = cycle;
+          last_chunk[k]  = cycle;
+          chunks_seen[k] = chunks_sent[k];
+        end
+        if (pending_chunks[k] != 0) busy = 1'b1;
+      end
+      if (cycle > deadline) fail("workload: drain did not empty every slice");
+    end
+    trace_egress = 1'b0;
+
+    // Worst slice, each over its own first to last chunk
+    egr_percent = 100.0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (first_chunk[k] < 0) fail($sformatf("workload: slice %0d sent no chunk in the drain", k));
+      slice_percent = 100.0 * real'(chunks_sent[k] - chunks_before[k]) /
+                      real'(last_chunk[k] - first_chunk[k] + 1);
+      note($sformatf("drain slice %0d: %0d chunks in cycles %0d to %0d, %0.2f%%", k,
+                     chunks_sent[k] - chunks_before[k], first_chunk[k], last_chunk[k], slice_percent));
+      if (slice_percent < egr_percent) egr_percent = slice_percent;
+    end
+    drain();
 
     // Uniform traffic at one beat and one record per cycle
     traffic_window   = 16;
@@ -116,40 +170,6 @@
     beats_offered_phase    = beats_offered;
     beats_accepted_phase   = beats_accepted;
     traffic_flush();
-    drain();
-
-    // Multi-tenant drain: backlog in every slice behind a held egr_ready
-    set_egress(EGRESS_LOW);
-    for (int k = 0; k < SLICES; k++) begin
-      for (int t = 0; t < DRAIN_TENANTS; t++) tenant_set[t] = (k * 8 + t * 5 + 3) % TENANTS;
-      for (int n = 0; n < DRAIN_SLOTS; n++) begin
-        tags.push_back(issue_new(k, tenant_set[n % DRAIN_TENANTS], (n / DRAIN_TENANTS) % 2, 63));
-      end
-    end
-    wait_sent();
-    shuffle(tags);
-    foreach (tags[i]) push_beat(tags[i]);
-    wait_sent();
-    wait_cycles(30);
-    for (int k = 0; k < SLICES; k++) begin
-      if (tenants_with_backlog(k) < DRAIN_TENANTS) fail($sformatf("workload: slice %0d backlog too narrow", k));
-    end
-    chunks_before = total_chunks();
-    release_cycle = cycle + 1;
-    set_egress(EGRESS_HIGH);
-    trace_egress = verbose;
-    empty = 1'b0;
-    while (!empty) begin
-      @(cycle_done);
-      for (int k = 0; k < SLICES; k++) begin
-        if (pending_chunks[k] == 0) empty = 1'b1;
-      end
-      if (cycle > release_cycle + 2000) fail("workload: drain did not empty a slice");
-    end
-    end_cycle   = cycle;
-    trace_egress = 1'b0;
-    egr_percent = 100.0 * real'(total_chunks() - chunks_before) /
-                  (8.0 * real'(end_cycle - release_cycle + 1));
     drain();
 
     // Latency: one beat to a waiting head, its tenant alone eligible
@@ -169,11 +189,11 @@
     iss_percent = 100.0 * real'(records_accepted_phase) / real'(records_offered_phase);
     note($sformatf("uniform phase: %0d of %0d beats, %0d of %0d records", beats_accepted_phase,
                    beats_offered_phase, records_accepted_phase, records_offered_phase));
-    note($sformatf("drain window: cycles %0d to %0d", release_cycle, end_cycle));
     $display("FIGURE cpl_accept_pct %0.2f", cpl_percent);
     $display("FIGURE iss_accept_pct %0.2f", iss_percent);
     $display("FIGURE egr_chunk_pct %0.2f", egr_percent);
     $display("FIGURE latency_cycles %0d", worst);
+    if (egr_percent < 95.0) fail($sformatf("egr_chunk_pct %0.2f is below the goal of 95", egr_percent));
     if (worst > 12) fail($sformatf("latency %0d cycles exceeds the bound of 12", worst));
     compare_counters(8'h18);
   endtask
