@@ -34,8 +34,15 @@ SLICE_SDC   := flow/ciu_slice.sdc flow/ciu_slice_budget.sdc
 # slack after global placement from -390 to -279 ps.
 SLICE_PLACE_DENSITY ?= 0.72
 
+# Core of the outline frozen with the RTL (die 155.196 x 155.520 um, sized
+# at 53% from the netlist of that time): the die area is a goal of the
+# specification, and the top is built around it. Empty sizes the core from
+# the netlist at 53%.
+SLICE_CORE_UM ?= 154.116 154.440
+
 SLICE_SETTINGS := \
   RTL_FILES="$(SLICE_RTL)" \
+  SLICE_CORE_UM="$(SLICE_CORE_UM)" \
   CLOCK_PERIOD=1176 \
   SDC_FILE="$(addprefix $(ROOT)/,$(SLICE_SDC))" \
   MAX_ROUTING_LAYER=M5 \

@@ -65,6 +65,13 @@ set margin     0.540
 set site_width 0.054
 set height [expr {0.54 * round(sqrt($core_area) / 0.54)}]
 set width  [expr {$site_width * ceil($core_area / $height / $site_width)}]
+
+# A fixed core keeps the outline that the top is built around when the
+# netlist grows after the outline was frozen; the netlist then starts above
+# the target utilization.
+if {[info exists ::env(SLICE_CORE_UM)] && $::env(SLICE_CORE_UM) ne ""} {
+  lassign $::env(SLICE_CORE_UM) width height
+}
 set core_west  $margin
 set core_south $margin
 set core_east  [expr {$margin + $width}]
