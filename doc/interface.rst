@@ -395,9 +395,16 @@ the order between streams, and between slices, is free.
 Each slice's tags are released in the order in which the last chunks of their
 slots were granted. The order between slices is free, apart from the merge's
 rotating priority, which starts after the last slice served (lane 1's slice
-when both lanes carry a tag) and at slice 0 after a core reset. A counter read includes every event that reached its
-counting point more than two core cycles before the core side makes the
-access, and no event after it. The access follows the request flit by a
+when both lanes carry a tag) and at slice 0 after a core reset. A tag appears
+on rel_tag at most 430 core cycles after its slot's last chunk was granted,
+and so at most 430 cycles after that chunk left the egress port. The bound
+allows for 103 earlier tags of the slice, in its 96-entry release queue and
+the top's 8-entry FIFO, at four cycles each, and for the queue's two edges
+and one return of a credit through the top.
+
+A counter read includes every event that reached its counting point more
+than two core cycles before the core side makes the access, and no event
+after it. The access follows the request flit by a
 number of ring and core cycles that is not specified.
 
 8.2 Collisions
@@ -485,9 +492,10 @@ that none does.
        most four chunks beyond the one held on the port, five in all, and
        none is lost or repeated.
      - +test=backpressure
-   * - Release FIFO of a slice full
-     - The slice grants no slot's last chunk until a credit returns. Other
-       chunks continue.
+   * - Release queue of a slice full
+     - The slice grants no slot's last chunk until a slot leaves its release
+       queue for the top's FIFO. Other chunks continue. The queue sends a
+       slot only while the top's FIFO of the slice has room.
      - +test=backpressure
    * - Issue FIFO of a slice near full
      - iss_ready is 0 for every slice. No record is accepted without a
@@ -522,9 +530,9 @@ that none does.
        +test=registers writes with the egress held
    * - Releases of several slices in one cycle
      - Two tags leave, lane 0 first, by the rotating priority of section
-       8.1. The others wait in their slices' release FIFOs, and a slice
-       whose credits run out grants no last chunk until one returns. Each
-       tag appears on one lane once.
+       8.1. The others wait in their slices' release queues and the top's
+       FIFOs, and a slice whose queue is full grants no last chunk until an
+       entry is free. Each tag appears on one lane once.
      - +test=workload (drain at the full release rate), +test=backpressure;
        the bench checks that lane 1 is never valid alone and that every tag
        is released once

@@ -232,15 +232,27 @@ states.
 3.3 Releases and counters
 -------------------------
 
-A slice reports a released slot on rel_valid and rel_slot at edge 8, the edge
-after the grant of its last chunk. The chunk leaves at edge 10 or later, so a
-release can precede it on the egress port. The tag is free once released,
-because its data has already left the bank.
+The slot of each granted last chunk is registered at edge 8 and written into
+the slice's release queue at edge 9, in grant order. The queue holds 96
+slots, one per stream, and reports its oldest slot on rel_valid and rel_slot
+whenever the top's FIFO of that slice has room, at edge 10 at the earliest.
+The chunk leaves at edge 10 or later, so a release can precede it on the
+egress port. The tag is free once released, because its data has already
+left the bank.
 
 The top keeps an 8-entry FIFO per slice and returns rel_credit, registered,
-when an entry leaves. Up to two tags leave per cycle, at most one per slice,
-by a rotating priority that starts after the last slice served (lane 1's
-slice when both lanes carry a tag, slice 0 after reset). rel_valid[1] is 1 only with rel_valid[0].
+when an entry leaves. The slice's queue holds one credit per entry of that
+FIFO. Up to two tags leave per cycle, at most one per slice, by a rotating
+priority that starts after the last slice served (lane 1's slice when both
+lanes carry a tag, slice 0 after reset). rel_valid[1] is 1 only with
+rel_valid[0].
+
+A slice grants a slot's last chunk only while its queue has an entry free for
+the slot, and an entry is free again in the cycle after its slot was sent. A
+tag waits behind at most 95 tags in its slice's queue and 8 in the top's
+FIFO, and a slice with a tag in the top's FIFO is served at least once in
+every four cycles, so the delay from a last chunk to its release is bounded
+(section 8.1 of the port and register specification).
 
 The top keeps six 32-bit wrapping counters per slice, listed below with the
 point at which each event is counted.
@@ -307,12 +319,13 @@ chunks, within the limits below.
 * Each refill takes two cycles, so a single stream of one-chunk slots gets
   one chunk every three cycles, and a lone tenant using both streams 67%.
 * The two release lanes carry two tags per cycle for all eight slices, which
-  is exactly the rate of eight slices sending 64-byte slots. A slice's
-  streams tend to reach their slots' last chunks together, so each slice has
-  eight release credits, one per entry of its release FIFO in the top. With
-  four, the workload's drain reached 93.44% of the egress rate, and with
-  eight it reaches 100%. One-chunk slots need more than the lanes can carry
-  and are limited by them.
+  is exactly the rate of eight slices sending 64-byte slots. Deficit
+  round-robin gives a tenant its weight in chunks per round and alternates
+  its two streams, so the streams of a slice reach their slots' last chunks
+  together, up to one per stream in a round. Each slice therefore queues up
+  to 96 released slots, one per stream, ahead of the lanes (section 3.3).
+  One-chunk slots need more than the lanes can carry and are limited by
+  them.
 
 The workload run of the testbench measures the figures below at TENANTS 48,
 in the sign-off bench check of the top with the stage. Every slice measured
@@ -434,8 +447,8 @@ grant register holds a bypass grant, so a newer waiting head reads its bank.
 The grant loop (ciu_dwrr with ciu_ready_tracker) closes in one cycle. A stream
 is eligible when it is ready, an egress credit is free and its chunk can be
 read (a bank read is allowed, or chunk 0 is in the bypass register). A head's
-last chunk also needs next_state other than UNKNOWN and a release credit,
-which a rel_credit can supply in the cycle after it arrives. A tenant is
+last chunk also needs next_state other than UNKNOWN and a free entry of the
+release queue, which a slot sent to the top frees in the next cycle. A tenant is
 eligible when one of its streams is eligible and either its deficit is above
 0 or no tenant with an eligible stream has deficit left. The grant goes to
 the first eligible tenant after the last one granted, and stream_turn picks
@@ -449,7 +462,7 @@ At the grant edge the following updates are made.
   the granted tenant's deficit falls by one. Reloads happen only in a cycle
   that grants. Deficits are held as deficit minus one.
 * The chunk index advances. On the head's last chunk the head advances, a
-  release credit is taken, and the old head's arrived and issued flags clear
+  release queue entry is taken, and the old head's arrived and issued flags clear
   one edge later.
 * One egress credit is taken.
 
