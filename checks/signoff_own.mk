@@ -241,7 +241,8 @@ check-faults-skew: $(FAULT_DIR)/skewed/func_SS/summary.txt $(FAULT_DIR)/ideal/fu
 	  $(FAULT_DIR)/check-skew-ideal.log $(JUDGE) skew $(FAULT_DIR)/ideal $(FAULT_DIR)/check-skew-ideal.txt
 
 # Damaged copies of the floorplan databases
-FAULT_DBS := $(addprefix $(FLOORPLAN_FAULTS)/,slice_slvt.odb slice_pins.odb top_channel.odb top_pins.odb)
+FAULT_DBS := $(addprefix $(FLOORPLAN_FAULTS)/,slice_slvt.odb slice_pins.odb top_channel.odb top_spine.odb \
+               top_pins.odb)
 
 $(FLOORPLAN_FAULTS)/slice_slvt.odb: checks-force
 	@mkdir -p $(FLOORPLAN_FAULTS)/copies
@@ -262,10 +263,13 @@ check-faults-slvt: $(FLOORPLAN_FAULTS)/slice_slvt.odb
 	@$(EXPECT) "check-slvt, no database" "cannot run: cannot read" $(FLOORPLAN_FAULTS)/check-slvt-missing.log \
 	  $(MAKE_SELF) check-slvt FLOORPLAN_BUILD=$(FLOORPLAN_FAULTS) CHECK_SLICE_DB=$(FLOORPLAN_FAULTS)/missing.odb
 
-check-faults-utilization: $(FLOORPLAN_FAULTS)/top_channel.odb
+check-faults-utilization: $(FLOORPLAN_FAULTS)/top_channel.odb $(FLOORPLAN_FAULTS)/top_spine.odb
 	@$(EXPECT) "check-utilization, channel of 14 um" "fault: top: channel u_slice0-u_slice1 is 13" \
 	  $(FLOORPLAN_FAULTS)/check-utilization.log \
 	  $(MAKE_SELF) check-utilization FLOORPLAN_BUILD=$(FLOORPLAN_FAULTS) CHECK_TOP_DB=$(FLOORPLAN_FAULTS)/top_channel.odb
+	@$(EXPECT) "check-utilization, spine of 30.24 um" "fault: top: spine u_slice0-u_slice4 is 30.240 um wide, not 28.080" \
+	  $(FLOORPLAN_FAULTS)/check-utilization-spine.log \
+	  $(MAKE_SELF) check-utilization FLOORPLAN_BUILD=$(FLOORPLAN_FAULTS) CHECK_TOP_DB=$(FLOORPLAN_FAULTS)/top_spine.odb
 
 check-faults-pins: $(FLOORPLAN_FAULTS)/slice_pins.odb $(FLOORPLAN_FAULTS)/top_pins.odb
 	@$(EXPECT) "check-pins, egress pins moved" "fault: slice: egr_valid .* not on the south edge" \

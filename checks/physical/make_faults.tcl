@@ -5,6 +5,7 @@
 #   slice_slvt.odb    two cells in five swapped to their SLVT twins
 #   slice_pins.odb    egr_valid moved to the north edge
 #   top_channel.odb   u_slice1 moved 2 um east, so its west channel is 14 um
+#   top_spine.odb     u_slice4 moved 2.16 um north, so the spine is 30.24 um
 #   top_pins.odb      egr_valid[5] moved from the west edge to the south edge
 
 set slice_db  $::env(SLICE_DB)
@@ -82,6 +83,18 @@ $slice setPlacementStatus PLACED
 $slice setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
 odb::write_db $db $fault_dir/top_channel.odb
 puts "top_channel.odb: u_slice1 moved 2 um east"
+
+set db [open_copy $top_db]
+set block [[$db getChip] getBlock]
+set slice [$block findInst u_slice4]
+if {$slice eq "NULL"} {
+  error "no u_slice4 in $top_db"
+}
+lassign [$slice getLocation] x y
+$slice setPlacementStatus PLACED
+$slice setLocation $x [expr {$y + round(2.16 * [$block getDbUnitsPerMicron])}]
+odb::write_db $db $fault_dir/top_spine.odb
+puts "top_spine.odb: u_slice4 moved 2.16 um north"
 
 set db [open_copy $top_db]
 set block [[$db getChip] getBlock]

@@ -12,7 +12,8 @@
 #   top channels        at most 12 um between slices, without rows, so
 #                       nothing but taps stands in them (Specification,
 #                       5.4 Die)
-#   spine               about 15 to 20 um (Architecture, 6 Floorplan)
+#   spine               28.080 um between u_slice0 and u_slice4
+#                       (Specification, 5.4 Die)
 #   edge strip          about 10 um, so that no slice touches the die edge
 #                       (Architecture, 6 Floorplan)
 
@@ -25,7 +26,7 @@ run_check check-utilization {
   set bank_channel    10.0
   set pair_channel    20.0
   set channel_limit   12.0
-  set spine_range     {15.0 20.0}
+  set spine_width     28.080
   set strip_target    10.0
 
   proc area_of {block master} {
@@ -236,9 +237,9 @@ run_check check-utilization {
         fault [format "top: %s is %.3f um wide" $label $width]
       }
     } else {
-      set limit [format "%.0f to %.0f" {*}$spine_range]
-      if {$width < [lindex $spine_range 0] - 0.0005 || $width > [lindex $spine_range 1] + 0.0005} {
-        fault [format "top: %s is %.3f um wide" $label $width]
+      set limit [format "%.3f" $spine_width]
+      if {abs($width - $spine_width) > 0.0005} {
+        fault [format "top: %s is %.3f um wide, not %.3f" $label $width $spine_width]
       }
     }
     if {$width <= 0} {
