@@ -105,9 +105,10 @@ $(SLICE_BUILD)/reports/congestion.txt: $(SLICE_BUILD)/5_place.odb $(SLICE_STAMPS
 	$(PYTHON_EXE) $(SCRIPTS_DIR)/layout_image.py $(SLICE_BUILD)/reports/5_place_cells.txt \
 	  $(SLICE_BUILD)/reports/5_place.png
 
-# Floorplan targets on the latest placed database
+# Floorplan and scan targets on the latest placed database
 slice-check: $(SLICE_BUILD)/5_place.odb
 	$(call openroad_stage,$(SLICE),check_floorplan.tcl,check_floorplan,$(SLICE_SETTINGS) CHECK_DB=$< CHECK_LEGAL=1)
+	$(call openroad_stage,$(SLICE),check_chains.tcl,check_chains,$(SLICE_SETTINGS) CHECK_DB=$<)
 
 # Abstract and one Liberty view per corner, each corner in a session of its
 # own; the SS session also writes the LEF
@@ -139,8 +140,26 @@ $(SLICE_BUILD)/$(SLICE).lef: $(SLICE_BUILD)/$(SLICE)_SS.lib
 # ----------------------------------------------------------------------------
 # Continuous integration: the slice through global placement
 # ----------------------------------------------------------------------------
-flow-ci: $(SLICE_BUILD)/5_1_gpl.odb
+SLICE_CI := $(SLICE_BUILD)/ci
+
+.PHONY: flow-ci-floorplan flow-ci-chains
+
+flow-ci: flow-ci-floorplan flow-ci-chains
+
+flow-ci-floorplan: $(SLICE_BUILD)/5_1_gpl.odb
 	$(call openroad_stage,$(SLICE),check_floorplan.tcl,check_floorplan_ci,$(SLICE_SETTINGS) CHECK_DB=$<)
+
+# Placement stitches the chains, so CI stitches them with the same script on
+# the globally placed slice, in a folder of its own to leave the placed
+# slice's chain table alone.
+$(SLICE_STAMPS)/5_1_chains.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/stitch_gpl.tcl $(SCRIPTS_DIR)/scan_stitch.tcl $(COMMON_TCL))
+
+$(SLICE_CI)/5_1_chains.odb: $(SLICE_BUILD)/5_1_gpl.odb $(SLICE_STAMPS)/5_1_chains.md5
+	$(call openroad_stage,$(SLICE),stitch_gpl.tcl,5_1_chains,$(SLICE_SETTINGS) BUILD_DIR=$(SLICE_CI) SOURCE_DB=$<)
+
+flow-ci-chains: $(SLICE_CI)/5_1_chains.odb
+	$(call openroad_stage,$(SLICE),check_chains.tcl,check_chains_ci,$(SLICE_SETTINGS) CHECK_DB=$<)
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

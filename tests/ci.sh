@@ -69,8 +69,10 @@ signoff_run() {
 # ----------------------------------------------------------------------------
 # Slice flow and the checks on its databases
 # ----------------------------------------------------------------------------
+# Floorplan and scan checks, both run when one fails (make -k)
 floorplan_check() {
-  make --no-print-directory NUM_CORES=1 flow-ci && cat build/ciu_slice/reports/check_floorplan.txt
+  make --no-print-directory -k NUM_CORES=1 flow-ci &&
+    cat build/ciu_slice/reports/check_floorplan.txt build/ciu_slice/reports/check_chains.txt
 }
 
 # The chain keeps to FLOW_THREADS: global placement, then the slice's early

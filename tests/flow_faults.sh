@@ -20,6 +20,11 @@ bank_overlap        bank_overlap                     macros       22
 table_r90           table_r90                        macros       22
 vdd_open            vdd_open                         supplies     24
 pin_edge            pin_edge                         floorplan    40
+chain_cut           chain_cut                        chains       42
+chains_joined       chains_joined                    chains       42
+chain_clock         chain_clock                      chains       42
+chains_unstitched   unstitched                       chains       42
+chains_no_database  missing                          chains       44
 "
 
 rm -rf "$WORK"
@@ -70,9 +75,22 @@ budget_without() {
 }
 
 damage() {
-  local name=$1 fault=$2
-  env FAULT="$fault" FAULT_SOURCE="$SOURCE/5_1_gpl.odb" FAULT_DB="$WORK/$name/ciu_slice/5_1_gpl.odb" \
+  local name=$1 fault=$2 database=${3:-5_1_gpl.odb}
+  env FAULT="$fault" FAULT_SOURCE="$SOURCE/$database" FAULT_DB="$WORK/$name/ciu_slice/$database" \
     timeout "$TIME_LIMIT" openroad -no_init -no_splash -threads 1 -exit tests/cases/damage_slice.tcl
+}
+
+# The scan check on the case's stitched slice: a damaged copy of CI's, the
+# globally placed slice without chains, or no database at all
+chain_check() {
+  local name=$1 input=$2
+  mkdir -p "$WORK/$name/ciu_slice/ci"
+  case $input in
+    unstitched) cp "$SOURCE/5_1_gpl.odb" "$WORK/$name/ciu_slice/ci/5_1_chains.odb" ;;
+    missing)    ;;
+    *)          damage "$name" "$input" ci/5_1_chains.odb ;;
+  esac || return
+  case_make "$name" -o "$ROOT/$WORK/$name/ciu_slice/ci/5_1_chains.odb" flow-ci-chains
 }
 
 # ----------------------------------------------------------------------------
@@ -102,7 +120,10 @@ run_case() {
         damage "$name" "$input" && check_session "$name" "check_supplies 0"
         ;;
       floorplan)
-        damage "$name" "$input" && case_make "$name" -o "$ROOT/$WORK/$name/ciu_slice/5_1_gpl.odb" flow-ci
+        damage "$name" "$input" && case_make "$name" -o "$ROOT/$WORK/$name/ciu_slice/5_1_gpl.odb" flow-ci-floorplan
+        ;;
+      chains)
+        chain_check "$name" "$input"
         ;;
     esac
   } > "$log" 2>&1
@@ -122,9 +143,9 @@ run_case() {
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-for needed in "$SOURCE/4_pdn.odb" "$SOURCE/5_1_gpl.odb"; do
+for needed in "$SOURCE/4_pdn.odb" "$SOURCE/5_1_gpl.odb" "$SOURCE/ci/5_1_chains.odb"; do
   if [ ! -f "$needed" ]; then
-    echo "FAIL  $needed is missing: make slice-gpl first"
+    echo "FAIL  $needed is missing: make flow-ci first"
     exit 1
   fi
 done

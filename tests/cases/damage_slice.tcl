@@ -18,6 +18,47 @@ proc instances_of {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Scan flop driving a net, or none
+proc scan_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Scan flops whose scan input is on a net
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {![llength $found]} {
+    error "no scan input on [$net getName]"
+  }
+  return $found
+}
+
+# Buffer beside a scan port
+proc port_cell {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no connected port $name"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no buffer on $name"
+}
+
 # The macros are FIRM, which odb refuses to move or turn, so a macro is
 # set PLACED for the change and FIRM again after it.
 switch $::env(FAULT) {
@@ -62,6 +103,44 @@ switch $::env(FAULT) {
     odb::dbBox_create $bpin $layer $x0 [expr {$north - $height}] $x1 $north
     $bpin setPlacementStatus PLACED
     puts "egr_valid moved to the north edge at x $x0"
+  }
+
+  chain_cut {
+    # First flop by name whose scan input follows another flop, taken off it
+    set cut ""
+    foreach flop [instances_of SDFH*] {
+      if {[scan_driver [[$flop findITerm SI] getNet]] ne ""} {
+        set cut $flop
+        break
+      }
+    }
+    if {$cut eq ""} {
+      error "no scan flop follows another"
+    }
+    [$cut findITerm SI] disconnect
+    puts "[$cut getName]/SI disconnected"
+  }
+
+  chains_joined {
+    # Chain 3's last flop feeds chain 4's first, and scan_out[3] is left open
+    set out_buffer [port_cell "scan_out\[3\]"]
+    set last [scan_driver [[$out_buffer findITerm A] getNet]]
+    set in_buffer [port_cell "scan_in\[4\]"]
+    set first [lindex [scan_loads [[$in_buffer findITerm Y] getNet]] 0]
+    [$out_buffer findITerm A] disconnect
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect [[$last findITerm QN] getNet]
+    puts "[$last getName] feeds [$first getName], scan_out\[3\] open"
+  }
+
+  chain_clock {
+    # First flop of chain 0 clocked by ring_clk
+    set in_buffer [port_cell "scan_in\[0\]"]
+    set first [lindex [scan_loads [[$in_buffer findITerm Y] getNet]] 0]
+    set ring [[$block findBTerm ring_clk] getNet]
+    [$first findITerm CLK] disconnect
+    [$first findITerm CLK] connect $ring
+    puts "[$first getName] clocked by ring_clk"
   }
 
   default {

@@ -301,15 +301,17 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the slice's register invariants, the sign-off design, bench, coverage and mutant
 checks of both levels, the slice through global placement with the flow's
-checks and the floorplan check, the early sign-off of both levels, and the
-tests that show the flow's checks fail on bad inputs. It ends with a line
+checks and the floorplan check, the scan check on chains that the flow's
+stitch script makes on the globally placed slice (count, clock, ports and
+lengths of every chain), the early sign-off of both levels, and the tests
+that show the flow's checks fail on bad inputs. It ends with a line
 `N passed, N failed`.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| make slice | slice through placement, report and floorplan check |
+| make slice | slice through placement, report, floorplan and scan checks |
 | make slice-abstract | the slice's LEF and one Liberty per corner, timed on a sign-off run's parasitics where SLICE_ABSTRACT_SPEF_DIR names them (make signoff does) |
 | make top-place | top through placement with the slice's abstract |
 | make slice-cts slice-grt slice-route slice-eco slice-final slice-gds | slice clock trees, routing, ECO, fill and GDS |
