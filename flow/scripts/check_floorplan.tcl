@@ -66,7 +66,7 @@ if {$start_cells eq "NULL" || $start_hold eq "NULL"} {
   lappend lines [format "starting utilization      %6.1f%%  (target %.1f%% +/- %.1f)" \
     $start $start_utilization $start_tolerance]
   if {abs($start - $start_utilization) > $start_tolerance} {
-    lappend faults [format "utilization: starting figure %.1f%% is not %.1f%%" $start $start_utilization]
+    lappend faults [format "starting utilization: %.1f%% is not %.1f%%" $start $start_utilization]
   }
 }
 set placed [expr {100 * ($cell_area + $macro_area) / $core_area}]
@@ -264,19 +264,67 @@ foreach net [$block getNets] {
 lappend lines "top routing layer         $max_layer, supply pins on $supply_layer"
 
 # ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+# A group of faults that signoff/pending lists as check-floorplan-GROUP is
+# reported and does not fail the check. A listed group without a fault fails
+# it, so that a stale row is taken out.
+set pending_file $::env(ROOT)/signoff/pending
+if {![file readable $pending_file]} {
+  utl::error FLW 45 "floorplan check cannot run: cannot read $pending_file"
+}
+set listed {}
+set stream [open $pending_file]
+foreach row [split [read $stream] \n] {
+  if {[regexp {^check-floorplan-(\S+)\s} $row -> group]} {
+    lappend listed $group
+  }
+}
+close $stream
+
+set open_faults {}
+set failing {}
+foreach fault $faults {
+  set group [string map {" " -} [lindex [split $fault :] 0]]
+  if {$group in $listed} {
+    lappend open_faults $fault
+  } else {
+    lappend failing $fault
+  }
+}
+foreach group $listed {
+  set found 0
+  foreach fault $open_faults {
+    if {[string map {" " -} [lindex [split $fault :] 0]] eq $group} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend failing "pending: check-floorplan-$group is listed, and no $group fault remains"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set report [open $reports/check_floorplan.txt w]
 puts $report "Floorplan targets on [file tail $db_file]\n"
 puts $report [join $lines \n]
-puts $report "\n[llength $faults] faults"
-foreach fault $faults {
+puts $report "\n[llength $failing] faults"
+foreach fault $failing {
+  puts $report "  $fault"
+}
+puts $report "\n[llength $open_faults] listed in signoff/pending"
+foreach fault $open_faults {
   puts $report "  $fault"
 }
 close $report
 
 puts [join $lines \n]
-if {[llength $faults]} {
-  utl::error FLW 40 "[llength $faults] floorplan faults:\n[join [lrange $faults 0 29] \n]"
+foreach fault $open_faults {
+  utl::warn FLW 46 "listed in signoff/pending: $fault"
 }
-utl::info FLW 41 "floorplan targets met"
+if {[llength $failing]} {
+  utl::error FLW 40 "[llength $failing] floorplan faults:\n[join [lrange $failing 0 29] \n]"
+}
+utl::info FLW 41 "floorplan targets met, [llength $open_faults] listed misses"
