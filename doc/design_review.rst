@@ -89,7 +89,7 @@ global and detailed routes of both levels have run
        lanes.
      - serious
      - Releases never touch the stream table, and a slot's last chunk needs a
-       release credit.
+       free entry of its slice's release queue.
      - +test=backpressure
      - passes
    * - L3
@@ -167,7 +167,8 @@ global and detailed routes of both levels have run
      - The outline is derived from the scan netlist with a hold-buffer
        allowance.
      - floorplan check (starting utilization)
-     - passes, 53.0%
+     - fails, 55.7%: the netlist with the release queue in the outline held
+       for the die-area goal (listed in signoff/pending)
    * - B6
      - Slice ring pins on the west edge could not be reached, and top ports
        had no buffer beside their pins.
@@ -221,7 +222,7 @@ global and detailed routes of both levels have run
      - egr_ready and ring_out_ready load their output registers directly.
      - +test=backpressure (toggling and held ready), +test=workload, placed
        slice
-     - bench passes, egr_chunk_pct 100
+     - bench passes, egr_chunk_pct 100 (worst slice, full tenancy)
 
 Three cases need a note.
 
@@ -242,10 +243,12 @@ or may not have been performed and retries it. Holding core_ready low for
 about 16 core cycles after a reset would remove the case and is not taken.
 
 C5 is met by the bench's checks, which see one chunk per cycle with a
-backlog. The workload's drain first measured 93.44% of the egress rate,
-because slices ran out of release credits when their streams reached their
-last chunks together. Eight release credits per slice, in place of four,
-took it to 100%.
+backlog. The workload's drain, with all eight slices draining held 64-byte
+slots of every tenant, measures 100% in every slice (+test=workload, seeds
+1 to 4). The streams of a slice
+reach their slots' last chunks together, up to one per stream in a round,
+and each slice queues up to 96 released slots ahead of the two release
+lanes.
 
 =========================
 Stage register per slice

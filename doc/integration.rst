@@ -155,7 +155,9 @@ egress FIFO, output register    edge F+4
 deficits, stream turn, grant    cleared, tenant 0 first and stream 0 preferred
 pointer
 weights                         field 3 (weight 4) in every tenant
-issue and release credits       full (8 per slice each)
+issue credits                   full (8 per slice)
+release queue                   empty, 96 entries free and 8 credits of the
+                                top's FIFO held in each slice
 release merge                   FIFOs empty, priority from slice 0
 counters and holding register   0
 ring nodes, core side           core_ready 0; accesses to core registers are
@@ -455,29 +457,24 @@ scan ports sit on the west edge beside the ring ports. In the shift mode
 scan_en and scan_mode are 1 and both clocks run at 10 ns. Bit 12k+j of
 scan_in and scan_out is chain j of slice k, wired straight through the top,
 and bits 96 to 103 are the top's own chains. No chain crosses a clock
-domain. The chains below are those stitched in the databases of S23 and T10
-(their chain tables, scan_chains.tsv in each level's build folder).
+domain. The chains below are those stitched in the placed databases of S33
+and T26 (their chain tables, scan_chains.tsv in each level's build folder).
 
 ============== ========================= ======== ==============
 Top scan bits  Chains                    Clock    Flops a chain
 ============== ========================= ======== ==============
-12k to 12k+8   slice k, chains 0 to 8    core_clk 638
-12k+9, 12k+10  slice k, chains 9 and 10  core_clk 639
+12k to 12k+10  slice k, chains 0 to 10   core_clk 719 to 721
 12k+11         slice k, chain 11         ring_clk 121
-96, 99, 102    top                       core_clk 642
-97, 98, 100,   top                       core_clk 641
-101
+96, 97, 99,    top                       core_clk 1,265
+102
+98, 100, 101   top                       core_clk 1,264
 103            top                       ring_clk 87
 ============== ========================= ======== ==============
 
-In these databases the longest chain has 642 flops, so one load takes 642
-shift cycles (6.42 us at 100 MHz). The stage adds 4,352 core_clk flops to
-the top, which makes 8,842 on the top's seven core_clk chains, about 1,264
-flops a chain. One load of the unit will then take about 1,264 shift cycles
-(12.6 us). These figures come from the Specification's count (section 7.1),
-not from a stitched run, because no top with the stage has been stitched. A
-shift simulation through every chain of each level is run by make
-check-scan-slice and make check-scan-top.
+The longest chain has 1,265 flops, on the top, so one load of the unit
+takes 1,265 shift cycles (12.65 us at 100 MHz). A shift simulation through
+every chain of each level is run by make check-scan-slice and make
+check-scan-top.
 
 =========================
 11 Memories and estimates

@@ -22,7 +22,7 @@ swap, at 48 tenants, are listed below with the specification's ceilings.
 Level       Instances                Cells              Ceiling  SRAMs
 =========== ======================== ================== ======== ============
 ciu_top     1                        25,163 of its own  28,000   none
-ciu_slice   8, u_slice0 to u_slice7  39,137 each        48,000   6 each, 48
+ciu_slice   8, u_slice0 to u_slice7  43,815 each        48,000   6 each, 48
 =========== ======================== ================== ======== ============
 
 The top holds the input registers, the header decoder, the trunk, a stage
@@ -52,8 +52,9 @@ stream table       fakeram7_128x64   1     16.72 x 21.60  tails of stream 0 [7:0
 The package parameter ciu_pkg::TENANTS is 48. The specification accepts 48
 to 80 tenants and asks for the value whose slice comes nearest 24,000 cells.
 The first synthesis at 64 tenants gave 49,106 cells after the scan swap. At
-48 tenants the slice has 39,137 cells, made of 7,140 scan flops, 16 clock
-gates, 24,737 logic cells, 3,560 buffers and 3,683 inverters. Every stream
+48 tenants the slice has 43,815 cells, made of 8,039 scan flops, 16 clock
+gates, 27,440 logic cells, 4,001 buffers and 4,312 inverters. The release
+queue accounts for 768 of the flops. Every stream
 keeps 35 flops of state and costs about 150 cells with its logic, and the
 slot flags, tables and data path do not shrink with the tenant count. No
 accepted value reaches 24,000 cells, and 48 is the nearest.
@@ -522,9 +523,15 @@ The slice differs from the architecture plan as follows.
 5.1 Slice outline
 -----------------
 
-The outline is sized from the scan-inserted netlist so that it starts at 53%
-utilization, counting the SRAMs and the cells with a hold-buffer allowance.
-flow/scripts/floorplan_slice.tcl computes it from the netlist.
+The outline was sized from the scan-inserted netlist so that it started at
+53% utilization, counting the SRAMs and the cells with a hold-buffer
+allowance. flow/scripts/floorplan_slice.tcl computes it from the netlist.
+The outline is now held at 155.196 x 155.520 um (SLICE_CORE_UM), because
+the die area is a goal of 24,200 um2 at most and the top is built around
+the slice. The netlist with the release queue (43,815 cells, 6,483.6 um2 of
+standard cells and 6,014 hold buffers allowed) starts at 55.7% in it, and
+at 53% would need a die of 25,351 um2. The derivation below is that of the
+netlist at RTL freeze.
 
 ::
 
@@ -854,16 +861,16 @@ by BUFx4_ASAP7_75t_L and every output carries 10 fF.
 --------
 
 Scan is full. SDFHx1 flops replace the synthesized ones, and the chains are
-to be stitched after placement. No chain crosses a clock domain. The scan
-flops of each level, counted in the scan netlists at TENANTS 48, are split
-into chains as below.
+stitched by location after global placement. No chain crosses a clock
+domain. The scan flops of each level, counted in the scan netlists at
+TENANTS 48, are split into chains as below.
 
 =========== ============= =========== ========== ===============
 Level       Chains        Domain      Flops      Per chain
 =========== ============= =========== ========== ===============
-each slice  0 to 10       core_clk    7,019      639 at most
+each slice  0 to 10       core_clk    7,918      721 at most
 each slice  11            ring_clk    121        121
-top         ports 96-102  core_clk    8,842      1,264 at most
+top         ports 96-102  core_clk    8,852      1,265 at most
 top         port 103      ring_clk    87         87
 =========== ============= =========== ========== ===============
 
@@ -874,7 +881,6 @@ longest in the unit, because the scan ports are fixed at 104.
 Bit 12k+j of the top's 104 scan ports is chain j of slice k, wired straight
 through. In the RTL every scan_out is tied to 0. Shift runs at 100 MHz, and
 scan_en drives every clock gate's test enable, so every gated clock runs.
-Chain stitching and the scan shift simulation have not yet been run.
 
 7.2 Implementation status
 -------------------------
