@@ -77,6 +77,10 @@ SLICE_ECO_REROUTE  ?= changed
 # reached +45.4 ps on its estimate by resizing 1,088 cells, rerouted 24,666
 # nets and read -90.4 ps at sign-off, so the margin stays at 0.
 SLICE_ECO_SETUP_MARGIN ?= 0
+# Cells padded by two sites before the ECO's legalization. S33's ECO stopped
+# in its detailed route's second iteration on a scan input without an
+# access point beside the new hold buffers (DRT-1231).
+SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
@@ -85,7 +89,7 @@ $(SLICE_STAMPS)/6_4_eco.md5: FORCE
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
 	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE) \
-	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN))
+	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)')
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

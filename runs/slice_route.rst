@@ -738,3 +738,40 @@ No state came within reach of S32a at global route, so none was routed,
 and the slice's RTL went back to S28's (commit b022578). What is left in
 reach lies in the eligibility and the credit terms ahead of the search, not
 after it.
+
+S33: the slice with its release queue (commit 525787f)
+======================================================
+
+S33 is the slice RTL of commit 525787f, which adds a release queue of 96
+entries to each slice, built from synthesis on a new machine with the flow
+of commit 1edfe85 (eight flow threads). Synthesis gave 43,815 cells, 8,039
+of them scan flops (S31: 39,407 and 7,140). The outline stays at S31's
+155.196 x 155.520 um (SLICE_CORE_UM), where the netlist starts at 55.7%
+utilization against the target of 53%. At 53% the die would have been
+159.138 x 159.300 um (25,351 um2), above the die-area goal of 24,200 um2.
+
+=====================================  ==============  ==============
+Stage (flow's own figures, SS)         S31's route     S33
+=====================================  ==============  ==============
+placement, setup WNS                   -              -1.0 ps
+tree stage after repair, setup / hold  -              +4.3 / +12.6 ps
+global route, setup WNS                -24.0 ps (S28)  -56.4 ps
+global route, hold WNS at FF           -26.8 ps (S28)  -32.4 ps
+detailed route                         1 violation     0 after 8
+                                       (S30)           iterations
+                                                       (2,199 s)
+sign-off before the ECO, setup SS      -85.9 ps (S30)  -73.0 ps (157)
+sign-off before the ECO, hold FF       -28.9 ps (S30)  -44.0 ps (283)
+=====================================  ==============  ==============
+
+The routed sign-off (build/signoff/ciu_slice_routed, --only
+corners,parasitics,slack) reads:
+
+::
+
+    fail setup/func/SS: -0.072987 ns (at least 0), u_cbuf.g_bank[3].buffer_valid_copy$_DFF_P_/QN to grant_slot[2]$_DFF_P_/D; 157 of 16694 endpoints miss, by 3.089 ns in all
+    fail hold/func/FF: -0.044043 ns (at least 0), bypass_data[26]$_DFF_P_/QN to bypass_data[101]$_DFF_P_/SI; 283 of 16691 endpoints miss, by 0.9473 ns in all
+
+The worst setup path is S31's, through the grant loop; no failing path in
+the report runs through the release queue. The hold misses are scan paths
+(SI pins), which the ECO repairs.

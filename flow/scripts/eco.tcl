@@ -231,13 +231,23 @@ if {[file exists $spot_file]} {
       }
     }
   }
-  if {[dict size $spot_cells]} {
-    foreach inst [dict values $spot_cells] {
-      dpl::set_padding_inst $inst 2 2
-    }
-  }
-  utl::info FLW 119 "[dict size $spot_cells] cells around the detailed route's violations padded"
 }
+
+# Cells whose pins had no access point in an earlier route of this ECO
+# (DRT-1231, which stops the router) are padded the same way.
+if {[info exists ::env(ECO_PAD_INSTANCES)]} {
+  foreach name [regexp -all -inline {\S+} $::env(ECO_PAD_INSTANCES)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 120 "ECO_PAD_INSTANCES: no instance $name"
+    }
+    dict set spot_cells $name $inst
+  }
+}
+foreach inst [dict values $spot_cells] {
+  dpl::set_padding_inst $inst 2 2
+}
+utl::info FLW 119 "[dict size $spot_cells] cells around the detailed route's violations padded"
 
 # Unchanged cells stay where they are while new and resized ones are
 # legalized. A resized cell keeps its name, so its master tells it apart:
