@@ -775,3 +775,19 @@ corners,parasitics,slack) reads:
 The worst setup path is S31's, through the grant loop; no failing path in
 the report runs through the release queue. The hold misses are scan paths
 (SI pins), which the ECO repairs.
+
+The ECO (make slice-eco on those parasitics, eight threads) resized 303
+cells (114 up, 189 to a faster threshold voltage), swapped pins on 71,
+added 1,464 hold buffers (S31: 1,223) and changed 3,250 nets. Its first
+attempt stopped after 1,409 s in the second iteration of its detailed
+route:
+
+::
+
+    [ERROR DRT-1231] Pin u_egress.entries\[106\]$_DFF_P_/SI does not have access point
+
+The flop's scan input had lost its access to the new cells beside it.
+Commit b003448 pads the cells named in SLICE_ECO_PAD_INSTANCES by two sites
+before the ECO's legalization, as the cells around an earlier route's
+violations already were, and names this flop. The second attempt routed to
+0 violations in 8 iterations (1,533 s, 2,024 s for the stage).
