@@ -753,8 +753,8 @@ utilization against the target of 53%. At 53% the die would have been
 =====================================  ==============  ==============
 Stage (flow's own figures, SS)         S31's route     S33
 =====================================  ==============  ==============
-placement, setup WNS                   -              -1.0 ps
-tree stage after repair, setup / hold  -              +4.3 / +12.6 ps
+placement, setup WNS                   -               -1.0 ps
+tree stage after repair, setup / hold  -               +4.3 / +12.6 ps
 global route, setup WNS                -24.0 ps (S28)  -56.4 ps
 global route, hold WNS at FF           -26.8 ps (S28)  -32.4 ps
 detailed route                         1 violation     0 after 8
