@@ -169,8 +169,15 @@ module ciu_tb;
   int         pending_chunks    [SLICES];
   bit [31:0]  expected_count    [SLICES][6];
 
+  // Release order per slice, from the last chunks on egress
+  int         released_ahead    [SLICES][$];
+  int         release_waiting   [SLICES][$];
+  longint     release_left      [SLICES][$];
+  int         release_delay_max = 0;
+
   // Measurement
   longint     chunks_sent       [SLICES];
+  longint     chunks_not_last   [SLICES];
   longint     ready_cycles      [SLICES];
   longint     stream_chunks     [STREAM_KEYS];
   longint     records_offered   = 0;
@@ -235,6 +242,7 @@ module ciu_tb;
       unreleased_chunks[k] = 0;
       pending_chunks[k]   = 0;
       chunks_sent[k]      = 0;
+      chunks_not_last[k]  = 0;
       ready_cycles[k]     = 0;
       egress_held[k]      = 1'b0;
       egress_previous[k]  = 1'b0;
@@ -474,6 +482,50 @@ module ciu_tb;
     end
   endfunction
 
+  // A slice releases its tags in the order in which it granted their last
+  // chunks, and egress keeps that order. A release may come before or after
+  // its last chunk leaves, so whichever side comes first is queued and the
+  // other must match its oldest entry.
+  function automatic void order_last_chunk(int slice, int tag);
+    if (released_ahead[slice].size() > 0) begin
+      if (released_ahead[slice][0] != tag) begin
+        fail($sformatf("slice %0d released tag %0h ahead of tag %0h, whose last chunk left egress first",
+                       slice, released_ahead[slice][0], tag));
+      end
+      void'(released_ahead[slice].pop_front());
+      return;
+    end
+    release_waiting[slice].push_back(tag);
+    release_left[slice].push_back(cycle);
+  endfunction
+
+  function automatic void order_release(int slice, int tag);
+    int delay;
+    if (release_waiting[slice].size() == 0) begin
+      released_ahead[slice].push_back(tag);
+      return;
+    end
+    if (release_waiting[slice][0] != tag) begin
+      fail($sformatf("slice %0d released tag %0h before tag %0h, whose last chunk left egress first",
+                     slice, tag, release_waiting[slice][0]));
+    end
+    delay = int'(cycle - release_left[slice][0]);
+    if (delay > release_delay_max) release_delay_max = delay;
+    void'(release_waiting[slice].pop_front());
+    void'(release_left[slice].pop_front());
+  endfunction
+
+  // Checked while the core is out of reset, since a reset drops queued releases
+  function automatic void check_release_delay();
+    if (core_kill_pending) return;
+    for (int k = 0; k < SLICES; k++) begin
+      if (release_waiting[k].size() > 0 && cycle - release_left[k][0] > RELEASE_BOUND) begin
+        fail($sformatf("tag %0h of slice %0d not released within %0d cycles of its last chunk leaving egress in cycle %0d",
+                       release_waiting[k][0], k, RELEASE_BOUND, release_left[k][0]));
+      end
+    end
+  endfunction
+
   function automatic string chunk_text(int slice, int tenant, int stream, logic [127:0] data,
                                        bit last, int bytes);
     return $sformatf("slice %0d tenant %0d stream %0d last %0d bytes %0d data %032h",
@@ -521,11 +573,13 @@ module ciu_tb;
       round_streams[slice].push_back(stream);
     end
     chunks_sent[slice]++;
+    if (!expected_last) chunks_not_last[slice]++;
     stream_chunks[key]++;
     pending_chunks[slice]--;
     expected_count[slice][COUNT_CHUNKS]++;
     if (issues[index].released) unreleased_chunks[slice]--;
     if (issues[index].chunks_out == total) begin
+      order_last_chunk(slice, issues[index].tag);
       issues[index].egressed = 1'b1;
       void'(stream_queue[key].pop_front());
       if (issues[index].released) outstanding--;
@@ -549,6 +603,7 @@ module ciu_tb;
       fail($sformatf("tag %0h released out of its stream's issue order", tag));
     end
     stream_released[key]++;
+    order_release(slice, tag);
     issues[index].live     = 1'b0;
     issues[index].released = 1'b1;
     unreleased_chunks[slice] += chunk_count(issues[index].length) - issues[index].chunks_out;
@@ -594,6 +649,9 @@ module ciu_tb;
       stream_released[key] = 0;
     end
     for (int k = 0; k < SLICES; k++) begin
+      released_ahead[k].delete();
+      release_waiting[k].delete();
+      release_left[k].delete();
       unreleased_chunks[k] = 0;
       pending_chunks[k]    = 0;
       egress_held[k]       = 1'b0;
@@ -789,6 +847,7 @@ module ciu_tb;
     if (core_started) begin
       watch_egress();
       watch_release();
+      check_release_delay();
     end
     drive_records();
     drive_beats();

@@ -125,6 +125,7 @@
       first_chunk[k]   = -1;
       last_chunk[k]    = -1;
     end
+    release_delay_max = 0;
     set_egress(EGRESS_HIGH);
     trace_egress = verbose;
     deadline     = cycle + 2000;
@@ -155,6 +156,7 @@
       if (slice_percent < egr_percent) egr_percent = slice_percent;
     end
     drain();
+    note($sformatf("drain release delay: at most %0d cycles after the last chunk", release_delay_max));
 
     // Uniform traffic at one beat and one record per cycle
     traffic_window   = 16;
@@ -655,8 +657,100 @@
   endtask
 
   // ==========================================================================
-  // backpressure: egr_ready held low on every slice, toggled and held high
+  // backpressure: egr_ready held low, toggled and held high, release queues full
   // ==========================================================================
+
+  localparam int FILL_TENANTS = 40;
+  localparam int FILL_SHORT   = 3 * 2 * FILL_TENANTS;
+
+  // Slots past egress and not yet released, enough that the slice's queue
+  // holds all but a few of its entries. The top's FIFO and the release
+  // registers hold the rest.
+  localparam int FILL_BACKLOG = RELEASE_QUEUE + RELEASE_CREDITS - 4;
+
+  // Eight slices sending one-chunk slots release tags faster than the two
+  // lanes carry them, so every slice's release queue fills and stays full
+  // until the short slots run out. Four-chunk slots whose beats arrive only
+  // then must still send all but their last chunks.
+  task automatic release_queues_full();
+    int     short_tags[$];
+    int     long_tags[$];
+    longint not_last_seen[SLICES];
+    longint full_cycles  [SLICES];
+    longint full_chunks  [SLICES];
+    longint deadline;
+    bit     filled;
+    int     slot;
+
+    // Three short slots in each stream of 40 tenants behind a held egress,
+    // then a long slot without its beat in stream 0 of every other tenant
+    set_egress(EGRESS_LOW);
+    for (int n = 0; n < (FILL_SHORT + TENANTS - FILL_TENANTS) * SLICES; n++) begin
+      slot = n / SLICES;
+      if (slot < FILL_SHORT) begin
+        short_tags.push_back(issue_new(n % SLICES, (slot / 2) % FILL_TENANTS, slot % 2, random_below(16)));
+      end else begin
+        long_tags.push_back(issue_new(n % SLICES, FILL_TENANTS + slot - FILL_SHORT, 0,
+                                      48 + random_below(16)));
+      end
+    end
+    wait_sent();
+    shuffle(short_tags);
+    foreach (short_tags[i]) push_beat(short_tags[i]);
+    wait_sent();
+    wait_cycles(20);
+
+    // Every slice at once
+    release_delay_max = 0;
+    set_egress(EGRESS_HIGH);
+    deadline = cycle + 1000;
+    filled   = 1'b0;
+    while (!filled) begin
+      @(cycle_done);
+      filled = 1'b1;
+      for (int k = 0; k < SLICES; k++) begin
+        if (release_waiting[k].size() < FILL_BACKLOG) filled = 1'b0;
+      end
+      if (cycle > deadline) fail("testbench: release queues did not fill");
+    end
+    note("release queues full in every slice");
+
+    // Long slots while the queues stay full
+    foreach (long_tags[i]) push_beat(long_tags[i]);
+    for (int k = 0; k < SLICES; k++) begin
+      not_last_seen[k] = chunks_not_last[k];
+      full_cycles[k]   = 0;
+      full_chunks[k]   = 0;
+    end
+    deadline = cycle + 4000;
+    while (!queues_empty() || outstanding != 0) begin
+      @(cycle_done);
+      for (int k = 0; k < SLICES; k++) begin
+        if (release_waiting[k].size() >= FILL_BACKLOG) begin
+          full_cycles[k]++;
+          full_chunks[k] += chunks_not_last[k] - not_last_seen[k];
+        end
+        not_last_seen[k] = chunks_not_last[k];
+      end
+      if (cycle > deadline) begin
+        report_outstanding();
+        fail("release queues did not drain");
+      end
+    end
+
+    // Every chunk but the last of each long slot left while the queue was full
+    for (int k = 0; k < SLICES; k++) begin
+      note($sformatf("slice %0d: %0d cycles with %0d or more slots awaiting release, %0d chunks not last in them",
+                     k, full_cycles[k], FILL_BACKLOG, full_chunks[k]));
+      if (full_chunks[k] != 3 * (TENANTS - FILL_TENANTS)) begin
+        fail($sformatf("slice %0d sent %0d of %0d chunks not last while its release queue was full", k,
+                       full_chunks[k], 3 * (TENANTS - FILL_TENANTS)));
+      end
+    end
+    note($sformatf("full release queues: release delay at most %0d cycles after the last chunk",
+                   release_delay_max));
+    drain();
+  endtask
 
   task automatic test_backpressure();
     int     tags[$];
@@ -720,6 +814,7 @@
       if (transfers != 64) fail($sformatf("slice %0d below full rate with backlog", k));
     end
     drain();
+    release_queues_full();
 
     // Random ready under traffic
     egress_percent = 35;
@@ -1693,7 +1788,7 @@
       "core_reset":   return 30000;
       "ring_reset":   return 40000;
       "errors":       return 12000;
-      "backpressure": return 12000;
+      "backpressure": return 20000;
       "registers":    return 80000;
       "ordering":     return 24000;
       "fairness":     return 24000;
