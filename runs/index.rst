@@ -93,7 +93,7 @@ S32c slice     late selects (8d45979)                 global route -44.6    -1.9
 S32d slice     stream selects taken back (9f873d8)    global route -37.5    -1.89      -17.7 FF  0          -     7,291    slice_route.rst
 S33  slice     release queue (525787f), S31's outline global route -56.4    -0.22      -32.4 FF  0          -     -        slice_route.rst
 S33  slice     S33 routed in 8 iterations, sign-off    routed       -73.0    -3.09      -44.0 FF  -          0     -        slice_route.rst
-S33  slice     S33 after its ECO, whole sign-off       routed ECO   -52.6    -1.04      met       -          0     -        slice_route.rst
+S33  slice     S33 after its ECO, whole sign-off       routed ECO   -52.6    -1.04      met       -          0     7,375    slice_route.rst
 T26  top       S33's routed views, new machine        global route -41.8    -0.19      -48.1 FF  0          -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 

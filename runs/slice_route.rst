@@ -791,3 +791,34 @@ Commit b003448 pads the cells named in SLICE_ECO_PAD_INSTANCES by two sites
 before the ECO's legalization, as the cells around an earlier route's
 violations already were, and names this flop. The second attempt routed to
 0 violations in 8 iterations (1,533 s, 2,024 s for the stage).
+
+The whole sign-off run with --record (build/signoff/ciu_slice, six
+threads, 2,351 s; runs/ciu_slice_signoff_s33.txt) ended SIGNOFF FAIL with
+26 checks passed, among them routing, drc, lvs, electrical, crossings, ir,
+bench, coverage, gatesim, mutants and goals (die area 24,136 um2):
+
+::
+
+    fail setup/func/SS: -0.052584 ns (at least 0), u_cbuf.g_bank[3].buffer_valid_copy$_DFF_P_/QN to grant_slot[0]$_DFF_P_/D; 65 of 16694 endpoints miss, by 1.036 ns in all
+    fail slew/func/TT: 86.764 ps (at most 60), bypass_data[101]$_DFF_P_/CLK; 2 of 8039 pins over
+    fail slew/shift/TT: 86.764 ps (at most 60), bypass_data[101]$_DFF_P_/CLK; 2 of 8039 pins over
+    SIGNOFF FAIL ciu_slice (not signed off): 26 passed; failed: clocks; open: slack
+
+=====================================  ==============  ==============
+Sign-off figure                        S31             S33
+=====================================  ==============  ==============
+synthesized cells                      39,407          43,809
+cell area                              6,684.6 um2     7,375.3 um2
+setup WNS, SS (endpoints)              -44.0 ps (176)  -52.6 ps (65)
+TNS, SS                                -1.95 ns        -1.04 ns
+hold WNS                               +6.8 ps         +7.6 ps
+clock slew at TT                       passes          86.8 ps (2 pins)
+power                                  46.0 mW         47.9 mW
+bench egr_chunk_pct                    100 (4-tenant   100 (full
+                                       drain)          tenancy)
+=====================================  ==============  ==============
+
+The clock slew miss is the tree stage's: it hung bypass_data[101] on a leaf
+net 53.0 um from its BUFx12f (the same on the routed database before the
+ECO). Commit 9130177 gives every clock sink over 45 um from its driver a
+buffer beside it in the ECO; on S33's routed database that is four sinks.
