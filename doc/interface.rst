@@ -533,7 +533,8 @@ that none does.
        8.1. The others wait in their slices' release queues and the top's
        FIFOs, and a slice whose queue is full grants no last chunk until an
        entry is free. Each tag appears on one lane once.
-     - +test=workload (drain at the full release rate), +test=backpressure;
+     - +test=workload (drain at full tenancy), +test=backpressure (every
+       slice's release queue held full);
        the bench checks that lane 1 is never valid alone and that every tag
        is released once
    * - Record dropped in a cycle in which a record would leave the issue
