@@ -490,30 +490,25 @@ LVS inside them are not checked.
 
 The following rest on estimates or are open.
 
-* The top's timing rests on the views of S31's final slice, written one
-  corner a session from its extracted wires. The slice passes every
-  sign-off check but setup, which misses by 44.0 ps at SS (S31). Those
-  views were timed on the kit's extraction, which puts the slice's
-  registers 93 to 206 ps after its core_clk pin at SS where the sign-off
-  command's parasitics put them 156 to 358 ps after it; their clock tree
-  path (207.4 ps at SS, 119.3 ps at FF) is therefore short by about
-  137 ps at SS. make signoff now writes the views on the slice's sign-off
-  parasitics (344.7 and 231.3 ps). The top of run T25 is built on them
-  through its global route; no top on them has been signed off.
+* The top's timing rests on the views of S33's routed slice before its
+  ECO, written one corner a session on the slice's sign-off parasitics
+  (core_clk insertion 343.8 ps at SS and 243.0 ps at FF). S33's final
+  slice passes every sign-off check but setup, which misses by 52.6 ps at
+  SS, and the clock slew of two pins at TT (86.8 ps against 60 ps). The
+  top of run T26 is built on those views; it has not been signed off.
 * The top's clock trees are balanced on estimated wires in the tree stage
-  and again on extracted wires in the first ECO. After two ECO passes (run
-  T24g) the sign-off clocks check passes: port registers within 39.9 ps
-  of their mean at SS against 58.8 ps, and clock slew 42.8 ps at TT
-  against 60 ps. Balanced on the short views, the slices' registers stand
-  85 to 110 ps after the top's in the flat checks.
-* T24g meets hold at SS and TT and misses it by 13.5 ps at FF on 3
-  endpoints; it misses setup by 6.2 ps at SS on one endpoint, both within
-  the top's counters. Its route left 9 violations, two of them shorts, so
-  the top's GDS is not clean in LVS. The drc check passes on T24, T24e,
-  T24f and T24g.
-* On T24g, flat setup misses by 123.9 ps at SS (rel_valid out of slice 7
-  into the release merge), flat hold by 25.1 ps at SS and 57.4 ps at FF at
-  the slice boundaries, and check-budgets finds 12,074 faults
+  and again on extracted wires in the first ECO. On the previous RTL, two
+  ECO passes (run T24g) passed the sign-off clocks check: port registers
+  within 39.9 ps of their mean at SS against 58.8 ps, and clock slew
+  42.8 ps at TT against 60 ps. No ECO has run on T26.
+* On the previous RTL, T24g met hold at SS and TT, missed it by 13.5 ps at
+  FF on 3 endpoints and setup by 6.2 ps at SS on one endpoint, all within
+  the top's counters, and its route left 9 violations, two of them shorts.
+  The drc check passed on T24, T24e, T24f and T24g.
+* The flat checks have not been run on T26 with S33. On T24g with S31,
+  flat setup missed by 123.9 ps at SS (rel_valid out of slice 7 into the
+  release merge), flat hold by 25.1 ps at SS and 57.4 ps at FF at the
+  slice boundaries, and check-budgets found 12,074 faults
   (runs/flat_timing.rst, section T24g and S31).
 * Flat timing on T24's and S31's sign-off outputs misses setup by 111.0 ps
   at SS in func, from egr_ready[4] to a credit register in u_slice4: the
