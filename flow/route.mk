@@ -81,10 +81,6 @@ SLICE_ECO_SETUP_MARGIN ?= 0
 # in its detailed route's second iteration on a scan input without an
 # access point beside the new hold buffers (DRT-1231).
 SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_
-# Clock sinks farther than this from their driver get a buffer of their own
-# (S33: four sinks from 46.9 to 57.9 um, one of them over the clock slew
-# limit at TT)
-SLICE_ECO_FAR_CLOCK_UM ?= 45
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
@@ -93,8 +89,7 @@ $(SLICE_STAMPS)/6_4_eco.md5: FORCE
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
 	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE) \
-	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)' \
-	  ECO_FAR_CLOCK_UM=$(SLICE_ECO_FAR_CLOCK_UM))
+	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)')
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

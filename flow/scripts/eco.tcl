@@ -110,58 +110,6 @@ if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
   close $out
 }
 
-# ----------------------------------------------------------------------------
-# Far clock sinks
-# ----------------------------------------------------------------------------
-# A sink that the tree stage hung on a net more than ECO_FAR_CLOCK_UM from
-# its driver gets a buffer beside it. S33's tree left bypass_data[101]
-# 53.0 um from its leaf buffer, and sign-off read 86.8 ps of clock slew
-# there at TT (limit 60 ps).
-if {[info exists ::env(ECO_FAR_CLOCK_UM)] && $::env(ECO_FAR_CLOCK_UM) ne ""} {
-  set far_dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set far_added 0
-  set far_sinks 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    set far_x 0.0
-    set far_y 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / $far_dbu > $::env(ECO_FAR_CLOCK_UM)} {
-        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set far_x [expr {$far_x + $x / $far_dbu}]
-        set far_y [expr {$far_y + $y / $far_dbu}]
-      }
-    }
-    if {[llength $far] == 0} {
-      continue
-    }
-    set location [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]
-    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$::first_tag -load_pins $far \
-      -location $location -buffer_name eco_far_clock_$far_added -net_name eco_far_clock_net_$far_added]
-    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
-    incr far_added
-    incr far_sinks [llength $far]
-  }
-  utl::info FLW 121 "$far_added buffers for $far_sinks clock sinks over $::env(ECO_FAR_CLOCK_UM) um from their driver"
-}
-
 # Slew and capacitance first: the first sign-off run found 40 pins over the
 # slow corner's 320 ps. Run after the setup repair's resizing, it stopped at
 # its first net on S24's routed slice (RSZ-0074: the net's global route
