@@ -94,7 +94,10 @@ S32d slice     stream selects taken back (9f873d8)    global route -37.5    -1.8
 S33  slice     release queue (525787f), S31's outline global route -56.4    -0.22      -32.4 FF  0          -     -        slice_route.rst
 S33  slice     S33 routed in 8 iterations, sign-off    routed       -73.0    -3.09      -44.0 FF  -          0     -        slice_route.rst
 S33  slice     S33 after its ECO, whole sign-off       routed ECO   -52.6    -1.04      met       -          0     7,375    slice_route.rst
+S33b slice     S33, far clock sinks buffered (taken    routed ECO   -58.7    -3.69      -77.6 FF  -          1     -        slice_route.rst
+                back)
 T26  top       S33's routed views, new machine        global route -41.8    -0.19      -48.1 FF  0          -     -        top_route.rst
+T26  top       T26, stopped in its 14th iteration     detail route -        -          -         -          76    -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before

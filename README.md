@@ -11,9 +11,9 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T24g (T24 after its two ECO passes), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T24g (the previous RTL's top, T24 after its two ECO passes; T26 of this RTL has no routed database yet), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S31 (after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S33 (the slice with its release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -51,173 +51,92 @@ RTL) and was taken back in commit b022578.
 
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
-[runs/index.rst](runs/index.rst). The seventh pass (this README's commit
-range 354d6da to the last commit) started from synthesis on a new machine
-and made:
+[runs/index.rst](runs/index.rst), and each run's record is named there.
+This README's figures are of the builds of commit 525787f's RTL with the
+flow of commit b003448 (S33, T26), which the flow of this commit equals.
 
-- S30, make signoff on a clean clone of commit 1e08036 (S28's slice RTL):
-  it repeated S28 to its routed sign-off (setup -85.9 ps at SS, hold
-  -28.9 ps at FF); its ECO, repairing setup to a 45 ps margin, read
-  -90.4 ps at its whole sign-off run, with 2 router violations and 6 slew
-  pins (SIGNOFF FAIL, 24 checks passed, drc and ir among them). The top
-  part of that run was stopped in its placement.
-- S31, S30's routed database with the ECO as S28's (no margin, commit
-  0c91148): its ECO
-  rerouted to 0 violations, and its whole sign-off run with --record ended
-  **SIGNOFF OPEN with 26 checks passed**, routing, drc, lvs, electrical,
-  clocks and ir among them; setup at SS, -44.0 ps on 176 endpoints, is the
-  one miss (runs/slice_route.rst, runs/ciu_slice_signoff_s31.txt).
-- T17 to T20, the top of commit de39fe9's RTL (each slice's reset from a
-  stage register beside it): T17's south trunk registers above slice 0
-  moved the congestion over slice 4; the spine widened from 19.44 to 28.08
-  um (commit 7fe4cb8) took the placement's trial route from 2,389
-  overflows (T18b) to 326 (T19) and the corner to none, and T20, on S30's
-  routed views, routed globally with no overflow and setup -82.5 ps at SS,
-  no reset path among the misses (runs/top_route.rst). T20's detailed
-  route ended at 117 violations after 12 iterations (T15: 1,342), all
-  beside slice 0's stage rows at the corner; signed off for timing alone
-  without an ECO: setup -121.6 ps (core_rst_late merged into slice 7's
-  reset stage by synthesis, kept apart since commit 001b3e2), hold -60.7 ps
-  at SS and -93.3 ps at FF, 876 slew pins.
+The thirteenth pass rebuilt both levels from synthesis on a new machine
+around the slice's release queue (commit 525787f, the change after the
+freeze listed above):
 
-The ninth pass (commits e3409d1 onward) made T21, commit 001b3e2's top on
-S31's final views, with slice 0's stage rows kept clear of the trunk's turn
-(commit a06a243, taken back after T21). T20's tree hangs sinks at the inner corner on branches
-that run to the column's north end and back, which is its clock slew and
-port register misses. Two tree changes were tried and taken back: taps for
-each leg of the L (slice 0 +191.8 ps from the registers after the tree
-stage), and clock wires split at 60 um with a delay chain per 40 um area
-(clock slew 40.6 ps, but 6,118 balance buffers, 1,815 overflows and
--469.9 ps at global route). T21 with T20's tree routed globally with 249
-overflows at the column's start above the corner and -143.9 ps at SS
-(T20: 0 and -82.5 ps), so it was not routed in detail and slice 0's stage
-rows went back to T20's extent (runs/top_route.rst). The top's best routed
-figures are still T20's.
+- S33, the slice with its release queue (43,809 cells) in the outline held
+  at S31's 155.196 x 155.520 um, where it starts at 55.7% utilization
+  against the target of 53%. Its detailed route ended at 0 violations, and
+  its ECO, started again with one flop padded after DRT-1231, at 0. Its
+  whole sign-off run with --record ended **SIGNOFF FAIL with 26 checks
+  passed**, routing, drc, lvs, electrical, crossings, ir, bench, coverage,
+  gatesim and mutants among them: setup -52.6 ps at SS on 65 endpoints
+  (open, as S31's -44.0 ps was) and two clock pins over the clock slew
+  limit at TT, the tree stage's (runs/slice_route.rst, section S33;
+  runs/ciu_slice_signoff_s33.txt). S33b, the same routed slice with the
+  far clock sinks buffered by its ECO (commit 9130177), read worse at
+  sign-off (hold -77.6 ps at FF, setup -58.7 ps), because the rule also took
+  the tree's own buffers and the ECO timed the new clock nets without wires;
+  that rule was taken back (commit 7661b58), and S33 stays the slice's final
+  run.
+- T26, the top on S33's routed views: global route with no overflow, setup
+  -41.8 ps at SS and hold -48.1 ps at FF; its detailed route was stopped in
+  its 14th iteration at 76 violations, all within 10 x 5 um where the south
+  completion trunk turns beside slice 0 (the window of T24g's last
+  violations), so T26 has no routed database and has not been signed off
+  (runs/top_route.rst, section T26). No ECO pass has run on T26.
 
-The tenth pass (commits b9b3d92 onward) found the cause of slice 0's late
-clock. The tree stage's sink balance placed each delay chain at the centre
-of its sinks' instances, which for a slice lies inside its blockage, so the
-legalizer moved slice 0's chain 155 um to the slice's far edge. With the
-chains at the clock pins, late or far registers moved to a nearer leaf
-buffer, and a buffer for sinks still far from their driver, T24 (T22's
-placement: commit f949fea, slice 0's stage rows at T20's extent) ended its
-tree stage at -1.9 ps with hold met at SS, slice offsets within 29.6 ps and
-no register clock pin over 49 ps of slew at SS, and routed globally with
-no overflow, -7.2 ps of setup on one endpoint and -29.8 ps of hold at FF
-(T20: -82.5 ps and -48.7 ps). T22, the same placement with the old tree
-stage, read -38.3 ps with slice 0 149.5 ps late, which also shows that the
-shortened stage rows made T21's overflow. T24's detailed route ended at 5
-violations after 20 iterations (T20: 117), and its sign-off before any ECO
-(timing, clocks, electrical and routing) read setup -21.3 ps at SS on 21
-endpoints, hold -63.2 ps at FF, clock slew 43.0 ps at TT (passing) and
-core_clk port registers up to 72.9 ps from their mean at FF
-(runs/top_route.rst, runs/ciu_top_signoff_t24_routed.txt). These are the
-top's best routed setup figures.
+The drain at full tenancy reads 100% in every slice (the bench's workload
+run, seeds 1 to 4, and S33's sign-off bench), against 76.8 to 77.4% on
+the RTL before the release queue.
 
-The eleventh pass (commits 18c80f9 onward) ran the top's first ECO on
-T24's routed sign-off parasitics to its end (T24e, flow of commit
-b59bdd3): its detailed route ended at 4 markers after 20 iterations, and
-its sign-off (timing, clocks, electrical, routing, lvs) passed the clocks
-check (port registers within 50.4 ps of their mean at FF, clock slew
-53.1 ps at TT), met hold at SS and read -19.9 ps at FF on 26 endpoints,
-with 3 routing violations and one short in lvs. Its setup, -758.7 ps at SS
-into u_slice1's completion inputs, and 640 slew pins are the ECO's own:
-its hold buffers of slice inputs stood at the slices' lower-left corners,
-which commit 6b40c26 mends. The drc check passes on T24 before the ECO and on
-T24e (1,170 windows drawn by the check; runs/ciu_top_drc_t24.txt). The ECO with
-that fix and with a step that moves late port registers up their clock
-chains (commit 18c80f9) was started again and had not ended at this
-README's commit (runs/top_route.rst, runs/ciu_top_signoff_t24_eco.txt).
-That run (T24f) then ended at 16 router markers; its sign-off read setup
--18.4 ps at SS on 2 endpoints, hold -13.8 ps at FF, the clocks check
-passing, 378 slew pins, 15 routing violations and 6 shorts in lvs, and
-its drc check passes (runs/ciu_top_signoff_t24f.txt,
-runs/ciu_top_drc_t24.txt).
-
-The twelfth pass (commits ef0265e onward) ran a second ECO pass on T24f's
-routed database and its own sign-off parasitics (T24g, flow of commit
-ef0265e). T24f's 378 slew pins were nets that only the extracted wires
-show as slow: scan enable nets of 48 to 99 pins chained on the lower
-layers, and BUFx2 repeaters that the first ECO's repair_design had put 17
-to 19 um after their drivers, timing the new nets as wire-free. The ECO
-now repairs the pins that sign-off's parasitics show over their limits by
-the nets' shape (load groups with a buffer each, repeaters along far
-nets) before repair_design. T24g's detailed route ended at 10 markers
-after 20 iterations, and its sign-off (timing, clocks, electrical,
-routing, lvs; runs/ciu_top_signoff_t24g.txt) read **setup -6.2 ps at SS
-on one endpoint, hold met at SS and TT and -13.5 ps at FF on 3
-endpoints**, the clocks check passing (port registers within 39.9 ps of
-their mean at SS, clock slew 42.8 ps at TT), 28 slew pins at SS and none
-at FF, no capacitance pin, 9 routing violations and 2 shorts in lvs, and
-its drc check passes. These are the top's best figures (runs/top_route.rst, section T24g).
-
-The same pass found why the top's own sign-off and the flat checks
-disagree at the slice boundaries. The slice's Liberty views were written
-on the kit's extraction, which puts the slice's registers 93 to 206 ps
-after its clock pin at SS, while the sign-off command's parasitics of the
-same database put them 156 to 358 ps after it. The top balanced its slice
-pins on the view's 207.4 ps, so in the flat checks the slices' registers
-stand about 100 ps after the top's, and the slices' input hold misses by
-what the view did not show. make signoff now writes the slice's views on
-its sign-off parasitics (commit d51592a; 344.7 ps at SS, 231.3 ps at FF).
-T25, T24's placement with its tree and routes built again on those views,
-routed globally with no overflow, setup -31.9 ps at SS and hold -37.0 ps
-at FF (T24: -7.2 and -29.8 ps); its detailed route was ended once by the
-kernel's out-of-memory killer, with the flat checks running beside it, and
-runs again, not ended at this README's
-commit (runs/flat_timing.rst, section Why the top's view and the flat
-paths differ; runs/top_route.rst, section T25).
-
-The sixth pass made S28 (slice routed with 1 violation; after its ECO,
-timed at sign-off with routing, lvs and clocks, setup -44.0 ps on 176
-endpoints, hold met, no slew pin) and T15 (the top routed with 1,342
-router violations, 1,252 at the L's inner corner, signed off for timing
-alone: setup -279.8 ps from the far-slice reset, hold -52.1 ps at SS and
--60.3 ps at FF, 1,003 slew pins).
-
-Older rows name their runs: S24 is of commit 36a71b7's RTL with the flow
-of commit 28e1b23, T10 of commit 3c0c685's, T13 of commit 693a579's RTL
-with the flows of commits 94a319a to 3169cf1. Figures before sign-off rest
-on estimated or the kit's extracted parasitics and on typical-only SRAM
-views derated by 10%, so they are estimates.
+The previous RTL's best figures are in the run records: S31 (the slice's
+whole sign-off run, SIGNOFF OPEN on setup -44.0 ps alone) and T24g (the top
+after two ECO passes: setup -6.2 ps, hold -13.5 ps at FF, the clocks check
+passing, 28 slew pins, 9 routing violations, 2 shorts, drc passing). Those
+layouts are not of this RTL. Figures before sign-off rest on estimated or
+the kit's extracted parasitics and on typical-only SRAM views derated by
+10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S31 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S31 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% | slice sign-off bench, S31 |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S31 |
-| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.2% by the design's own bench) | slice sign-off, S31 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads); the egress flag reset is caught since the bench checks the flags after each core reset | slice function checks on commit 4a83d24's bench; runs/mutants.rst |
-| Mutants caught, top | 85% of 30, 70% of 20 | bars met, three survivors; the stream turn survivor is caught by the stream_turns run | CI on a clean clone of df3cd4e; runs/mutants.rst |
-| Line and branch coverage, top | 90% each | passes | top sign-off, T10 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 39,407 synthesized | slice sign-off, S31 |
-| Slice outline | die area at most 24,200 um2 | 24,136 um2 | slice sign-off, S31 |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S33 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S33 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (76.8 to 77.4% before the release queue) | slice sign-off bench, S33; +test=workload seeds 1 to 4 |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S33 |
+| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S33 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S33; runs/mutants.rst |
+| Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | CI on a clean clone of 060af23; runs/mutants.rst |
+| Line and branch coverage, top | 90% each | passes | CI on a clean clone of 060af23 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,809 synthesized (768 flops of them the release queue) | slice sign-off, S33 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S33 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -24.0 ps at global route; -85.9 ps at sign-off routed; **-44.0 ps after the ECO** (S31, 176 endpoints; S30 with a 45 ps ECO margin: -90.4 ps) | runs/slice_route.rst |
-| Slice hold | met | met at every corner after the ECO (S31 whole sign-off, +6.8 ps; -28.9 ps at FF before it) | runs/ciu_slice_signoff_s31.txt |
-| Slice clock slew at TT | at most 60 ps | passes (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Slice routing, DRC, LVS | clean | all pass after the ECO (S31 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s31.txt |
-| Slice power | - | 46.0 mW (S31 sign-off) | runs/ciu_slice_signoff_s31.txt |
-| Top setup, SS | as the slice | **-6.2 ps at sign-off** on one endpoint, u_counters bit to bit (T24g, after two ECO passes); T24f -18.4 ps; T24 before any ECO -21.3 ps; T20: -121.6 ps | runs/top_route.rst |
-| Top hold | met | met at SS and TT, **-13.5 ps at FF** on 3 endpoints, u_counters bit to bit (T24g sign-off); T24f: -13.8 ps at FF on 68; T24 before any ECO: -32.0 ps at SS and -63.2 ps at FF | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | 42.8 ps, passes (T24g sign-off; T24e 53.1 ps); T20: 122.3 ps on 19 pins | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T24 at global route: core_clk within 27.7 ps (limit 58.8), ring_clk within 94.9 ps (limit 250); T20: slice 0 at 148.9 ps | runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | passes: 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF (T24g sign-off, the clocks check passing); T24 before its ECO: 72.9 ps at FF | runs/top_route.rst |
-| Top routing, DRC, LVS | clean | routing 9 violations and lvs 2 shorts (T24g sign-off; one at the notch's edge, the rest where the completion trunk turns beside slice 0 and along the south band's top edge); T24e: 3 and one; drc passes on T24, T24e, T24f and T24g, 1,170 windows drawn by the check | runs/ciu_top_drc_t24.txt |
-| Top slew and capacitance | Liberty's and the SDC's limits | 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin (T24g); T24f: 378 and 5; T24 before its ECO: 928 and 5 | runs/top_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route, -73.0 ps at sign-off routed; **-52.6 ps after the ECO** on 65 endpoints (S33); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
+| Slice hold | met | met at every corner after the ECO (S33 whole sign-off, +7.6 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s33.txt |
+| Slice clock slew at TT | at most 60 ps | **86.8 ps on 2 pins** (S33: bypass_data[101] 53.0 um from its leaf buffer); the ECO of commit 9130177 buffers such sinks: a trial that buffered far sinks in the ECO (S33b) made hold fail and was taken back | runs/ciu_slice_signoff_s33.txt |
+| Slice routing, DRC, LVS | clean | all pass after the ECO (S33 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s33.txt |
+| Slice power | - | 47.9 mW (S33 sign-off) | runs/ciu_slice_signoff_s33.txt |
+| Top setup, SS | as the slice | T26 at global route: -41.8 ps (TNS -0.19 ns), not signed off; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
+| Top hold | met | T26 at global route: -28.1 ps at SS and -48.1 ps at FF, not signed off; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | T26 not signed off (its tree stage's estimate: register clock slew at most 70.3 ps at SS); T24g: 42.8 ps, passes | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | T26 at global route: core_clk within -17.3 to +5.7 ps at SS and +16.4 to +56.1 ps at FF (limit 58.8) | runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | T26 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
+| Top routing, DRC, LVS | clean | T26's detailed route stopped at 76 violations in its 14th iteration, all at the completion trunk's turn beside slice 0; T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
+| Top slew and capacitance | Liberty's and the SDC's limits | T26 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
-| Slice starting utilization | 53% | 53.0% | make slice-check |
-| Setup and hold, flat, both modes | met | **T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps; FF hold -57.4 ps**; shift setup met (budgets 12,074 faults, skew across slice ports up to 191.4 ps); the slice views' clock tree on the kit's extraction is the cause found (views on sign-off's parasitics since commit d51592a, not yet routed at the top); T10 with S23: -380.5 ps | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S31 sign-off); top passes, 0.92% VDD and 0.64% VSS (T20, sign-off ir check alone, with S31's slice GDS; T10: 3.88% and 3.50%) | runs/top_grid.rst |
+| Slice starting utilization | 53% | **55.7%** in the outline held for the die-area goal (listed in signoff/pending) | make slice-check, S33 |
+| SLVT share of cells | at most 32% | slice 13.9%, top 4.6%, unit 13.1% | make check-slvt on S33's final slice and T26's placed database |
+| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um | make check-utilization on T26's placed database |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | top: every group on its edge; slice: 52 of chunk 0's cpl_data pins west of the north edge's east two thirds (listed in signoff/pending) | make check-pins on S33's final slice and T26's placed database |
+| Setup and hold, flat, both modes | met | not run on T26 with S33; on the previous RTL's T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps at SS and -57.4 ps at FF, budgets 12,074 faults, skew across slice ports up to 191.4 ps | runs/flat_timing.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S33 sign-off); top not run on T26; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
 
 ## Status
 
 Closed:
 - RTL of both levels at full size, with all 48 SRAMs behind wrappers, clock
-  gates with test enable, scan ports and synchronous resets, and the five
-  changes after the freeze listed above.
-- The self-checking testbench (16 runs on both levels), with line and
+  gates with test enable, scan ports and synchronous resets, and the seven
+  changes after the freeze listed above, the last of them the slice's
+  release queue, with which the drain at full tenancy reads 100% in every
+  slice.
+- The self-checking testbench (16 runs on both levels), whose every run
+  checks each slice's release order and a release bound of 430 cycles, and
+  whose backpressure run holds every slice's release queue full, with line and
   branch coverage and mutant checks in CI (make ci); the weight table's
   every answer class on every slice, and an assertion that scan stays off
   in func. The slice's two duplicated registers assert that they equal what
@@ -226,8 +145,12 @@ Closed:
 - Murphi models of the tag protocol and the slice pipeline (make model),
   the Python reference model and its tests.
 - Scan chains stitched by location on both levels, with a shift simulation
-  of every chain (make check-scan-slice, check-scan-top) and a four-state
-  reset simulation (make check-xprop).
+  of every chain (make check-scan-slice, check-scan-top; the slice's passes
+  on S33's placed database, 12 chains of 8,039 flops) and a four-state
+  reset simulation (make check-xprop). CI checks the slice's chains as the
+  flow stitches them (count, clock, ports and lengths).
+- The spine of check-utilization, held to the specification's 28.08 um
+  (passes on T26's placed database).
 - The slice's crossings: the weight table's read registers load on the
   synchronized request (crossings check passes, S24).
 - The slice's routing: with the SRAMs clocked ahead of the registers the
@@ -243,41 +166,38 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: -44.0 ps at SS on 176 endpoints (S31), the one miss of
-  the slice's whole sign-off run. The misses are the grant loop's shared
-  eligibility terms through the tenant search and the 96-way field select,
-  about 1.2 ns of logic and wire at SS. Four RTL changes moved the path's
-  start, not its length, and a fifth (the select per search, S29) made it
-  longer; an ECO margin (S30) made it worse. A sixth took the field select
-  out of the loop's cycle (S32, taken back): the one-bit selects of the
-  flags that the loop needs at the next edge cost about what the 25-bit
-  select did, and the 1,200 added flops spread the loop, so global route
-  read -37.5 ps at best. What is left lies in the eligibility and credit
-  terms ahead of the search.
-- Top clocks: the clocks check passes on T24g (port registers within
-  39.9 ps of their mean at SS, clock slew 42.8 ps at TT). Registers across
-  the slice boundaries (flat check-skew) spread by up to 191.4 ps at SS on
-  T24g: the slices' registers stand 85 to 110 ps after the top's, because
-  the top balanced its slice pins on views whose clock tree was timed on
-  the kit's extraction (207.4 ps at SS against sign-off's 344.7 ps), and
-  each slice's own registers spread by 89.8 ps, above the 58.8 ps limit by
-  themselves. The views are now written on sign-off's parasitics (commit
-  d51592a); T25, the top's tree and routes on them, has reached its global
-  route (slice pins within -19.4 to +11.5 ps of the registers at SS).
-- Top: T24g (T24 after two ECO passes) reads setup -6.2 ps at SS on one
-  endpoint and hold -13.5 ps at FF on 3, both bit to bit in u_counters
-  where the balance's delay chains skew neighbouring registers, 28 slew
-  pins at SS, 9 routing violations and 2 shorts in lvs (at the notch's
-  edge, where the completion trunk turns beside slice 0, and along the
-  south band's top edge). drc passes on T24, T24e, T24f and T24g; the top's ir
-  check passes on T20 (0.92% VDD, 0.64% VSS) and was not run on T24.
-- Flat timing, budgets and skew fail on T24g with S31: func setup
-  -123.9 ps at SS (rel_valid out of slice 7), hold -25.1 ps at SS and
+- Slice setup: -52.6 ps at SS on 65 endpoints (S33; S31 on the previous
+  RTL: -44.0 ps), through the grant loop's shared eligibility terms, the
+  tenant search and the 96-way field select, about 1.2 ns of logic and wire
+  at SS. Four RTL changes moved the path's start, not its length, a fifth
+  (S29) made it longer, an ECO margin (S30) made it worse, and a sixth
+  (S32, taken back) read -37.5 ps at best at global route. What is left
+  lies in the eligibility and credit terms ahead of the search.
+- Slice clock slew at TT: two pins over 60 ps on S33 (86.8 ps), from a
+  flop that the tree stage hung 53.0 um from its leaf buffer. Buffering far
+  sinks in the ECO (S33b) made hold fail at every corner and was taken back;
+  a second attempt would buffer registers alone and route the new clock nets
+  before the hold repair.
+- Slice starting utilization: 55.7% against 53%. The release queue adds
+  4,402 cells, and the outline is held at S31's so that the die stays
+  within its goal of 24,200 um2 and the top keeps its floorplan.
+- Slice pins: 52 of chunk 0's completion data pins stand west of the north
+  edge's east two thirds, where the pin script centres them on bank 0's
+  pin face (make check-pins).
+- Top: T26 (S33's routed views) routed globally with no overflow, setup
+  -41.8 ps at SS and hold -48.1 ps at FF; its detailed route was stopped in
+  its 14th iteration at 76 violations, all at the completion trunk's turn
+  beside slice 0, where T24g's last violations were too. That corner needs
+  room at placement. No ECO pass has run on T26, and its drc, ir and
+  flat checks have not been run. On the previous RTL, T24g (T24 after two
+  ECO passes) read setup -6.2 ps, hold -13.5 ps at FF, 28 slew pins, 9
+  routing violations and 2 shorts, with drc passing.
+- Flat timing, budgets and skew: not run on T26 with S33. On T24g with S31
+  they failed (func setup -123.9 ps at SS out of slice 7's rel_valid, hold
   -57.4 ps at FF at the slice boundaries, 12,074 budget faults, registers
-  across slice ports spread by up to 191.4 ps against 58.8
-  (runs/flat_timing.rst). The views' clock tree is the cause found for the
-  boundary hold and skew; rel_valid's output setup and the input setup of
-  egr_ready are not mended.
+  across slice ports spread by up to 191.4 ps against 58.8), on slice views
+  timed on the kit's extraction; the views are now written on sign-off's
+  parasitics, as T26's were (runs/flat_timing.rst).
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
@@ -300,7 +220,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the slice's register invariants, the sign-off design, bench, coverage and mutant
+It runs the reference model's tests, the slice's register invariants, the
+sign-off design, bench, coverage and mutant
 checks of both levels, the slice through global placement with the flow's
 checks and the floorplan check, the scan check on chains that the flow's
 stitch script makes on the globally placed slice (count, clock, ports and
