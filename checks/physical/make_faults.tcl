@@ -72,29 +72,23 @@ puts "slice_pins.odb: egr_valid on the north edge"
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-set db [open_copy $top_db]
-set block [[$db getChip] getBlock]
-set slice [$block findInst u_slice1]
-if {$slice eq "NULL"} {
-  error "no u_slice1 in $top_db"
+proc move_slice {top_db name dx_um dy_um out_file} {
+  set db [open_copy $top_db]
+  set block [[$db getChip] getBlock]
+  set slice [$block findInst $name]
+  if {$slice eq "NULL"} {
+    error "no $name in $top_db"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$slice getLocation] x y
+  $slice setPlacementStatus PLACED
+  $slice setLocation [expr {$x + round($dx_um * $dbu)}] [expr {$y + round($dy_um * $dbu)}]
+  odb::write_db $db $out_file
+  puts "[file tail $out_file]: $name moved by ($dx_um, $dy_um) um"
 }
-lassign [$slice getLocation] x y
-$slice setPlacementStatus PLACED
-$slice setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
-odb::write_db $db $fault_dir/top_channel.odb
-puts "top_channel.odb: u_slice1 moved 2 um east"
 
-set db [open_copy $top_db]
-set block [[$db getChip] getBlock]
-set slice [$block findInst u_slice4]
-if {$slice eq "NULL"} {
-  error "no u_slice4 in $top_db"
-}
-lassign [$slice getLocation] x y
-$slice setPlacementStatus PLACED
-$slice setLocation $x [expr {$y + round(2.16 * [$block getDbUnitsPerMicron])}]
-odb::write_db $db $fault_dir/top_spine.odb
-puts "top_spine.odb: u_slice4 moved 2.16 um north"
+move_slice $top_db u_slice1 2.0 0.0 $fault_dir/top_channel.odb
+move_slice $top_db u_slice4 0.0 2.16 $fault_dir/top_spine.odb
 
 set db [open_copy $top_db]
 set block [[$db getChip] getBlock]

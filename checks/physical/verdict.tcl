@@ -63,12 +63,25 @@ proc finish {name header} {
   }
   close $out
 
+  # The log shows at most three faults of a kind (the text without its
+  # numbers and indices), so that one kind cannot hide the others
   puts [join $::check_lines \n]
-  foreach text [lrange $::check_faults 0 19] {
+  set shown 0
+  set kinds {}
+  foreach text $::check_faults {
+    regsub -all {\[[^]]*\]|[0-9.]+} $text {#} kind
+    if {[dict exists $kinds $kind] && [dict get $kinds $kind] >= 3} {
+      continue
+    }
+    dict incr kinds $kind
     puts "  fault: $text"
+    incr shown
+    if {$shown >= 20} {
+      break
+    }
   }
-  if {[llength $::check_faults] > 20} {
-    puts "  ... [expr {[llength $::check_faults] - 20}] more in $report_file"
+  if {[llength $::check_faults] > $shown} {
+    puts "  ... [expr {[llength $::check_faults] - $shown}] more in $report_file"
   }
   puts "$verdict $name ([llength $::check_faults] faults, report $report_file)"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
