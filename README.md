@@ -69,11 +69,11 @@ freeze listed above):
   (open, as S31's -44.0 ps was) and two clock pins over the clock slew
   limit at TT, the tree stage's (runs/slice_route.rst, section S33;
   runs/ciu_slice_signoff_s33.txt). S33b, the same routed slice with the
-  far clock sinks buffered by its ECO (commit 9130177), read worse at
-  sign-off (hold -77.6 ps at FF, setup -58.7 ps), because the rule also took
-  the tree's own buffers and the ECO timed the new clock nets without wires;
-  that rule was taken back (commit 7661b58), and S33 stays the slice's final
-  run.
+  far clock sinks buffered by its ECO (commit 9130177), passed the clocks
+  check but read worse at sign-off (hold -77.6 ps at FF, setup -58.7 ps),
+  because the rule also took the tree's own buffers and the ECO timed the
+  new clock nets without wires; that rule was taken back (commit 7661b58),
+  and S33 stays the slice's final run.
 - T26, the top on S33's routed views: global route with no overflow, setup
   -41.8 ps at SS and hold -48.1 ps at FF; its detailed route was stopped in
   its 14th iteration at 76 violations, all within 10 x 5 um where the south
