@@ -449,9 +449,9 @@ The grant loop (ciu_dwrr with ciu_ready_tracker) closes in one cycle. A stream
 is eligible when it is ready, an egress credit is free and its chunk can be
 read (a bank read is allowed, or chunk 0 is in the bypass register). A head's
 last chunk also needs next_state other than UNKNOWN and a free entry of the
-release queue, which a slot sent to the top frees in the next cycle. A tenant is
-eligible when one of its streams is eligible and either its deficit is above
-0 or no tenant with an eligible stream has deficit left. The grant goes to
+release queue, which a slot sent to the top frees in the next cycle. A
+tenant is eligible when one of its streams is eligible and either its
+deficit is above 0 or no tenant with an eligible stream has deficit left. The grant goes to
 the first eligible tenant after the last one granted, and stream_turn picks
 between its two streams and flips on each of its grants. After reset tenant
 0 has first priority and stream 0 is preferred.
@@ -463,8 +463,8 @@ At the grant edge the following updates are made.
   the granted tenant's deficit falls by one. Reloads happen only in a cycle
   that grants. Deficits are held as deficit minus one.
 * The chunk index advances. On the head's last chunk the head advances, a
-  release queue entry is taken, and the old head's arrived and issued flags clear
-  one edge later.
+  release queue entry is taken, and the old head's arrived and issued flags
+  clear one edge later.
 * One egress credit is taken.
 
 Weights are stored as weight minus one, so no tenant has weight 0. A new
