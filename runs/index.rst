@@ -170,3 +170,17 @@ routing check's count. The ECO's hold buffers of slice inputs stood at the
 slices' lower-left corners, which made its setup figure (commit 6b40c26
 places them at the pin). The top's drc check passes on T24 before the ECO
 and on T24e (runs/ciu_top_drc_t24.txt).
+
+The twelfth pass: T24f and T24g, the top's ECO with its pin and port
+fixes and a second ECO pass on the first one's parasitics, and T25, T24's
+placement with its tree and routes on views written on the slice's
+sign-off parasitics, stopped in its detailed route.
+
+The thirteenth pass starts again from synthesis on a new machine, on commit
+525787f's RTL (the slice's release queue) with the flow of commit b003448.
+S33 is the slice in the outline held at S31's; its sign-off rows are in
+runs/slice_route.rst, and S33b is the same routed slice with the far clock
+sinks buffered by its ECO, taken back. T26 is the top on S33's routed views;
+its detailed route was stopped in its 14th iteration with 76 violations in
+one window at the completion trunk's turn, the DRC column of its second
+row.
