@@ -675,6 +675,16 @@ The top of run T13, with the column's stages packed beside the channel
 mouths, routed globally with no overflow, and its detailed route left its
 violations at those mouths (runs/top_route.rst).
 
+The foot of the turn, in the row spine from 5.5 um east of slice 0 to 4 um
+short of the notch and from slice 0's north edge 12 um up, (171.496,
+166.320) to (190.076, 178.320), has its rows cut away like a channel
+(flow/scripts/floorplan_top.tcl). Placed freely, the south trunk's 512
+output inverters and their repair buffers gathered at the turn (274 cells
+in 9 x 5 um on run T26), and every detailed route from T20 to T26 ended
+with its last violations there, on the pin access of those cells at x 175
+to 185 um, y 170 to 175 um. With the keep-out the trunk turns over empty
+rows and its drivers stand around them (runs/top_route.rst, section T27).
+
 5.5 Top pins
 ------------
 

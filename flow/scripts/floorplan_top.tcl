@@ -158,6 +158,20 @@ for {set k 4} {$k < 7} {incr k} {
   lappend channels [list $strip $y [expr {$strip + $slice_width}] [expr {$y + $channel_y}]]
 }
 
+# The south completion trunk turns at the foot of the elbow, above the mouth
+# of the first row channel, from the column's spine into the row's. Placed
+# freely, the trunk's 512 output inverters and their repair buffers gathered
+# at that branch point (274 cells in 9 x 5 um on T26), and every detailed
+# route from T20 to T26 ended with its last violations there, on the M2 to
+# M5 pin access of those cells (x 175 to 185, y 170 to 175 um). The foot of
+# the elbow, from the east end of slice 0's stage rows to the notch and as
+# high as those rows, has its rows cut away like a channel, so that the
+# trunk turns where no cell stands and its drivers stand around it.
+set elbow_keepout [list \
+  [expr {$strip + $slice_width + round(5.5 * $dbu)}] [expr {$strip + $slice_height}] \
+  [expr {$notch_x - round(4.0 * $dbu)}] [expr {$strip + $slice_height + round(12.0 * $dbu)}]]
+lappend channels $elbow_keepout
+
 proc cut_row {row x0 x1} {
   set box    [$row getBBox]
   set site   [$row getSite]
@@ -398,6 +412,8 @@ puts $report [format "  %-34s %9.3f = %.3f + 5 x %.3f + %.3f + 3 x %.3f + %.3f" 
   [um $strip] [um $slice_height] [um $spine] [um $channel_y] [um $end]]
 puts $report [format "  %-34s %9.3f x %9.3f from (%.3f, %.3f)" "notch" \
   [um [expr {$die_width - $notch_x}]] [um [expr {$die_height - $notch_y}]] [um $notch_x] [um $notch_y]]
+puts $report [format "  %-34s (%.3f, %.3f) to (%.3f, %.3f)" "cell keep-out at the elbow's foot" \
+  {*}[lmap value $elbow_keepout {um $value}]]
 set die_area [expr {([um $die_width] * [um $die_height]) - ([um [expr {$die_width - $notch_x}]] * [um [expr {$die_height - $notch_y}]])}]
 puts $report [format "  %-34s %9.1f um2" "die area (L)" $die_area]
 puts $report ""
