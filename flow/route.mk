@@ -81,15 +81,23 @@ SLICE_ECO_SETUP_MARGIN ?= 0
 # in its detailed route's second iteration on a scan input without an
 # access point beside the new hold buffers (DRT-1231).
 SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_
+# Register clock pins further than this (um) from their tree buffer move to
+# the nearest net of the same tree (clock_far.tcl); 0 turns it off. S33's
+# clocks check failed on two such pins, 53.0 and 57.9 um from their buffers,
+# at 86.8 and 82.1 ps of clock slew at TT (limit 60 ps); the next, 46.9 um
+# from its buffer (grant_slot[1]), passed, and at 45 um it would have moved
+# a level down its tree, one buffer later, on the slice's worst setup path.
+SLICE_ECO_FAR_CLOCK_UM ?= 50
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_far.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
 
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
 	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE) \
-	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)')
+	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)' \
+	  ECO_FAR_CLOCK_UM=$(SLICE_ECO_FAR_CLOCK_UM))
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

@@ -110,6 +110,21 @@ if {[info exists ::env(ECO_SLICE_CLOCKS)] && $::env(ECO_SLICE_CLOCKS)} {
   close $out
 }
 
+# ----------------------------------------------------------------------------
+# Far register clock pins (slice)
+# ----------------------------------------------------------------------------
+# A register clock pin hung far from its tree buffer moves to the nearest
+# net of the same tree (clock_far.tcl), before the hold repair reads it.
+# Like the clock sinks above, the moves follow the start of the incremental
+# router and the record of every net's pins, so that both nets are routed
+# again.
+if {[info exists ::env(ECO_FAR_CLOCK_UM)] && $::env(ECO_FAR_CLOCK_UM) ne "" &&
+    $::env(ECO_FAR_CLOCK_UM) > 0} {
+  source $::env(SCRIPTS_DIR)/clock_far.tcl
+  clock_far::move_far_sinks $summary $::env(ECO_FAR_CLOCK_UM)
+  report_corner_slack $summary "after the clock pin moves, moved pins unrouted"
+}
+
 # Slew and capacitance first: the first sign-off run found 40 pins over the
 # slow corner's 320 ps. Run after the setup repair's resizing, it stopped at
 # its first net on S24's routed slice (RSZ-0074: the net's global route
