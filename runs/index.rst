@@ -98,6 +98,9 @@ S33b slice     S33, far clock sinks buffered (taken    routed ECO   -58.7    -3.
                 back)
 T26  top       S33's routed views, new machine        global route -41.8    -0.19      -48.1 FF  0          -     -        top_route.rst
 T26  top       T26, stopped in its 14th iteration     detail route -        -          -         -          76    -        top_route.rst
+S34  slice     S33 built again, new machine           routed       -73.0    -3.09      -44.0 FF  -          0     -        slice_route.rst
+S34  slice     ECO moves far clock pins (f729105)     routed ECO   -61.2    -1.73      met       -          0     7,375    slice_route.rst
+T27  top       rows cut at the elbow (d951cfd)        global route -50.5    -0.39      -33.6 FF  0          -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -184,3 +187,10 @@ sinks buffered by its ECO, taken back. T26 is the top on S33's routed views;
 its detailed route was stopped in its 14th iteration with 76 violations in
 one window at the completion trunk's turn, the DRC column of its second
 row.
+
+The fourteenth pass starts again from synthesis on a new machine, on the
+same RTL with the flow of commit f729105. S34 repeats S33's route figure
+for figure; its ECO moves far register clock pins where setup allows,
+which leaves one clock slew pin of S33's two, and its sign-off reads
+setup 8.6 ps worse than S33's. T27 is the top with the rows cut at the
+foot of the elbow, placed on S34's routed views (before its ECO).

@@ -13,7 +13,7 @@ transaction layer's notch.
 
 ![Routed top of run T24g (the previous RTL's top, T24 after its two ECO passes; T26 of this RTL has no routed database yet), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S33 (the slice with its release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S34 (the slice with its release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -53,36 +53,34 @@ The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
 [runs/index.rst](runs/index.rst), and each run's record is named there.
 This README's figures are of the builds of commit 525787f's RTL with the
-flow of commit b003448 (S33, T26), which the flow of this commit equals.
+flow of commit f729105 (S34, T27), which the flow of this commit equals.
 
-The thirteenth pass rebuilt both levels from synthesis on a new machine
-around the slice's release queue (commit 525787f, the change after the
-freeze listed above):
+The fourteenth pass rebuilt both levels from synthesis on a new machine:
 
-- S33, the slice with its release queue (43,809 cells) in the outline held
+- S34, the slice with its release queue (43,809 cells) in the outline held
   at S31's 155.196 x 155.520 um, where it starts at 55.7% utilization
-  against the target of 53%. Its detailed route ended at 0 violations, and
-  its ECO, started again with one flop padded after DRT-1231, at 0. Its
-  whole sign-off run with --record ended **SIGNOFF FAIL with 26 checks
-  passed**, routing, drc, lvs, electrical, crossings, ir, bench, coverage,
-  gatesim and mutants among them: setup -52.6 ps at SS on 65 endpoints
-  (open, as S31's -44.0 ps was) and two clock pins over the clock slew
-  limit at TT, the tree stage's (runs/slice_route.rst, section S33;
-  runs/ciu_slice_signoff_s33.txt). S33b, the same routed slice with the
-  far clock sinks buffered by its ECO (commit 9130177), passed the clocks
-  check but read worse at sign-off (hold -77.6 ps at FF, setup -58.7 ps),
-  because the rule also took the tree's own buffers and the ECO timed the
-  new clock nets without wires; that rule was taken back (commit 7661b58),
-  and S33 stays the slice's final run.
-- T26, the top on S33's routed views: global route with no overflow, setup
-  -41.8 ps at SS and hold -48.1 ps at FF; its detailed route was stopped in
-  its 14th iteration at 76 violations, all within 10 x 5 um where the south
-  completion trunk turns beside slice 0 (the window of T24g's last
-  violations), so T26 has no routed database and has not been signed off
-  (runs/top_route.rst, section T26). No ECO pass has run on T26.
+  against the target of 53%. It repeats S33's route figure for figure (0
+  violations, -73.0 ps at SS before the ECO). Its ECO now moves a register
+  clock pin that hangs over 50 um from its tree buffer to a nearer net of
+  the same tree when setup allows (commit f729105): it moved bypass_data[101]
+  and kept beat_slot[5], whose every nearer net would cost its -68.8 ps
+  path 24 to 47 ps. Its whole sign-off run with --record ended **SIGNOFF
+  OPEN with 26 checks passed**, routing, drc, lvs, electrical, crossings,
+  ir, bench, coverage, gatesim and mutants among them: setup -61.2 ps at SS
+  on 103 endpoints and one clock pin over the clock slew limit at TT
+  (beat_slot[5], 79.2 ps), both listed in signoff/pending
+  (runs/slice_route.rst, section S34; runs/ciu_slice_signoff_s34.txt).
+  S33, the same route with the previous ECO, read -52.6 ps and two clock
+  pins.
+- T27, the top on S34's routed views with the rows cut at the foot of the
+  elbow, where every detailed route from T20 to T26 ended with its last
+  violations (commit d951cfd): global route with no overflow, setup
+  -50.5 ps at SS and hold -33.6 ps at FF. Its detailed route was still
+  running at this commit (runs/top_route.rst, section T27); T27 has no
+  routed database, no ECO and no sign-off yet.
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
-run, seeds 1 to 4, and S33's sign-off bench), against 76.8 to 77.4% on
+run, seeds 1 to 4, and S34's sign-off bench), against 76.8 to 77.4% on
 the RTL before the release queue.
 
 The previous RTL's best figures are in the run records: S31 (the slice's
@@ -95,22 +93,22 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S33 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S33 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (76.8 to 77.4% before the release queue) | slice sign-off bench, S33; +test=workload seeds 1 to 4 |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S33 |
-| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S33 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S33; runs/mutants.rst |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S34 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S34 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (76.8 to 77.4% before the release queue) | slice sign-off bench, S34; +test=workload seeds 1 to 4 |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S34 |
+| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S34 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S34; runs/mutants.rst |
 | Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | CI on a clean clone of 060af23; runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | CI on a clean clone of 060af23 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,809 synthesized (768 flops of them the release queue) | slice sign-off, S33 |
-| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S33 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,809 synthesized (768 flops of them the release queue) | slice sign-off, S34 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S34 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route, -73.0 ps at sign-off routed; **-52.6 ps after the ECO** on 65 endpoints (S33); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
-| Slice hold | met | met at every corner after the ECO (S33 whole sign-off, +7.6 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s33.txt |
-| Slice clock slew at TT | at most 60 ps | **86.8 ps on 2 pins** (S33: bypass_data[101] 53.0 um from its leaf buffer); the ECO of commit 9130177 buffers such sinks: a trial that buffered far sinks in the ECO (S33b) made hold fail and was taken back | runs/ciu_slice_signoff_s33.txt |
-| Slice routing, DRC, LVS | clean | all pass after the ECO (S33 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s33.txt |
-| Slice power | - | 47.9 mW (S33 sign-off) | runs/ciu_slice_signoff_s33.txt |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route, -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
+| Slice hold | met | met at every corner after the ECO (S34 whole sign-off, +4.9 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s34.txt |
+| Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
+| Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
+| Slice power | - | 47.9 mW (S34 sign-off) | runs/ciu_slice_signoff_s34.txt |
 | Top setup, SS | as the slice | T26 at global route: -41.8 ps (TNS -0.19 ns), not signed off; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
 | Top hold | met | T26 at global route: -28.1 ps at SS and -48.1 ps at FF, not signed off; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
 | Top clock slew at TT | at most 60 ps | T26 not signed off (its tree stage's estimate: register clock slew at most 70.3 ps at SS); T24g: 42.8 ps, passes | runs/top_route.rst |
@@ -119,12 +117,12 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Top routing, DRC, LVS | clean | T26's detailed route stopped at 76 violations in its 14th iteration, all at the completion trunk's turn beside slice 0; T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
 | Top slew and capacitance | Liberty's and the SDC's limits | T26 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
-| Slice starting utilization | 53% | **55.7%** in the outline held for the die-area goal (listed in signoff/pending) | make slice-check, S33 |
-| SLVT share of cells | at most 32% | slice 13.9%, top 4.6%, unit 13.1% | make check-slvt on S33's final slice and T26's placed database |
-| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um | make check-utilization on T26's placed database |
-| Port edges | as the floorplan (specification, 5.3 and 5.5) | top: every group on its edge; slice: 52 of chunk 0's cpl_data pins west of the north edge's east two thirds (listed in signoff/pending) | make check-pins on S33's final slice and T26's placed database |
+| Slice starting utilization | 53% | **55.7%** in the outline held for the die-area goal (listed in signoff/pending) | make check-utilization, S34 |
+| SLVT share of cells | at most 32% | slice 13.9%, top 4.6%, unit 13.1% | make check-slvt on S34's final slice and T27's placed database |
+| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T27's placed database |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | top: every group on its edge; slice: 52 of chunk 0's cpl_data pins west of the north edge's east two thirds (listed in signoff/pending) | make check-pins on S34's final slice and T27's placed database |
 | Setup and hold, flat, both modes | met | not run on T26 with S33; on the previous RTL's T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps at SS and -57.4 ps at FF, budgets 12,074 faults, skew across slice ports up to 191.4 ps | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S33 sign-off); top not run on T26; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S34 sign-off); top not run on T26 or T27; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
 
 ## Status
 
@@ -145,8 +143,9 @@ Closed:
 - Murphi models of the tag protocol and the slice pipeline (make model),
   the Python reference model and its tests.
 - Scan chains stitched by location on both levels, with a shift simulation
-  of every chain (make check-scan-slice, check-scan-top; the slice's passes
-  on S33's placed database, 12 chains of 8,039 flops) and a four-state
+  of every chain (make check-scan-slice, check-scan-top; the slice's passed
+  on S33's placed database, 12 chains of 8,039 flops, and was not run on
+  S34's) and a four-state
   reset simulation (make check-xprop). CI checks the slice's chains as the
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
@@ -166,18 +165,22 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: -52.6 ps at SS on 65 endpoints (S33; S31 on the previous
-  RTL: -44.0 ps), through the grant loop's shared eligibility terms, the
+- Slice setup: -61.2 ps at SS on 103 endpoints (S34; S33, the same route
+  with the previous ECO, -52.6 ps; S31 on the previous RTL: -44.0 ps), through the grant loop's shared eligibility terms, the
   tenant search and the 96-way field select, about 1.2 ns of logic and wire
   at SS. Four RTL changes moved the path's start, not its length, a fifth
   (S29) made it longer, an ECO margin (S30) made it worse, and a sixth
   (S32, taken back) read -37.5 ps at best at global route. What is left
   lies in the eligibility and credit terms ahead of the search.
-- Slice clock slew at TT: two pins over 60 ps on S33 (86.8 ps), from a
-  flop that the tree stage hung 53.0 um from its leaf buffer. Buffering far
-  sinks in the ECO (S33b) made hold fail at every corner and was taken back;
-  a second attempt would buffer registers alone and route the new clock nets
-  before the hold repair.
+- Slice clock slew at TT: one pin over 60 ps on S34, beat_slot[5] at
+  79.2 ps, which the tree stage hung 57.9 um from its buffer on the gated
+  beat clock, one level above the leaves. The ECO's far clock pin step moved
+  the other such pin (bypass_data[101], 86.8 ps on S33) and keeps this one,
+  because every nearer net of its tree would cost the slice's worst setup
+  path, which it launches, 24 to 47 ps. Buffering far sinks in the ECO
+  (S33b) made hold fail at every corner and was taken back. The tree stage
+  is where this flop would be placed on a net of its own depth nearby; not
+  tried.
 - Slice starting utilization: 55.7% against 53%. The release queue adds
   4,402 cells, and the outline is held at S31's so that the die stays
   within its goal of 24,200 um2 and the top keeps its floorplan.
