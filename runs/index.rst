@@ -101,6 +101,7 @@ T26  top       T26, stopped in its 14th iteration     detail route -        -   
 S34  slice     S33 built again, new machine           routed       -73.0    -3.09      -44.0 FF  -          0     -        slice_route.rst
 S34  slice     ECO moves far clock pins (f729105)     routed ECO   -61.2    -1.73      met       -          0     7,375    slice_route.rst
 T27  top       rows cut at the elbow (d951cfd)        global route -50.5    -0.39      -33.6 FF  0          -     -        top_route.rst
+T27  top       T27 routed in 17 iterations            detail route -        -          -         -          1     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -193,4 +194,5 @@ same RTL with the flow of commit f729105. S34 repeats S33's route figure
 for figure; its ECO moves far register clock pins where setup allows,
 which leaves one clock slew pin of S33's two, and its sign-off reads
 setup 8.6 ps worse than S33's. T27 is the top with the rows cut at the
-foot of the elbow, placed on S34's routed views (before its ECO).
+foot of the elbow, placed on S34's routed views (before its ECO); its
+detailed route ended at 1 violation, none at the elbow.

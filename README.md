@@ -75,9 +75,11 @@ The fourteenth pass rebuilt both levels from synthesis on a new machine:
 - T27, the top on S34's routed views with the rows cut at the foot of the
   elbow, where every detailed route from T20 to T26 ended with its last
   violations (commit d951cfd): global route with no overflow, setup
-  -50.5 ps at SS and hold -33.6 ps at FF. Its detailed route was still
-  running at this commit (runs/top_route.rst, section T27); T27 has no
-  routed database, no ECO and no sign-off yet.
+  -50.5 ps at SS and hold -33.6 ps at FF. Its detailed route ended at **1
+  violation** in 17 iterations (an M3 spacing between a clock balance net
+  and a VDD strap above slice 0), none at the elbow (T26: stopped at 76,
+  all at the elbow). T27 has had no ECO pass, and its sign-off had not
+  ended at this commit (runs/top_route.rst, section T27).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S34's sign-off bench), against 76.8 to 77.4% on
@@ -109,19 +111,19 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
 | Slice power | - | 47.9 mW (S34 sign-off) | runs/ciu_slice_signoff_s34.txt |
-| Top setup, SS | as the slice | T26 at global route: -41.8 ps (TNS -0.19 ns), not signed off; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
-| Top hold | met | T26 at global route: -28.1 ps at SS and -48.1 ps at FF, not signed off; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | T26 not signed off (its tree stage's estimate: register clock slew at most 70.3 ps at SS); T24g: 42.8 ps, passes | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T26 at global route: core_clk within -17.3 to +5.7 ps at SS and +16.4 to +56.1 ps at FF (limit 58.8) | runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | T26 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
-| Top routing, DRC, LVS | clean | T26's detailed route stopped at 76 violations in its 14th iteration, all at the completion trunk's turn beside slice 0; T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
-| Top slew and capacitance | Liberty's and the SDC's limits | T26 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
+| Top setup, SS | as the slice | T27 at global route: -50.5 ps (TNS -0.39 ns), not signed off (T26: -41.8 ps); on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
+| Top hold | met | T27 at global route: -16.7 ps at SS and -33.6 ps at FF, not signed off (T26: -28.1 and -48.1 ps); T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | T27 not signed off (its routed database on the kit's extraction: register clock slew at most 24.4 ps); T24g: 42.8 ps, passes | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | T27 at global route: core_clk within -15.9 to +13.3 ps at SS and +20.6 to **+61.1 ps** at FF (limit 58.8; T26: +56.1) | runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | T27 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
+| Top routing, DRC, LVS | clean | T27's detailed route: 1 violation (M3 spacing above slice 0), none at the elbow, before any ECO; not signed off (T26's stopped at 76, all at the completion trunk's turn beside slice 0); T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
+| Top slew and capacitance | Liberty's and the SDC's limits | T27 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% | **55.7%** in the outline held for the die-area goal (listed in signoff/pending) | make check-utilization, S34 |
 | SLVT share of cells | at most 32% | slice 13.9%, top 4.6%, unit 13.1% | make check-slvt on S34's final slice and T27's placed database |
 | Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T27's placed database |
 | Port edges | as the floorplan (specification, 5.3 and 5.5) | top: every group on its edge; slice: 52 of chunk 0's cpl_data pins west of the north edge's east two thirds (listed in signoff/pending) | make check-pins on S34's final slice and T27's placed database |
-| Setup and hold, flat, both modes | met | not run on T26 with S33; on the previous RTL's T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps at SS and -57.4 ps at FF, budgets 12,074 faults, skew across slice ports up to 191.4 ps | runs/flat_timing.rst |
+| Setup and hold, flat, both modes | met | not run on T27 with S34 (T27 has no sign-off parasitics yet); on the previous RTL's T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps at SS and -57.4 ps at FF, budgets 12,074 faults, skew across slice ports up to 191.4 ps | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S34 sign-off); top not run on T26 or T27; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
 
 ## Status
@@ -149,7 +151,7 @@ Closed:
   reset simulation (make check-xprop). CI checks the slice's chains as the
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
-  (passes on T26's placed database).
+  (passes on T27's placed database).
 - The slice's crossings: the weight table's read registers load on the
   synchronized request (crossings check passes, S24).
 - The slice's routing: with the SRAMs clocked ahead of the registers the
@@ -159,7 +161,8 @@ Closed:
   placed beside its slice, and each slice's reset from a stage register of
   its own (review case P3; no reset path fails at T20's global route).
 - The top's inner corner at global route: with the 28.08 um spine T20
-  routes globally with no overflow.
+  routes globally with no overflow; with the rows cut at the foot of the
+  elbow, T27's detailed route leaves no violation there.
 - The top's stream turn mutant survivor: caught by the stream_turns run.
 - make signoff, make views and make plan-tables; the integration notes and
   the collision table of the port specification.
@@ -187,20 +190,21 @@ Open (each with its figure in signoff/pending):
 - Slice pins: 52 of chunk 0's completion data pins stand west of the north
   edge's east two thirds, where the pin script centres them on bank 0's
   pin face (make check-pins).
-- Top: T26 (S33's routed views) routed globally with no overflow, setup
-  -41.8 ps at SS and hold -48.1 ps at FF; its detailed route was stopped in
-  its 14th iteration at 76 violations, all at the completion trunk's turn
-  beside slice 0, where T24g's last violations were too. That corner needs
-  room at placement. No ECO pass has run on T26, and its drc, ir and
-  flat checks have not been run. On the previous RTL, T24g (T24 after two
+- Top: T27 (S34's routed views, rows cut at the foot of the elbow) routed
+  globally with no overflow, setup -50.5 ps at SS and hold -33.6 ps at FF,
+  and its detailed route ended at 1 violation, none at the elbow, where
+  every route from T20 to T26 had left its last ones. Its sign-off had not
+  ended at this commit, no ECO pass has run on it, and its drc, ir and flat
+  checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
   ECO passes) read setup -6.2 ps, hold -13.5 ps at FF, 28 slew pins, 9
   routing violations and 2 shorts, with drc passing.
-- Flat timing, budgets and skew: not run on T26 with S33. On T24g with S31
+- Flat timing, budgets and skew: not run on this RTL (T27 with S34 has no
+  sign-off parasitics yet). On T24g with S31
   they failed (func setup -123.9 ps at SS out of slice 7's rel_valid, hold
   -57.4 ps at FF at the slice boundaries, 12,074 budget faults, registers
   across slice ports spread by up to 191.4 ps against 58.8), on slice views
   timed on the kit's extraction; the views are now written on sign-off's
-  parasitics, as T26's were (runs/flat_timing.rst).
+  parasitics, as T27's were (runs/flat_timing.rst).
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
