@@ -11,7 +11,7 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T24g (the previous RTL's top, T24 after its two ECO passes; T26 of this RTL has no routed database yet), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T27 (this RTL's top, routed, before any ECO; 1 router violation), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
 ![Routed slice S34 (the slice with its release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
