@@ -78,8 +78,10 @@ The fourteenth pass rebuilt both levels from synthesis on a new machine:
   -50.5 ps at SS and hold -33.6 ps at FF. Its detailed route ended at **1
   violation** in 17 iterations (an M3 spacing between a clock balance net
   and a VDD strap above slice 0), none at the elbow (T26: stopped at 76,
-  all at the elbow). T27 has had no ECO pass, and its sign-off had not
-  ended at this commit (runs/top_route.rst, section T27).
+  all at the elbow). Signed off for timing before any ECO, it reads setup
+  -75.8 ps at SS on 15 endpoints and hold -92.9 ps at FF on 1,271, with
+  hold missing at SS and TT too; no ECO pass has run on it
+  (runs/top_route.rst, section T27; runs/ciu_top_signoff_t27_routed.txt).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S34's sign-off bench), against 76.8 to 77.4% on
@@ -111,8 +113,8 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
 | Slice power | - | 47.9 mW (S34 sign-off) | runs/ciu_slice_signoff_s34.txt |
-| Top setup, SS | as the slice | T27 at global route: -50.5 ps (TNS -0.39 ns), not signed off (T26: -41.8 ps); on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
-| Top hold | met | T27 at global route: -16.7 ps at SS and -33.6 ps at FF, not signed off (T26: -28.1 and -48.1 ps); T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
+| Top setup, SS | as the slice | T27 routed, before any ECO: **-75.8 ps** at sign-off on 15 endpoints (egr_ready[0] into slice 0), -50.5 ps at global route; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
+| Top hold | met | T27 routed, before any ECO: **-58.7 ps at SS, -71.4 ps at TT, -92.9 ps at FF** (1,271 endpoints) at sign-off, output hold -10.3 ps at FF; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
 | Top clock slew at TT | at most 60 ps | T27 not signed off (its routed database on the kit's extraction: register clock slew at most 24.4 ps); T24g: 42.8 ps, passes | runs/top_route.rst |
 | Slice clock pins against top registers | within 5% of the period | T27 at global route: core_clk within -15.9 to +13.3 ps at SS and +20.6 to **+61.1 ps** at FF (limit 58.8; T26: +56.1) | runs/top_route.rst |
 | Top port registers against their mean | within 58.8 ps | T27 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
@@ -193,9 +195,10 @@ Open (each with its figure in signoff/pending):
 - Top: T27 (S34's routed views, rows cut at the foot of the elbow) routed
   globally with no overflow, setup -50.5 ps at SS and hold -33.6 ps at FF,
   and its detailed route ended at 1 violation, none at the elbow, where
-  every route from T20 to T26 had left its last ones. Its sign-off had not
-  ended at this commit, no ECO pass has run on it, and its drc, ir and flat
-  checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
+  every route from T20 to T26 had left its last ones. Its routed sign-off
+  before any ECO reads setup -75.8 ps at SS and hold -92.9 ps at FF (and
+  misses hold at SS and TT); no ECO pass has run on it, and its drc, ir,
+  lvs, electrical, routing and flat checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
   ECO passes) read setup -6.2 ps, hold -13.5 ps at FF, 28 slew pins, 9
   routing violations and 2 shorts, with drc passing.
 - Flat timing, budgets and skew: not run on this RTL (T27 with S34 has no
