@@ -245,7 +245,7 @@ about 16 core cycles after a reset would remove the case and is not taken.
 C5 is met by the bench's checks, which see one chunk per cycle with a
 backlog. The workload's drain, with all eight slices draining held 64-byte
 slots of every tenant, measures 100% in every slice (+test=workload, seeds
-1 to 4). The streams of a slice
+1 to 4). With 64-byte slots at the reset weights, the streams of a slice
 reach their slots' last chunks together, up to one per stream in a round,
 and each slice queues up to 96 released slots ahead of the two release
 lanes.

@@ -322,11 +322,13 @@ chunks, within the limits below.
 * The two release lanes carry two tags per cycle for all eight slices, which
   is exactly the rate of eight slices sending 64-byte slots. Deficit
   round-robin gives a tenant its weight in chunks per round and alternates
-  its two streams, so the streams of a slice reach their slots' last chunks
-  together, up to one per stream in a round. Each slice therefore queues up
-  to 96 released slots, one per stream, ahead of the lanes (section 3.3).
-  One-chunk slots need more than the lanes can carry and are limited by
-  them.
+  its two streams. With 64-byte slots at the reset weights, every stream of
+  a slice reaches at most one last chunk in a round, and they come
+  together. Each slice queues up to 96 released slots ahead of the lanes
+  (section 3.3), sized for that round. Higher weights and shorter slots end
+  more slots in a round. The queue then fills, and the slice holds its last
+  chunks until an entry is free. One-chunk slots need more than the lanes
+  can carry and are limited by them.
 
 The workload run of the testbench measures the figures below at TENANTS 48,
 in the sign-off bench check of the top with the stage. Every slice measured

@@ -18,8 +18,8 @@ package ciu_pkg;
   // Release credits, one per entry of the top's release FIFO of a slice
   localparam int RELEASE_CREDITS = 8;
 
-  // Entries of a slice's release queue, one per stream: the most slots whose
-  // last chunks the deficit round-robin can grant in one round
+  // Entries of a slice's release queue, one per stream: the slots that end
+  // in one deficit round-robin round with 64-byte slots at the reset weights
   localparam int RELEASE_QUEUE = STREAMS;
 
   // Weights

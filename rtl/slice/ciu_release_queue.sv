@@ -12,8 +12,9 @@
 // (u_dwrr's release count, RELEASE_QUEUE at reset), and gets it back through
 // entry_freed one cycle after the entry's slot has been sent. The queue
 // therefore never overflows; the assertion below checks it in every cycle.
-// RELEASE_QUEUE is one entry for each stream of the slice, the most slots
-// whose last chunks the deficit round-robin can grant in one round.
+// RELEASE_QUEUE is one entry for each stream of the slice, the slots that
+// end in one deficit round-robin round with 64-byte slots at the reset
+// weights.
 
 module ciu_release_queue
   import ciu_pkg::*;

@@ -84,8 +84,7 @@ The fourteenth pass rebuilt both levels from synthesis on a new machine:
   (runs/top_route.rst, section T27; runs/ciu_top_signoff_t27_routed.txt).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
-run, seeds 1 to 4, and S34's sign-off bench), against 76.8 to 77.4% on
-the RTL before the release queue.
+run, seeds 1 to 4, and S34's sign-off bench).
 
 The previous RTL's best figures are in the run records: S31 (the slice's
 whole sign-off run, SIGNOFF OPEN on setup -44.0 ps alone) and T24g (the top
@@ -99,7 +98,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 |---|---|---|---|
 | Completion beats accepted | at least 98% | 100% | slice sign-off bench, S34 |
 | Issue records accepted | at least 98% | 100% | slice sign-off bench, S34 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (76.8 to 77.4% before the release queue) | slice sign-off bench, S34; +test=workload seeds 1 to 4 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice | slice sign-off bench, S34; +test=workload seeds 1 to 4 |
 | Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S34 |
 | Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S34 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S34; runs/mutants.rst |
