@@ -245,10 +245,9 @@ about 16 core cycles after a reset would remove the case and is not taken.
 C5 is met by the bench's checks, which see one chunk per cycle with a
 backlog. The workload's drain, with all eight slices draining held 64-byte
 slots of every tenant, measures 100% in every slice (+test=workload, seeds
-1 to 4). With 64-byte slots at the reset weights, the streams of a slice
-reach their slots' last chunks together, up to one per stream in a round,
-and each slice queues up to 96 released slots ahead of the two release
-lanes.
+1 to 4). With 64-byte slots at any weights at most 72 tags of a slice
+wait for the two release lanes, which the top's 8-entry FIFO and the
+slice's 66-entry release queue hold.
 
 =========================
 Stage register per slice

@@ -156,7 +156,7 @@ deficits, stream turn, grant    cleared, tenant 0 first and stream 0 preferred
 pointer
 weights                         field 3 (weight 4) in every tenant
 issue credits                   full (8 per slice)
-release queue                   empty, 96 entries free and 8 credits of the
+release queue                   empty, 66 entries free and 8 credits of the
                                 top's FIFO held in each slice
 release merge                   FIFOs empty, priority from slice 0
 counters and holding register   0

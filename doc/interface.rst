@@ -396,11 +396,13 @@ Each slice's tags are released in the order in which the last chunks of their
 slots were granted. The order between slices is free, apart from the merge's
 rotating priority, which starts after the last slice served (lane 1's slice
 when both lanes carry a tag) and at slice 0 after a core reset. A tag appears
-on rel_tag at most 430 core cycles after its slot's last chunk was granted,
-and so at most 430 cycles after that chunk left the egress port. The bound
-allows for 103 earlier tags of the slice, in its 96-entry release queue and
-the top's 8-entry FIFO, at four cycles each, and for the queue's two edges
-and one return of a credit through the top.
+on rel_tag at most 310 core cycles after its slot's last chunk was granted,
+and so at most 310 cycles after that chunk left the egress port. At most
+73 earlier tags of the slice wait ahead of it, 65 under the grant loop's
+release count of the 66-entry release queue and 8 in the top's FIFO. While
+they wait, the merge serves the slice at least once in every four cycles,
+so the tag appears at most 1 + 4 x 73 = 293 cycles after the grant. The
+bound of 310 leaves 17 cycles above that figure.
 
 A counter read includes every event that reached its counting point more
 than two core cycles before the core side makes the access, and no event

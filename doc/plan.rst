@@ -234,8 +234,8 @@ states.
 -------------------------
 
 The slot of each granted last chunk is registered at edge 8 and written into
-the slice's release queue at edge 9, in grant order. The queue holds 96
-slots, one per stream, and reports its oldest slot on rel_valid and rel_slot
+the slice's release queue at edge 9, in grant order. The queue holds up to
+66 slots (section 3.5) and reports its oldest slot on rel_valid and rel_slot
 whenever the top's FIFO of that slice has room, at edge 10 at the earliest.
 The chunk leaves at edge 10 or later, so a release can precede it on the
 egress port. The tag is free once released, because its data has already
@@ -320,15 +320,17 @@ chunks, within the limits below.
 * Each refill takes two cycles, so a single stream of one-chunk slots gets
   one chunk every three cycles, and a lone tenant using both streams 67%.
 * The two release lanes carry two tags per cycle for all eight slices, which
-  is exactly the rate of eight slices sending 64-byte slots. Deficit
-  round-robin gives a tenant its weight in chunks per round and alternates
-  its two streams. With 64-byte slots at the reset weights, every stream of
-  a slice reaches at most one last chunk in a round, and they come
-  together. Each slice queues up to 96 released slots ahead of the lanes
-  (section 3.3), sized for that round. Higher weights and shorter slots end
-  more slots in a round. The queue then fills, and the slice holds its last
-  chunks until an entry is free. One-chunk slots need more than the lanes
-  can carry and are limited by them.
+  is exactly the rate of eight slices sending 64-byte slots, one tag from
+  each slice every four cycles. A stream of 64-byte slots ends at most one
+  slot in every four of its own grants, so in any n cycles a slice grants at
+  most n/4 + 72 last chunks, at any weights, and at most 72 of its tags wait
+  for the lanes. The reset weights reach that backlog, because the last
+  chunks of all 96 streams of a slice then fall within 96 cycles. The top's
+  FIFO holds 8 of the waiting tags, and the slice's release queue holds the
+  rest and the two slots between the grant and the queue, 66 entries in all
+  (section 3.3). Shorter slots end more slots than the lanes can carry and
+  are limited by them at any depth. The queue then fills, and the slice
+  holds its last chunks until an entry is free.
 
 The workload run of the testbench measures the figures below at TENANTS 48,
 in the sign-off bench check of the top with the stage. Every slice measured

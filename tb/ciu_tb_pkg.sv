@@ -14,7 +14,7 @@ package ciu_tb_pkg;
   localparam int STREAM_KEYS   = SLICES * 256;
   localparam int MAX_ISSUES    = 1 << 16;
   localparam int EGRESS_DEPTH  = 5;
-  localparam int RELEASE_BOUND = 430;
+  localparam int RELEASE_BOUND = 310;
 
   // Ring access status
   localparam int RING_OK       = 0;

@@ -59,7 +59,7 @@
   // workload: full-tenancy drain, uniform traffic, latency
   // ==========================================================================
 
-  localparam int DRAIN_SLOTS      = 90;
+  localparam int DRAIN_SLOTS      = 250;
   localparam int DRAIN_BEAT_DELAY = 30;
 
   task automatic test_workload();
@@ -86,11 +86,14 @@
     int     worst;
     int     tag;
 
-    // Full-tenancy drain: 64-byte slots of random tenants held in every slice
+    // Full-tenancy drain: 64-byte slots of every tenant, in both streams,
+    // held in every slice. Taking the tenants in turn puts the last chunks of
+    // all streams of a slice into the same deficit round-robin pass, which
+    // is the largest release backlog of such slots.
     set_egress(EGRESS_LOW);
     next_issue = issue_count;
     for (int n = 0; n < DRAIN_SLOTS; n++) begin
-      for (int k = 0; k < SLICES; k++) void'(issue_new(k, random_below(TENANTS), random_below(2), 63));
+      for (int k = 0; k < SLICES; k++) void'(issue_new(k, n % TENANTS, (n / TENANTS) % 2, 63));
     end
 
     // Each beat gets a cycle of its own 1 to 30 cycles after its record, so

@@ -18,9 +18,11 @@ package ciu_pkg;
   // Release credits, one per entry of the top's release FIFO of a slice
   localparam int RELEASE_CREDITS = 8;
 
-  // Entries of a slice's release queue, one per stream: the slots that end
-  // in one deficit round-robin round with 64-byte slots at the reset weights
-  localparam int RELEASE_QUEUE = STREAMS;
+  // Entries of a slice's release queue. With 64-byte slots a slice grants at
+  // most n/4 + 3/4 STREAMS last chunks in any n cycles while the lanes take
+  // n/4 of its tags, so 3/4 STREAMS wait at most: the top's FIFO holds
+  // RELEASE_CREDITS of them, and two more are between the grant and the queue.
+  localparam int RELEASE_QUEUE = 3 * STREAMS / 4 - RELEASE_CREDITS + 2;
 
   // Weights
   localparam logic [5:0] WEIGHT_RESET = 6'd3;

@@ -12,9 +12,8 @@
 // (u_dwrr's release count, RELEASE_QUEUE at reset), and gets it back through
 // entry_freed one cycle after the entry's slot has been sent. The queue
 // therefore never overflows; the assertion below checks it in every cycle.
-// RELEASE_QUEUE is one entry for each stream of the slice, the slots that
-// end in one deficit round-robin round with 64-byte slots at the reset
-// weights.
+// RELEASE_QUEUE holds the backlog of 64-byte slots at any weights while
+// every slice drains; shorter slots are limited by the release lanes.
 
 module ciu_release_queue
   import ciu_pkg::*;

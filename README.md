@@ -107,7 +107,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,809 synthesized (768 flops of them the release queue) | slice sign-off, S34 |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S34 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route, -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
 | Slice hold | met | met at every corner after the ECO (S34 whole sign-off, +4.9 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s34.txt |
 | Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
@@ -136,7 +136,7 @@ Closed:
   release queue, with which the drain at full tenancy reads 100% in every
   slice.
 - The self-checking testbench (16 runs on both levels), whose every run
-  checks each slice's release order and a release bound of 430 cycles, and
+  checks each slice's release order and a release bound of 310 cycles, and
   whose backpressure run holds every slice's release queue full, with line and
   branch coverage and mutant checks in CI (make ci); the weight table's
   every answer class on every slice, and an assertion that scan stays off
