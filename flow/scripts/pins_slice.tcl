@@ -44,13 +44,15 @@ set_io_pin_constraint -region top:$clock_west-[expr {$pin_width - 0.5}] \
 # Completion data by chunk: chunk k's 128 pins stand above the column of its
 # registers beside bank k's write-data pins (chunk_columns.tcl), 14.4 um
 # wide, split halfway where two columns share a channel and kept clear of
-# the clocks.
+# the clocks. Bank 0's face lies in the west third, which the inbound side
+# must leave to the tables, so chunk 0 starts at that third's edge.
 set pin_span 14.4
+set pin_inbound_west [expr {$pin_width / 3 + 0.2}]
 set pin_chunk_edges {}
 for {set k 0} {$k < 4} {incr k} {
   set centre [dict get $pin_faces $k]
-  set west [expr {$centre - $pin_span / 2}]
-  set east [expr {$centre + $pin_span / 2}]
+  set west [expr {max($centre - $pin_span / 2, $pin_inbound_west)}]
+  set east [expr {$west + $pin_span}]
   if {$east > $clock_west - 0.5} {
     set east [expr {$clock_west - 0.5}]
     set west [expr {$east - $pin_span}]
@@ -67,6 +69,9 @@ for {set k 1} {$k < 4} {incr k} {
   }
 }
 dict for {k edges} $pin_chunk_edges {
+  if {[lindex $edges 0] < $pin_inbound_west} {
+    utl::error FLW 133 "pins_slice: chunk $k's pins start at [lindex $edges 0] um, west of the inbound side's [format %.2f $pin_inbound_west] um"
+  }
   set names {}
   for {set i 0} {$i < 128} {incr i} {
     lappend names "cpl_data\[[expr {128 * $k + $i}]\]"
