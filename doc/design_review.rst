@@ -442,3 +442,147 @@ the other checks were left out.
 in one slice. No flow stage, flat timing, scan simulation or protocol model
 was run for this review, so P1 to P6 rest on the T10 and S23 figures and on
 the RTL as read.
+
+=======================
+Release queue per slice
+=======================
+
+This review covers the release queue of commit 525787f, which adds
+ciu_release_queue to every slice and makes the grant loop's release count
+count that queue's entries instead of the top FIFO's credits. It read the
+statement of work, the Specification and Sanukite-CIU Ports and Registers
+with the change, the commit, rtl/slice and rtl/top's release merge, the
+testbench's drain, and the slice records S28 to S34 (runs/slice_route.rst)
+with S34's sign-off reports. It synthesized the slice before and after the
+change with the flow's script, timed both netlists without placement at SS,
+timed S34's routed netlist again on its sign-off parasitics, and ran the
+top bench, changed where the table says so, and a harness of its own built
+on the release queue, the merge and the reset synchronizer. The cases below
+are the faults found, each with its severity, fix, cover and status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Q1
+     - The slice with the 96-entry queue (43,815 cells, 13,252.2 um2 with
+       its SRAMs and the hold-buffer allowance of section 5.1) starts at
+       55.68% in the held outline of 155.196 x 155.520 um, whose core is
+       23,801.7 um2. At 53% its die would be 25,350.7 um2, above the die-area
+       goal of 24,200 um2. The netlist before the queue starts at 53.00% in
+       that outline, 31.5 um2 below the largest total that the goal allows,
+       so any queue that meets the drain goal misses one of the two.
+     - serious
+     - The queue is cut to 66 entries (Q2). S35's netlist (43,541 cells)
+       starts at 55.2%, and at 53% its die would be 25,145 um2. Holding released slots outside flops, for example as a
+       list through the link table's spare bits, was proposed and not
+       worked out. The outline stays held for the die-area goal.
+     - check-floorplan-starting-utilization and check-utilization (pending
+       rows)
+     - open
+   * - Q2
+     - 96 entries, one per stream, is not the release backlog. A stream of
+       64-byte slots ends at most one slot in every four of its grants, so
+       a slice grants at most n/4 + 72 last chunks in n cycles while the
+       two lanes take n/4 of its tags, and at most 72 tags wait. On the
+       drain goal's traffic the queue peaked at 65 entries. Run with the
+       release count started lower, 64 entries gave 99.50% in the worst
+       slice, 48 gave 93.55% and 32 gave 88.26%.
+     - serious
+     - RELEASE_QUEUE = 3 STREAMS / 4 - RELEASE_CREDITS + 2, 66 entries at
+       48 tenants (commit 5304f84). The release bound falls to 310 cycles.
+     - +test=workload (seeds 1 to 4: 100% in every slice, releases at most
+       286 cycles after the last chunk)
+     - closed in the RTL; layout S35
+   * - Q3
+     - The workload's drain held 90 slots of random tenants and streams per
+       slice, about 58 of its 96 streams, and the queue peaked at 28 to 30
+       entries. A 32-entry queue read 100% on it and 88.26% on the goal's
+       traffic, so the bench could not see a queue cut below about 60.
+     - serious
+     - The drain holds 250 slots per slice, slot n for tenant n % 48 in
+       stream (n / 48) % 2, so that every stream drains (commit 5304f84).
+     - +test=workload, which fails at 93.55% in the worst slice (seed 1)
+       with RELEASE_QUEUE set to 48 and passes at 100% with 66
+     - closed
+   * - Q4
+     - The Specification's size figures predate the queue. Section 1.1 gives
+       about 40,000 cells per slice and 343,000 for the unit, and counts 768
+       flops for the queue where it adds 805 (802 in the queue, 3 in the
+       release count). Section 5.1's derivation (39,137 cells) does not give
+       the held outline, which the netlist of the RTL before the queue
+       gives exactly (5,865.2 um2 of cells and 5,746 hold buffers).
+     - minor
+     - Section 1.1 gives S35's netlist, and section 5.1 derives the held
+       outline from the netlist before the queue and gives S35's
+       starting utilization
+     - none (document)
+     - closed
+   * - Q5
+     - Ports and Registers, section 8.1, built the bound of 430 cycles from
+       103 earlier tags at four cycles each, the queue's two edges and one
+       credit return, which add up to 416 to 418. The worst case is 413
+       cycles (1 + 4 x 103): a grant one cycle after its slice's credit
+       comes back, with 95 tags under the release count and 8 in the top's
+       FIFO, and the slice served once in every four cycles. The harness
+       and +test=backpressure both reached 413 and never more.
+     - minor
+     - The section derives the bound, 1 + 4 x 73 = 293 cycles with 66
+       entries, and states 310
+     - every bench run checks 310 cycles from the last chunk to its tag
+     - closed
+   * - Q6
+     - The comments on RELEASE_QUEUE called 96 the most slots whose last
+       chunks the deficit round-robin can grant in one round. One-chunk
+       slots at the reset weight end 144 in a round.
+     - minor
+     - The comments give the backlog of 64-byte slots (commits 1adc85c and
+       5304f84)
+     - none (comment)
+     - closed
+   * - Q7
+     - The S33 record set S28's -24.0 ps at global route beside S33's
+       -56.4 ps as if both were the grant loop. S33's figure is the
+       clock-gating check of u_cbuf.u_bypass_gate from beat_slot[5]. The
+       grant loop read -25.4 ps there.
+     - minor
+     - A grant-loop row in the S33 table and in the README's setup row
+     - none (record)
+     - closed
+
+Timing. The change adds no logic level and no load to the grant loop's
+worst paths. The release count grows from 4 to 7 bits (37 to 79 cells), and
+its zero test and the release_ok term keep their structure and fan-out. The
+netlists timed without placement at SS agree within 12 ps on the
+grant-loop endpoints, a spread that ABC's remapping gives untouched logic,
+apart from about 14 ps on the count's own input. Of S34's 103 failing
+endpoints after its ECO, 77 start at u_cbuf's buffer_valid copies and 23 at
+beat_slot, and none at the release term. Before the ECO the slice with the
+change read -73.0 ps against S30's -85.9 ps. Of the 17.2 ps between S31
+(-44.0 ps) and S34 (-61.2 ps), 8.6 ps lie between S33 and S34, two ECOs of
+the same route. The rest could not be split between placement at 55.7%
+and ABC's remapping, because S31's database is not kept. Synthesis merges
+the queue's entry_freed into the rel_valid port register, which drives the
+flat worst path of T24g into slice 7; flat timing with the queue has not
+run.
+
+Bound and reset. At 96 entries the harness, with all eight slices
+saturated, released 9,704 tags at exactly 413 cycles and none later, and 3.6
+million tags at bursty grant rates. With every queue and FIFO full and a
+credit in flight, a core reset holds the merge from edge F+2 and the slices
+from F+4 to R+3, and holds the merge's credit register and the slices'
+credit input at 0. After it the release count, the queue's credits and the
+top's FIFO agree in every cycle, no tag is released twice, and no queue
+overflows: 16 seeds of 200,000 cycles with 6,306 resets in the harness, and
+five runs of the top bench with resets of 4 and 7 cycles at offsets 0, 1,
+2, 3 and 101 cycles into full queues. Tags held when the reset starts are
+never released, as section 7.1 of Ports and Registers states. These runs
+used the review's own monitor and test, which are not in the repository. A
+proof, core and ring resets together, and a four-state run of the queue,
+whose entries and output slot have no reset, were not run.

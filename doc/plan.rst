@@ -52,22 +52,22 @@ stream table       fakeram7_128x64   1     16.72 x 21.60  tails of stream 0 [7:0
 The package parameter ciu_pkg::TENANTS is 48. The specification accepts 48
 to 80 tenants and asks for the value whose slice comes nearest 24,000 cells.
 The first synthesis at 64 tenants gave 49,106 cells after the scan swap. At
-48 tenants the slice has 43,815 cells, made of 8,039 scan flops, 16 clock
-gates, 27,440 logic cells, 4,001 buffers and 4,312 inverters. The release
-queue accounts for 768 of the flops. Every stream
+48 tenants the slice has 43,541 cells, made of 7,799 scan flops, 16 clock
+gates, 27,420 logic cells, 3,946 buffers and 4,353 inverters (run S35). The
+release queue and its count account for 565 of the flops. Every stream
 keeps 35 flops of state and costs about 150 cells with its logic, and the
 slot flags, tables and data path do not shrink with the tenant count. No
 accepted value reaches 24,000 cells, and 48 is the nearest.
 
-The planned size is therefore corrected to about 40,000 cells per slice
-(39,759 synthesized at 48 tenants in run S23). The 96 streams at about 150
-cells each give about 14,400 cells. The slot flags, the issue and link
-pipeline, the ring node and the completion data path make up the other
-25,000 or so, and do not scale with the tenant count. The data path alone
+The planned size is therefore corrected to about 43,500 cells per slice.
+The 96 streams at about 150 cells each give about 14,400 cells. The slot
+flags, the issue and link pipeline, the ring node, the completion data path
+and the release queue make up the other 29,000 or so, and do not scale with
+the tenant count. The data path alone
 holds about 1,300 flops (the 512-bit input register, the 512-bit write
 buffer, the 128-bit bypass register and the egress FIFO) with their selects.
 With the top's own logic (25,163 cells after the scan swap, with the stage)
-the unit comes to about 343,000 cells (8 x 39,759 + 25,163). The cell
+the unit comes to about 373,000 cells (8 x 43,541 + 25,163). The cell
 limits are unchanged at 48,000 for the slice and 28,000 for the top, each
 judged at 1.5 times.
 
@@ -532,10 +532,11 @@ The outline was sized from the scan-inserted netlist so that it started at
 allowance. flow/scripts/floorplan_slice.tcl computes it from the netlist.
 The outline is now held at 155.196 x 155.520 um (SLICE_CORE_UM), because
 the die area is a goal of 24,200 um2 at most and the top is built around
-the slice. The netlist with the release queue (43,815 cells, 6,483.6 um2 of
-standard cells and 6,014 hold buffers allowed) starts at 55.7% in it, and
-at 53% would need a die of 25,351 um2. The derivation below is that of the
-netlist at RTL freeze.
+the slice. The netlist with the release queue (43,541 cells in run S35,
+6,379.4 um2 of standard cells and 5,934 hold buffers allowed) starts at
+55.2% in it, and at 53% would need a die of 158.382 x 158.760 um
+(25,145 um2). The derivation below is that of the netlist before the
+release queue (39,413 cells), which gives the held outline.
 
 ::
 
@@ -546,21 +547,21 @@ The terms for TENANTS 48 are derived below.
 ======== ================ =======================================================
 Term     Value            Derivation
 ======== ================ =======================================================
-A_cell   5,815 um2        39,137 cells of the scan netlist
-A_hold   417 um2          5,715 BUFx2 (0.073 um2), five on each of the 667 SRAM
-                          inputs and one for every three of the 7,140 flops
+A_cell   5,865 um2        39,413 cells of the scan netlist
+A_hold   419 um2          5,746 BUFx2 (0.073 um2), five on each of the 667 SRAM
+                          inputs and one for every three of the 7,234 flops
 A_sram   6,330 um2        4 x 16.72 x 84.00 + 8.36 x 42.00 + 16.72 x 21.60
-area     23,702 um2       sum over 0.53
+area     23,801 um2       sum over 0.53
 ======== ================ =======================================================
 
 The allowance is set by the SRAM inputs' hold time of about 50 ps at every
 corner, which a register driving one directly misses. The core height is the
-multiple of two rows (0.54 um) nearest the square root, 153.900 um, and the
+multiple of two rows (0.54 um) nearest the square root, 154.440 um, and the
 width is the area over the height rounded up to the 0.054 um site,
-154.008 um. A margin of two rows on each side keeps the edge rails and their
-vias inside, which gives a die of 155.088 x 154.980 um. The starting
+154.116 um. A margin of two rows on each side keeps the edge rails and their
+vias inside, which gives a die of 155.196 x 155.520 um. The starting
 utilization is 53.0%. The floorplan check recomputes it from the database and
-accepts 52.5% to 53.5%, and the placed slice at TENANTS 48 reads 52.8%.
+accepts 52.5% to 53.5%.
 
 5.2 Slice floorplan
 -------------------

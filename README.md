@@ -24,8 +24,8 @@ in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 
 The RTL was frozen at commit 3c0c685, the RTL on which the second pass of
 both levels ran. A later RTL change needs a reason from a report, a review
-case or a failing test, named in its commit message. Seven changes have been
-made since, each for a report or a failing test:
+case or a failing test, named in its commit message. Eight changes have been
+made since, each for a report, a review case or a failing test:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -36,16 +36,19 @@ made since, each for a report or a failing test:
 | 8415e47 | the slice's release-credit test is a register (release_nonzero, equal to release_credits != 0 in every cycle), and each SRAM bank takes its write data through a copy of buffer_valid of its own (kept apart in synthesis); function unchanged | S25's sign-off slack report after its ECO: -53.5 ps at SS, 148 of 206 failing endpoints from u_dwrr.release_credits through its compare and the tenant search, and -44.6 ps from u_cbuf.buffer_valid through its 512-bit select tree to bank 2 |
 | de39fe9 | each slice takes core_rst from a stage register of its own beside it in the top; slice reset edges and the ready ports move by one edge, and core_rst_n must stay low for four core_clk edges | T15's sign-off: -279.8 ps at SS from the reset synchronizer at the elbow to slice 7's core_rst (review case P3) |
 | 525787f | each slice queues its released slots, in grant order, in a release queue of one entry per stream (96), which sends them to the top's merge as its FIFO has room; the grant loop's release count counts queue entries; the top is unchanged | the bench's drain at full tenancy (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights): 75.2 to 78.4% in the worst slice against the goal of 95%, with eight release credits per slice |
+| 5304f84 | the release queue holds 66 entries (3 STREAMS / 4 - RELEASE_CREDITS + 2), the most tags of 64-byte slots that wait for the release lanes at any weights less the top's FIFO, in place of one per stream; release bound 310 cycles; the bench's drain holds 250 slots per slice over every stream | review cases Q2 and Q3 of the release queue: 96 entries against a backlog of at most 72 tags (64 entries read 99.50% on the drain goal's traffic), with the slice 2.7 points over its 53% starting utilization; the bench's drain of 90 random slots read 100% with a 32-entry queue |
 
-The second changed the plan after its review, so it had one more review
-of its own (doc/design_review.rst, section Stage register per slice). A
-seventh, commit 354d6da (the slice's granted fields selected per search),
-read 73.7 ps worse at global route (run S29) and was taken back in commit
-1e08036. An eighth, commits 5a65f4d to 9f873d8 (the granted fields
+The second and the seventh changed the plan after its review, so each had
+a review of its own (doc/design_review.rst, sections Stage register per
+slice and Release queue per slice); the eighth mends two of the cases that
+the second of these found. Two
+more were taken back. Commit 354d6da (the slice's granted fields selected
+per search) read 73.7 ps worse at global route (run S29) and was taken back
+in commit 1e08036. Commits 5a65f4d to 9f873d8 (the granted fields
 selected in the cycle after the grant from per-tenant offer registers,
-then late selects for the grant and reload), read -45.9, -44.6 and
+then late selects for the grant and reload) read -45.9, -44.6 and
 -37.5 ps at global route (runs S32b to S32d, against -24.0 ps for S28's
-RTL) and was taken back in commit b022578.
+RTL) and were taken back in commit b022578.
 
 ## Targets and results
 
