@@ -217,3 +217,36 @@ FF (-57.4 ps). check-budgets finds 12,074 faults (rel_valid output setup
 hold -100.1 ps at SS). check-skew finds the registers across each slice's
 core_clk ports spread by 142.6 to 191.4 ps at SS and 110.3 to 155.0 ps at
 FF; the slices' registers stand 85 to 110 ps after the top's mean at SS.
+
+T27 and S34, before the top's ECO
+=================================
+
+The three checks ran on the sign-off outputs of T27 routed, before any ECO
+(build/signoff/ciu_top_routed, the timing sign-off of runs/top_route.rst
+section T27), and S34's final slice, with commit 525787f's RTL, the
+96-entry release queue (reports in runs/flat/, the files ending in -t27).
+All three fail.
+
+=====  ======  =========  ==========  =======  ========  =========  =======
+Mode   Corner  Setup WNS  Setup TNS   Failing  Hold WNS  Hold TNS   Failing
+=====  ======  =========  ==========  =======  ========  =========  =======
+func   SS      -63.4      -14,034.7   832      -127.7    -1,512.9   94
+func   FF      +216.8     0           0        -110.1    -38,745.6  1,294
+shift  SS      +1,773.9   0           0        -133.1    -1,798.7   108
+shift  FF      +2,250.0   0           0        -109.9    -38,742.4  1,293
+=====  ======  =========  ==========  =======  ========  =========  =======
+
+Across the slice boundaries the worst setup is -2.8 ps (egr_ready[0] into
+u_slice0's egress credits) and the worst hold -48.3 ps at SS
+(u_slice1/rel_valid into u_counters) and -100.2 ps at FF
+(u_slice1/cpl_drop into u_counters). The worst path across slice 7's
+boundary reads +3 ps at SS, where T24g's worst flat path ran from
+u_slice7/rel_valid into u_rel_merge (-123.9 ps). The 832 setup misses
+therefore lie on paths that do not cross a slice boundary. S34 alone
+misses 103 endpoints (-61.2 ps), which eight copies make 824.
+Against the slice budget, rel_valid's output setup at slice 7 still reads
+-169.3 ps. check-budgets
+finds 1,053 faults (T24g: 12,074), and check-skew 16: the registers on
+paths across each slice spread by 189.6 to 232.0 ps at SS. The top's ECO,
+whose clock steps balance the slice pins on the extracted wires, had not
+run on T27, so these figures are of the routed top before any repair.
