@@ -79,8 +79,9 @@ SLICE_ECO_REROUTE  ?= changed
 SLICE_ECO_SETUP_MARGIN ?= 0
 # Cells padded by two sites before the ECO's legalization. S33's ECO stopped
 # in its detailed route's second iteration on a scan input without an
-# access point beside the new hold buffers (DRT-1231).
-SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_
+# access point beside the new hold buffers (DRT-1231), and S35's on a scan
+# enable in the release queue.
+SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_ u_release_queue.entry\[11\]\[0\]$$_DFFE_PP_
 # Register clock pins further than this (um) from their tree buffer move to
 # the nearest net of the same tree (clock_far.tcl); 0 turns it off. S33's
 # clocks check failed on two such pins, 53.0 and 57.9 um from their buffers,
