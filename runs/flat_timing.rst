@@ -246,7 +246,9 @@ therefore lie on paths that do not cross a slice boundary. S34 alone
 misses 103 endpoints (-61.2 ps), which eight copies make 824.
 Against the slice budget, rel_valid's output setup at slice 7 still reads
 -169.3 ps. check-budgets
-finds 1,053 faults (T24g: 12,074), and check-skew 16: the registers on
+finds 1,053 faults (T24g: 12,074). In shift the scan ports miss the slice
+budget by up to 2,794.7 ps at scan_in and 1,075.6 ps at scan_out (slice 7),
+while the flat shift paths meet setup. check-skew finds 16: the registers on
 paths across each slice spread by 189.6 to 232.0 ps at SS. The top's ECO,
 whose clock steps balance the slice pins on the extracted wires, had not
 run on T27, so these figures are of the routed top before any repair.

@@ -102,6 +102,10 @@ S34  slice     S33 built again, new machine           routed       -73.0    -3.0
 S34  slice     ECO moves far clock pins (f729105)     routed ECO   -61.2    -1.73      met       -          0     7,375    slice_route.rst
 T27  top       rows cut at the elbow (d951cfd)        global route -50.5    -0.39      -33.6 FF  0          -     -        top_route.rst
 T27  top       T27 routed in 17 iterations            detail route -        -          -         -          1     -        top_route.rst
+T27  top       T27 routed, timing sign-off            routed       -75.8    -0.70      -92.9 FF  -          1     -        top_route.rst
+S35  slice     66-entry queue (5304f84), new pins     global route -29.4    -1.46      -21.8 FF  0          -     -        slice_route.rst
+S35  slice     S35 routed in 17 iterations, sign-off  routed       -96.4    -12.73     -19.6 FF  -          1     -        slice_route.rst
+T28  top       S35's routed views (7a95602)           global route -62.7    -0.80      -6.3      0          -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -196,3 +200,12 @@ which leaves one clock slew pin of S33's two, and its sign-off reads
 setup 8.6 ps worse than S33's. T27 is the top with the rows cut at the
 foot of the elbow, placed on S34's routed views (before its ECO); its
 detailed route ended at 1 violation, none at the elbow.
+
+The fifteenth pass builds the RTL of commit 5304f84, whose release queue
+holds 66 entries, with the flow of commit 7a95602, which keeps chunk 0's
+pins on the slice's north edge east of its first third. S35 starts at
+55.2% and routes with one violation; its routed sign-off reads setup
+23.4 ps worse than S34's, on three times the endpoints. T28 is the top on
+S35's routed views, to global route. T27's ECO did not finish (the kernel
+ended its first start for lack of memory, and the second was stopped once
+T27 was of the previous RTL).

@@ -11,9 +11,9 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T27 (this RTL's top, routed, before any ECO; 1 router violation), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T27 (the previous RTL's top, routed, before any ECO; 1 router violation), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S34 (the slice with its release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S34 (the previous RTL's slice with its 96-entry release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -55,10 +55,31 @@ RTL) and were taken back in commit b022578.
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
 [runs/index.rst](runs/index.rst), and each run's record is named there.
-This README's figures are of the builds of commit 525787f's RTL with the
-flow of commit f729105 (S34, T27), which the flow of this commit equals.
+This README's figures are of two sets of builds. S35 and T28 are of
+commit 5304f84's RTL, whose release queue holds 66 entries, with the flow
+of commit 7a95602; S35's ECO pads one more flop (commit e6b0286). S34
+and T27 are of commit 525787f's RTL, with the 96-entry queue,
+and the flow of commit f729105. S34 is the last whole sign-off of a slice
+and T27 the last routed top; neither is of this RTL.
 
-The fourteenth pass rebuilt both levels from synthesis on a new machine:
+The fifteenth pass built the new RTL from synthesis:
+
+- S35, the slice with the 66-entry queue (43,541 cells), starts at 55.2%
+  in the held outline. Its tree hung no register far from its buffer
+  (clock slew 35.2 ps after the tree), and global route read -29.4 ps at
+  SS with no overflow. The detailed route left 1 violation (an M4 short at
+  bank 0's west edge), and the routed sign-off before the ECO reads setup
+  **-96.4 ps** at SS on 457 endpoints (S34: -73.0 ps on 157) and hold
+  -19.6 ps at FF. Its ECO stopped in its detailed route on a scan enable
+  pin without an access point (DRT-1231) and runs again with that flop
+  padded; see the status below (runs/slice_route.rst, section S35).
+- T28, the top on S35's routed views, routed globally with no overflow,
+  setup -62.7 ps at SS and hold -6.3 ps at SS and -3.1 ps at FF, every
+  slice clock pin within 40.8 ps of the top's registers at FF (limit
+  58.8 ps). Its detailed route was not started (runs/top_route.rst, section
+  T28).
+
+The fourteenth pass rebuilt the previous RTL from synthesis:
 
 - S34, the slice with its release queue (43,809 cells) in the outline held
   at S31's 155.196 x 155.520 um, where it starts at 55.7% utilization
@@ -101,43 +122,47 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 |---|---|---|---|
 | Completion beats accepted | at least 98% | 100% | slice sign-off bench, S34 |
 | Issue records accepted | at least 98% | 100% | slice sign-off bench, S34 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice | slice sign-off bench, S34; +test=workload seeds 1 to 4 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams; a 48-entry queue reads 93.55%) | +test=workload seeds 1 to 4 on commit 5304f84; S34's sign-off bench (90 random slots per slice) 100% |
 | Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S34 |
 | Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S34 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S34; runs/mutants.rst |
 | Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | CI on a clean clone of 060af23; runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | CI on a clean clone of 060af23 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,809 synthesized (768 flops of them the release queue) | slice sign-off, S34 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,541 synthesized (565 flops of them the release queue and its count) | synthesis of S35 |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S34 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, **-96.4 ps** at sign-off routed on 457 endpoints (bypass_valid to grant_chunk[1] through the grant loop), ECO not yet signed off. Previous RTL, S34: -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
 | Slice hold | met | met at every corner after the ECO (S34 whole sign-off, +4.9 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s34.txt |
 | Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
 | Slice power | - | 47.9 mW (S34 sign-off) | runs/ciu_slice_signoff_s34.txt |
-| Top setup, SS | as the slice | T27 routed, before any ECO: **-75.8 ps** at sign-off on 15 endpoints (egr_ready[0] into slice 0), -50.5 ps at global route; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
-| Top hold | met | T27 routed, before any ECO: **-58.7 ps at SS, -71.4 ps at TT, -92.9 ps at FF** (1,271 endpoints) at sign-off, output hold -10.3 ps at FF; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | T27 not signed off (its routed database on the kit's extraction: register clock slew at most 24.4 ps); T24g: 42.8 ps, passes | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T27 at global route: core_clk within -15.9 to +13.3 ps at SS and +20.6 to **+61.1 ps** at FF (limit 58.8; T26: +56.1) | runs/top_route.rst |
+| Top setup, SS | as the slice | T28 at global route: -62.7 ps (egr_ready[7] into u_slice7). Previous RTL, T27 routed, before any ECO: **-75.8 ps** at sign-off on 15 endpoints (egr_ready[0] into slice 0), -50.5 ps at global route; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
+| Top hold | met | T28 at global route: -6.3 ps at SS, -3.1 ps at FF. Previous RTL, T27 routed, before any ECO: **-58.7 ps at SS, -71.4 ps at TT, -92.9 ps at FF** (1,271 endpoints) at sign-off, output hold -10.3 ps at FF; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
+| Top clock slew at TT | at most 60 ps | T28 not routed; T27 not signed off (its routed database on the kit's extraction: register clock slew at most 24.4 ps); T24g: 42.8 ps, passes | runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | T28 at global route: core_clk within -18.3 to +19.3 ps at SS and +0.7 to +40.8 ps at FF (limit 58.8); T27: up to +61.1 ps at FF | runs/top_route.rst |
 | Top port registers against their mean | within 58.8 ps | T27 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
 | Top routing, DRC, LVS | clean | T27's detailed route: 1 violation (M3 spacing above slice 0), none at the elbow, before any ECO; not signed off (T26's stopped at 76, all at the completion trunk's turn beside slice 0); T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
 | Top slew and capacitance | Liberty's and the SDC's limits | T27 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
-| Slice starting utilization | 53% | **55.7%** in the outline held for the die-area goal (listed in signoff/pending) | make check-utilization, S34 |
-| SLVT share of cells | at most 32% | slice 13.9%, top 4.6%, unit 13.1% | make check-slvt on S34's final slice and T27's placed database |
-| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T27's placed database |
-| Port edges | as the floorplan (specification, 5.3 and 5.5) | top: every group on its edge; slice: 52 of chunk 0's cpl_data pins west of the north edge's east two thirds (listed in signoff/pending) | make check-pins on S34's final slice and T27's placed database |
-| Setup and hold, flat, both modes | met | not run on T27 with S34 (T27 has no sign-off parasitics yet); on the previous RTL's T24g with S31: func SS setup -123.9 ps (u_slice7/rel_valid into u_rel_merge), hold -25.1 ps at SS and -57.4 ps at FF, budgets 12,074 faults, skew across slice ports up to 191.4 ps | runs/flat_timing.rst |
+| Slice starting utilization | 53% | **55.2%** in the outline held for the die-area goal (listed in signoff/pending; S34: 55.7%) | make check-utilization on S35's routed slice |
+| SLVT share of cells | at most 32% | slice 13.4%, top 4.6%, unit 12.7% | make check-slvt on S35's routed slice and T28's placed database (S34's final slice and T27: 13.9, 4.6 and 13.1%) |
+| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T28's placed database |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | passes: every slice and top group on its edge, the slice's inbound pins from x 51.957 um, and T28's abstract equal to the slice's pins | make check-pins on S35's routed slice and T28's placed database (S34: 52 of chunk 0's pins west of the east two thirds) |
+| Setup and hold, flat, both modes | met | not run on this RTL; T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S34 sign-off); top not run on T26 or T27; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
 
 ## Status
 
 Closed:
 - RTL of both levels at full size, with all 48 SRAMs behind wrappers, clock
-  gates with test enable, scan ports and synchronous resets, and the seven
-  changes after the freeze listed above, the last of them the slice's
-  release queue, with which the drain at full tenancy reads 100% in every
-  slice.
+  gates with test enable, scan ports and synchronous resets, and the eight
+  changes after the freeze listed above, the last two of them the slice's
+  release queue and its depth of 66 entries, with which the drain at full
+  tenancy over every stream reads 100% in every slice.
+- The release queue's own review (doc/design_review.rst, section Release
+  queue per slice): of its seven cases, the depth (Q2), the bench's drain
+  (Q3) and five document and record cases are mended; the slice's area
+  (Q1) stays open below.
 - The self-checking testbench (16 runs on both levels), whose every run
   checks each slice's release order and a release bound of 310 cycles, and
   whose backpressure run holds every slice's release queue full, with line and
@@ -155,7 +180,10 @@ Closed:
   reset simulation (make check-xprop). CI checks the slice's chains as the
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
-  (passes on T27's placed database).
+  (passes on T28's placed database).
+- Port edges: chunk 0's completion data pins start at the north edge's
+  first third (commit 7a95602), and check-pins passes on S35's routed
+  slice with T28's placed top.
 - The slice's crossings: the weight table's read registers load on the
   synchronized request (crossings check passes, S24).
 - The slice's routing: with the SRAMs clocked ahead of the registers the
@@ -172,44 +200,52 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: -61.2 ps at SS on 103 endpoints (S34; S33, the same route
-  with the previous ECO, -52.6 ps; S31 on the previous RTL: -44.0 ps), through the grant loop's shared eligibility terms, the
-  tenant search and the 96-way field select, about 1.2 ns of logic and wire
+- Slice setup: S34's whole sign-off read -61.2 ps at SS on 103 endpoints
+  (S33, the same route with the previous ECO, -52.6 ps; S31 before the
+  release queue: -44.0 ps), through the grant loop's shared eligibility
+  terms, the tenant search and the 96-way field select, about 1.2 ns of logic and wire
   at SS. Four RTL changes moved the path's start, not its length, a fifth
   (S29) made it longer, an ECO margin (S30) made it worse, and a sixth
   (S32, taken back) read -37.5 ps at best at global route. What is left
   lies in the eligibility and credit terms ahead of the search.
-- Slice clock slew at TT: one pin over 60 ps on S34, beat_slot[5] at
-  79.2 ps, which the tree stage hung 57.9 um from its buffer on the gated
+- Slice clock slew at TT: S34's whole sign-off had one pin over 60 ps,
+  beat_slot[5] at 79.2 ps, which the tree stage hung 57.9 um from its buffer on the gated
   beat clock, one level above the leaves. The ECO's far clock pin step moved
   the other such pin (bypass_data[101], 86.8 ps on S33) and keeps this one,
   because every nearer net of its tree would cost the slice's worst setup
   path, which it launches, 24 to 47 ps. Buffering far sinks in the ECO
   (S33b) made hold fail at every corner and was taken back. The tree stage
   is where this flop would be placed on a net of its own depth nearby; not
-  tried.
-- Slice starting utilization: 55.7% against 53%. The release queue adds
-  4,402 cells, and the outline is held at S31's so that the die stays
-  within its goal of 24,200 um2 and the top keeps its floorplan.
-- Slice pins: 52 of chunk 0's completion data pins stand west of the north
-  edge's east two thirds, where the pin script centres them on bank 0's
-  pin face (make check-pins).
-- Top: T27 (S34's routed views, rows cut at the foot of the elbow) routed
+  tried. S35's tree hung no register far from its buffer (35.2 ps after
+  the tree); its sign-off has not run.
+- Slice starting utilization: 55.2% against 53% (S35). The 66-entry
+  release queue and its count add 565 flops to the netlist before the
+  queue, which filled the outline at 53.00%, and the outline is held at
+  S31's so that the die stays within its goal of 24,200 um2 and the top
+  keeps its floorplan. No queue deep enough for the drain goal fits both
+  (review case Q1).
+- Slice S35: its routed sign-off reads setup -96.4 ps at SS on 457
+  endpoints before the ECO. Its ECO stopped once on DRT-1231 and runs again
+  with the flop padded (commit e6b0286); its whole sign-off has not run.
+- Top of this RTL: T28 (S35's routed views) at global route, with no
+  overflow, setup -62.7 ps at SS and hold -6.3 ps at SS; its detailed
+  route, ECO and sign-off have not run. On the previous RTL, T27's ECO did
+  not finish (runs/top_route.rst).
+- Top of the previous RTL: T27 (S34's routed views, rows cut at the foot of the elbow) routed
   globally with no overflow, setup -50.5 ps at SS and hold -33.6 ps at FF,
   and its detailed route ended at 1 violation, none at the elbow, where
   every route from T20 to T26 had left its last ones. Its routed sign-off
   before any ECO reads setup -75.8 ps at SS and hold -92.9 ps at FF (and
-  misses hold at SS and TT); no ECO pass has run on it, and its drc, ir,
-  lvs, electrical, routing and flat checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
+  misses hold at SS and TT); its ECO did not finish, and its drc, ir,
+  lvs, electrical and routing checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
   ECO passes) read setup -6.2 ps, hold -13.5 ps at FF, 28 slew pins, 9
   routing violations and 2 shorts, with drc passing.
-- Flat timing, budgets and skew: not run on this RTL (T27 with S34 has no
-  sign-off parasitics yet). On T24g with S31
-  they failed (func setup -123.9 ps at SS out of slice 7's rel_valid, hold
-  -57.4 ps at FF at the slice boundaries, 12,074 budget faults, registers
-  across slice ports spread by up to 191.4 ps against 58.8), on slice views
-  timed on the kit's extraction; the views are now written on sign-off's
-  parasitics, as T27's were (runs/flat_timing.rst).
+- Flat timing, budgets and skew: not run on this RTL. On T27 routed
+  before any ECO, with S34, all three fail: setup -63.4 ps at SS on 832
+  endpoints inside the levels, hold -127.7 ps at SS and -110.1 ps at FF,
+  1,053 budget faults, and registers across each slice spread by 189.6 to
+  232.0 ps at SS against 58.8 (runs/flat_timing.rst). T24g with S31 read
+  setup -123.9 ps out of slice 7's rel_valid.
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
