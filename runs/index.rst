@@ -105,6 +105,7 @@ T27  top       T27 routed in 17 iterations            detail route -        -   
 T27  top       T27 routed, timing sign-off            routed       -75.8    -0.70      -92.9 FF  -          1     -        top_route.rst
 S35  slice     66-entry queue (5304f84), new pins     global route -29.4    -1.46      -21.8 FF  0          -     -        slice_route.rst
 S35  slice     S35 routed in 17 iterations, sign-off  routed       -96.4    -12.73     -19.6 FF  -          1     -        slice_route.rst
+S35  slice     ECO, queue flop padded (e6b0286)       routed ECO   -61.5    -4.16      -7.4 FF   -          3     -        slice_route.rst
 T28  top       S35's routed views (7a95602)           global route -62.7    -0.80      -6.3      0          -     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
@@ -205,7 +206,8 @@ The fifteenth pass builds the RTL of commit 5304f84, whose release queue
 holds 66 entries, with the flow of commit 7a95602, which keeps chunk 0's
 pins on the slice's north edge east of its first third. S35 starts at
 55.2% and routes with one violation; its routed sign-off reads setup
-23.4 ps worse than S34's, on three times the endpoints. T28 is the top on
+23.4 ps worse than S34's, on three times the endpoints, and after its ECO
+S34's figure again, with 3 router violations at bank 0's west edge. T28 is the top on
 S35's routed views, to global route. T27's ECO did not finish (the kernel
 ended its first start for lack of memory, and the second was stopped once
 T27 was of the previous RTL).

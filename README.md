@@ -70,9 +70,15 @@ The fifteenth pass built the new RTL from synthesis:
   SS with no overflow. The detailed route left 1 violation (an M4 short at
   bank 0's west edge), and the routed sign-off before the ECO reads setup
   **-96.4 ps** at SS on 457 endpoints (S34: -73.0 ps on 157) and hold
-  -19.6 ps at FF. Its ECO stopped in its detailed route on a scan enable
-  pin without an access point (DRT-1231) and runs again with that flop
-  padded; see the status below (runs/slice_route.rst, section S35).
+  -19.6 ps at FF. Its ECO stopped once in its detailed route on a scan
+  enable pin without an access point (DRT-1231); with that flop padded it
+  routed to 3 violations at bank 0's west edge. After the ECO a sign-off
+  run of its timing, electrical and routing checks reads setup **-61.5 ps**
+  at SS on 180 endpoints (S34: -61.2 ps on 103), hold -7.4 ps at FF on 24
+  completion data inputs, electrical passing and routing failing on those
+  3 violations; its clocks check had not ended when this work landed, and
+  no whole sign-off has run (runs/slice_route.rst, section S35;
+  runs/ciu_slice_signoff_s35_eco.txt).
 - T28, the top on S35's routed views, routed globally with no overflow,
   setup -62.7 ps at SS and hold -6.3 ps at SS and -3.1 ps at FF, every
   slice clock pin within 40.8 ps of the top's registers at FF (limit
@@ -131,7 +137,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,541 synthesized (565 flops of them the release queue and its count) | synthesis of S35 |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S34 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, **-96.4 ps** at sign-off routed on 457 endpoints (bypass_valid to grant_chunk[1] through the grant loop), ECO not yet signed off. Previous RTL, S34: -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, -96.4 ps at sign-off routed on 457 endpoints, **-61.5 ps after the ECO** on 180 endpoints (beat_slot[2] to bypass_line[80]), not a whole sign-off. Previous RTL, S34: -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
 | Slice hold | met | met at every corner after the ECO (S34 whole sign-off, +4.9 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s34.txt |
 | Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
 | Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
@@ -174,9 +180,10 @@ Closed:
 - Murphi models of the tag protocol and the slice pipeline (make model),
   the Python reference model and its tests.
 - Scan chains stitched by location on both levels, with a shift simulation
-  of every chain (make check-scan-slice, check-scan-top; the slice's passed
-  on S33's placed database, 12 chains of 8,039 flops, and was not run on
-  S34's) and a four-state
+  of every chain (make check-scan-slice, check-scan-top; the slice's passes
+  on S35's routed database before its ECO, 12 chains of 7,799 flops, and
+  the top's on T28's placed database with it, 104 chains of 71,331 flops)
+  and a four-state
   reset simulation (make check-xprop). CI checks the slice's chains as the
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
@@ -224,9 +231,11 @@ Open (each with its figure in signoff/pending):
   S31's so that the die stays within its goal of 24,200 um2 and the top
   keeps its floorplan. No queue deep enough for the drain goal fits both
   (review case Q1).
-- Slice S35: its routed sign-off reads setup -96.4 ps at SS on 457
-  endpoints before the ECO. Its ECO stopped once on DRT-1231 and runs again
-  with the flop padded (commit e6b0286); its whole sign-off has not run.
+- Slice S35: after its ECO, setup -61.5 ps at SS on 180 endpoints, hold
+  -7.4 ps at FF on 24 completion data inputs, and 3 router violations at
+  bank 0's west edge; its clocks check did not end and its whole sign-off
+  with --record has not run, so the views for the top are of its routed
+  database before the ECO.
 - Top of this RTL: T28 (S35's routed views) at global route, with no
   overflow, setup -62.7 ps at SS and hold -6.3 ps at SS; its detailed
   route, ECO and sign-off have not run. On the previous RTL, T27's ECO did
