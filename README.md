@@ -76,8 +76,8 @@ The fifteenth pass built the new RTL from synthesis:
   run of its timing, electrical and routing checks reads setup **-61.5 ps**
   at SS on 180 endpoints (S34: -61.2 ps on 103), hold -7.4 ps at FF on 24
   completion data inputs, electrical passing and routing failing on those
-  3 violations; its clocks check had not ended when this work landed, and
-  no whole sign-off has run (runs/slice_route.rst, section S35;
+  3 violations, and one clock pin at 70.0 ps of slew at TT
+  (buffer_data[457]); no whole sign-off has run (runs/slice_route.rst, section S35;
   runs/ciu_slice_signoff_s35_eco.txt).
 - T28, the top on S35's routed views, routed globally with no overflow,
   setup -62.7 ps at SS and hold -6.3 ps at SS and -3.1 ps at FF, every
@@ -232,9 +232,9 @@ Open (each with its figure in signoff/pending):
   keeps its floorplan. No queue deep enough for the drain goal fits both
   (review case Q1).
 - Slice S35: after its ECO, setup -61.5 ps at SS on 180 endpoints, hold
-  -7.4 ps at FF on 24 completion data inputs, and 3 router violations at
-  bank 0's west edge; its clocks check did not end and its whole sign-off
-  with --record has not run, so the views for the top are of its routed
+  -7.4 ps at FF on 24 completion data inputs, 3 router violations at
+  bank 0's west edge and one clock pin at 70.0 ps of slew at TT
+  (buffer_data[457]); its whole sign-off with --record has not run, so the views for the top are of its routed
   database before the ECO.
 - Top of this RTL: T28 (S35's routed views) at global route, with no
   overflow, setup -62.7 ps at SS and hold -6.3 ps at SS; its detailed
