@@ -101,6 +101,48 @@ $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco
 	  ECO_FAR_CLOCK_UM=$(SLICE_ECO_FAR_CLOCK_UM))
 
 # ----------------------------------------------------------------------------
+# Metal repair of the router's last violations
+# ----------------------------------------------------------------------------
+# route_fix.tcl routes again every net whose guides come within
+# SLICE_FIX_WINDOW_UM of a marker of SLICE_FIX_SOURCE's detailed route, and
+# touches no cell. S35's ECO left 3 violations at bank 0's west edge
+# (read_data[68] on M2 and M3 at the macro's corner, beat_data[21] on M4),
+# which its final database takes with SLICE_FINAL_SOURCE=6_5_fix.
+.PHONY: slice-fix slice-fix2
+
+SLICE_FIX_SOURCE    ?= 6_4_eco
+SLICE_FIX_WINDOW_UM ?= 2
+# Pins (instance/pin) whose nets are routed again too: S35's first fix
+# stopped with DRT-1231 on this scan enable pin without an access point.
+SLICE_FIX_PIN_NETS  ?= u_issue_queue.entries\[71\]$$_DFF_P_/SE
+
+slice-fix: $(SLICE_BUILD)/6_5_fix.odb
+
+$(SLICE_STAMPS)/6_5_fix.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(SLICE_SDC) $(ROUTE_TCL))
+
+$(SLICE_BUILD)/6_5_fix.odb: $(SLICE_BUILD)/$(SLICE_FIX_SOURCE).odb $(SLICE_STAMPS)/6_5_fix.md5
+	$(call openroad_stage,$(SLICE),route_fix.tcl,6_5_fix,$(SLICE_ROUTE_SETTINGS) \
+	  FIX_SOURCE=$(SLICE_FIX_SOURCE) FIX_STAGE=6_5_fix FIX_WINDOW_UM=$(SLICE_FIX_WINDOW_UM) \
+	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)')
+
+# A second pass on the first one's database, in a narrower window: S35's
+# first pass cleared its ECO's 3 violations and left 1, an M4 spacing
+# between bank 0 and its own read_data[127] at the same west edge
+# (SLICE_FINAL_SOURCE=6_5_fix2 takes it).
+SLICE_FIX2_WINDOW_UM ?= 1
+
+slice-fix2: $(SLICE_BUILD)/6_5_fix2.odb
+
+$(SLICE_STAMPS)/6_5_fix2.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(SLICE_SDC) $(ROUTE_TCL))
+
+$(SLICE_BUILD)/6_5_fix2.odb: $(SLICE_BUILD)/6_5_fix.odb $(SLICE_STAMPS)/6_5_fix2.md5
+	$(call openroad_stage,$(SLICE),route_fix.tcl,6_5_fix2,$(SLICE_ROUTE_SETTINGS) \
+	  FIX_SOURCE=6_5_fix FIX_STAGE=6_5_fix2 FIX_WINDOW_UM=$(SLICE_FIX2_WINDOW_UM) \
+	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)')
+
+# ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 .PHONY: slice-final slice-gds
@@ -111,10 +153,11 @@ slice-gds:   $(SLICE_BUILD)/6_final.gds
 $(SLICE_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))
 
-# The routed database that is filled: the detailed route's, or the ECO's
-# (SLICE_FINAL_SOURCE=6_4_eco). The ECO has not yet run on a sign-off run's
-# parasitics, and with the kit's rules it repairs hold that sign-off does
-# not see (3,551 delay buffers on the first routed slice).
+# The routed database that is filled: the detailed route's, the ECO's
+# (SLICE_FINAL_SOURCE=6_4_eco) or its metal repair's (6_5_fix). Without a
+# sign-off run's parasitics (SLICE_ECO_SPEF_DIR), the ECO repairs hold on
+# the kit's rules, which sign-off does not see (3,551 delay buffers on the
+# first routed slice).
 SLICE_FINAL_SOURCE ?= 6_3_route
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb $(SLICE_STAMPS)/6_final.md5

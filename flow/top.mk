@@ -124,17 +124,18 @@ TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
 # The routed database that is filled: the detailed route's, or an ECO's
-# (TOP_FINAL_SOURCE=6_4_eco or 6_5_eco2)
+# (TOP_FINAL_SOURCE=6_4_eco or 6_5_eco2) or a metal repair's (6_6_fix)
 TOP_FINAL_SOURCE  ?= 6_3_route
 SLICE_GDS         ?= $(SLICE_BUILD)/6_final.gds
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-fix top-final top-gds
 
 top-cts:   $(TOP_BUILD)/6_1_cts.odb
 top-grt:   $(TOP_BUILD)/6_2_grt.odb
 top-route: $(TOP_BUILD)/6_3_route.odb
 top-eco:   $(TOP_BUILD)/6_4_eco.odb
 top-eco2:  $(TOP_BUILD)/6_5_eco2.odb
+top-fix:   $(TOP_BUILD)/6_6_fix.odb
 top-final: $(TOP_BUILD)/reports/6_final_summary.txt
 top-gds:   $(TOP_BUILD)/6_final.gds
 
@@ -186,6 +187,19 @@ $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_5_eco2.md5
 	$(call openroad_stage,$(TOP),eco.tcl,6_5_eco2,$(TOP_ROUTE_SETTINGS) \
 	  ECO_SOURCE=6_4_eco ECO_STAGE=6_5_eco2 ECO_SPEF_DIR=$(TOP_ECO2_SPEF_DIR) \
 	  ECO_SLICE_CLOCKS=0 ECO_EXTRACTED_ELECTRICAL=1)
+
+# Metal repair of the router's last violations on TOP_FIX_SOURCE's database
+# (route_fix.tcl, as for the slice), which the final database takes with
+# TOP_FINAL_SOURCE=6_6_fix
+TOP_FIX_SOURCE    ?= 6_3_route
+TOP_FIX_WINDOW_UM ?= 2
+
+$(TOP_STAMPS)/6_6_fix.md5: FORCE
+	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
+
+$(TOP_BUILD)/6_6_fix.odb: $(TOP_BUILD)/$(TOP_FIX_SOURCE).odb $(TOP_STAMPS)/6_6_fix.md5
+	$(call openroad_stage,$(TOP),route_fix.tcl,6_6_fix,$(TOP_ROUTE_SETTINGS) \
+	  FIX_SOURCE=$(TOP_FIX_SOURCE) FIX_STAGE=6_6_fix FIX_WINDOW_UM=$(TOP_FIX_WINDOW_UM))
 
 $(TOP_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))

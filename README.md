@@ -293,8 +293,8 @@ Other targets:
 | make slice | slice through placement, report, floorplan and scan checks |
 | make slice-abstract | the slice's LEF and one Liberty per corner, timed on a sign-off run's parasitics where SLICE_ABSTRACT_SPEF_DIR names them (make signoff does) |
 | make top-place | top through placement with the slice's abstract |
-| make slice-cts slice-grt slice-route slice-eco slice-final slice-gds | slice clock trees, routing, ECO, fill and GDS |
-| make top-cts top-grt top-route top-eco top-eco2 top-final top-gds | the same stages of the top, with its two ECO passes (each on the parasitics of a sign-off run named by TOP_ECO_SPEF_DIR and TOP_ECO2_SPEF_DIR) |
+| make slice-cts slice-grt slice-route slice-eco slice-fix slice-final slice-gds | slice clock trees, routing, ECO, a metal repair that routes again the nets around the router's last violations (SLICE_FINAL_SOURCE=6_5_fix takes it), fill and GDS |
+| make top-cts top-grt top-route top-eco top-eco2 top-fix top-final top-gds | the same stages of the top, with its two ECO passes (each on the parasitics of a sign-off run named by TOP_ECO_SPEF_DIR and TOP_ECO2_SPEF_DIR) and its metal repair (TOP_FINAL_SOURCE=6_6_fix) |
 | make check-scan-slice check-scan-top check-xprop | scan shift through every chain, four-state reset |
 | make check-invariants check-invariants-fault | the slice's duplicated registers under random inputs (tests/invariants), and the same bench failing on RTL with each copy broken; both run in make ci |
 | make check-own | the project's own timing and floorplan checks on the sign-off outputs |
