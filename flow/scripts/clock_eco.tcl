@@ -103,6 +103,7 @@ proc port_register_spread {latencies} {
 }
 
 proc step_back_late_port_registers {clock summary {late 40.0} {reach 45.0}} {
+  set roots [register_clock_roots]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set latencies [port_register_latencies $clock]
   if {![dict size $latencies]} {
@@ -179,6 +180,7 @@ proc step_back_late_port_registers {clock summary {late 40.0} {reach 45.0}} {
   set removed [remove_unloaded_clock_buffers]
   puts $out "$clock: $moved port registers moved up their chains, $kept kept, $removed buffers without loads removed"
   close $out
+  check_clock_roots $roots $summary "the late port register step of $clock"
   utl::info FLW 75 "$clock: $moved late port registers moved up their clock chains, $removed buffers removed"
   return $moved
 }

@@ -265,6 +265,7 @@ proc sink_percentile {groups scene share} {
 }
 
 proc balance_clock_sinks {clock insertion summary {share 0.9} {rounds 3}} {
+  set roots [register_clock_roots]
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set step 20.0
@@ -353,6 +354,7 @@ proc balance_clock_sinks {clock insertion summary {share 0.9} {rounds 3}} {
     }
   }
   close $out
+  check_clock_roots $roots $summary "the sink balance of $clock"
   utl::info FLW 72 "$clock: $added buffers in front of early sinks"
   return $added
 }
@@ -367,6 +369,97 @@ proc estimate_parasitics_for_balance {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+# The root of a clock net is the first driver above it that is not a
+# buffer: a clock gate's output, or the clock port. A register or clock
+# gate moved to a net of another root loses or gains an enable, which
+# changes what it stores. Run T28's sign-off equiv check found 314 top
+# registers whose next state differed from the synthesized netlist,
+# g_stage[1].reset_stage among them hung on slice 1's gated beat clock by
+# the late sink step below, which then chose among every leaf of the clock.
+
+# Root of a clock net (odb), memoized in ::clock_root_memo
+proc clock_root_of_net {net} {
+  set name [$net getName]
+  if {[info exists ::clock_root_memo($name)]} {
+    return $::clock_root_memo($name)
+  }
+  set root ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      set root [clock_root_of_net [$input getNet]]
+    } else {
+      set root "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    break
+  }
+  if {$root eq ""} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    set root [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven $name"}]
+  }
+  set ::clock_root_memo($name) $root
+  return $root
+}
+
+# Clock root of every register, clock gate and slice clock pin:
+# {instance/pin root}
+proc register_clock_roots {} {
+  array unset ::clock_root_memo
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set pins {}
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match -nocase *clk [[$iterm getMTerm] getName]]} {
+          lappend pins $iterm
+        }
+      }
+    } elseif {[regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+    foreach iterm $pins {
+      set net [$iterm getNet]
+      dict set roots "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [expr {$net eq "NULL" ? "unconnected" : [clock_root_of_net $net]}]
+    }
+  }
+  array unset ::clock_root_memo
+  return $roots
+}
+
+# Fails the stage where a clock pin's root differs from `before`'s
+proc check_clock_roots {before summary stage} {
+  set after [register_clock_roots]
+  set changed {}
+  dict for {pin root} $before {
+    set now [expr {[dict exists $after $pin] ? [dict get $after $pin] : "removed"}]
+    if {$now ne $root} {
+      lappend changed "$pin: $root -> $now"
+    }
+  }
+  set out [open $summary a]
+  puts $out "== clock roots: [llength $changed] of [dict size $before] clock pins changed root in $stage"
+  foreach line [lrange $changed 0 19] {
+    puts $out "  $line"
+  }
+  close $out
+  if {[llength $changed]} {
+    utl::error FLW 76 "$stage moved [llength $changed] clock pins to another clock root, first [lindex $changed 0]"
+  }
+  utl::info FLW 77 "$stage: the [dict size $before] clock pins of registers, clock gates and slices keep their clock roots"
+}
+
+# ----------------------------------------------------------------------------
 # Late sinks
 # ----------------------------------------------------------------------------
 # The tree builder splits the sinks as if the L were its bounding box, so a
@@ -374,8 +467,9 @@ proc estimate_parasitics_for_balance {} {
 # a leg, behind repair buffers 100 to 220 um apart (run T20: 122.3 ps of
 # clock slew at TT on 19 pins, port registers up to 97 ps late). Each
 # register that arrives late or sits far from its driver is moved to the
-# nearest leaf buffer of the same clock whose output arrives near the
-# registers' median, and buffers left without loads are removed.
+# nearest leaf buffer below the same clock root (the same clock gate, or
+# none) whose output arrives near the registers' median, and buffers left
+# without loads are removed.
 
 # Leaf drivers of a clock: {driver pin {net x y arrival loads}}, positions in um
 proc clock_leaf_drivers {registers dbu} {
@@ -394,7 +488,7 @@ proc clock_leaf_drivers {registers dbu} {
         lassign [$iterm getAvgXY] found x y
         set arrival [get_property $other arrival_max_rise]
         dict set leaves $other [list net [$iterm getNet] x [expr {$x / $dbu}] y [expr {$y / $dbu}] \
-          arrival $arrival loads 0 name [$inst getName]]
+          arrival $arrival loads 0 name [$inst getName] root [clock_root_of_net [$iterm getNet]]]
       }
       dict set leaves $other loads [expr {[dict get $leaves $other loads] + 1}]
     }
@@ -462,6 +556,7 @@ proc remove_unloaded_clock_buffers {} {
 
 proc rehook_late_sinks {clock summary {late 25.0} {far 60.0} {reach 45.0} {extra_loads 6}} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  array unset ::clock_root_memo
   lassign [::clock_arrival::measure $clock] name registers means
   if {![dict size $means]} {
     return 0
@@ -504,11 +599,13 @@ proc rehook_late_sinks {clock summary {late 25.0} {far 60.0} {reach 45.0} {extra
     if {$latency - $median <= $late && $distance <= $far} {
       continue
     }
-    # Nearest leaf whose estimate lies closest to the median
+    # Nearest leaf below the same root whose estimate lies closest to the
+    # median
+    set root [clock_root_of_net [$iterm getNet]]
     set best ""
     set best_cost inf
     dict for {leaf values} $leaves {
-      if {$leaf eq $driver} {
+      if {$leaf eq $driver || [dict get $values root] ne $root} {
         continue
       }
       set reach_um [expr {abs($x - [dict get $values x]) + abs($y - [dict get $values y])}]

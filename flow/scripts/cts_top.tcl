@@ -14,6 +14,9 @@ source $::env(SCRIPTS_DIR)/constraints_top.tcl
 set block [ord::get_db_block]
 set summary $reports/6_1_cts_summary.txt
 file delete $summary
+# Every clock pin keeps its clock root (port or clock gate) through the
+# tree and the clock steps below; checked before the database is written
+set placed_roots [register_clock_roots]
 
 # ----------------------------------------------------------------------------
 # Slice insertion delay
@@ -94,6 +97,7 @@ repair_corners
 detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_checkpoint
+check_clock_roots $placed_roots $summary "the tree stage"
 
 write_db $build/6_1_cts.odb
 
