@@ -94,6 +94,13 @@ to     = ["reg_error", "reg_read_data", "u_counters.holding"]
 reason = "the ring flit is held from the request until the synchronized acknowledge, and the counter block loads these registers only on reg_valid, which follows the synchronized request"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "outside shift the scan inputs are held still and scan_en = 0 deselects every scan input that they reach in the slices, which the top testbench asserts in every func run; the SDC takes the setup check off them in func (the chains to slice 7 run about 1 mm from the ports), which makes them asynchronous to the crossings check"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.error_hold", "u_ring_node.read_hold"]
 to     = ["link_data", "u_ring_node.flit_error"]
