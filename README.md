@@ -11,9 +11,9 @@ slice partition (ciu_slice, u_slice0 to u_slice7), each with 256 slots, 48
 tenants of two streams and six SRAMs, placed in an L-shaped outline around the
 transaction layer's notch.
 
-![Routed top of run T27 (the previous RTL's top, routed, before any ECO; 1 router violation), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
+![Routed top of run T28 (the 66-entry queue's top with S35's final slice, before any ECO; 1 router violation; its tree stage moved 314 registers across clock gates, see Status), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S34 (the previous RTL's slice with its 96-entry release queue, after its ECO), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S35 (the 66-entry release queue, after its ECO and metal repair), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -55,72 +55,56 @@ RTL) and were taken back in commit b022578.
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
 [runs/index.rst](runs/index.rst), and each run's record is named there.
-This README's figures are of two sets of builds. S35 and T28 are of
-commit 5304f84's RTL, whose release queue holds 66 entries, with the flow
-of commit 7a95602; S35's ECO pads one more flop (commit e6b0286). S34
-and T27 are of commit 525787f's RTL, with the 96-entry queue,
-and the flow of commit f729105. S34 is the last whole sign-off of a slice
-and T27 the last routed top; neither is of this RTL.
+This README's figures are of commit 5304f84's RTL, whose release queue
+holds 66 entries. S35 is its slice, with the flow of commit 7a95602, its
+ECO padding of commit e6b0286 and the metal repair of commit 3ad0f9b. T28
+is its top on S35's routed views; T29 is T28's placement with the tree
+stage of commit 32741ba. The previous RTL's builds (S34, T27) are in the
+run records.
 
-The fifteenth pass built the new RTL from synthesis:
+The sixteenth pass finished S35 and routed and signed off T28:
 
-- S35, the slice with the 66-entry queue (43,541 cells), starts at 55.2%
-  in the held outline. Its tree hung no register far from its buffer
-  (clock slew 35.2 ps after the tree), and global route read -29.4 ps at
-  SS with no overflow. The detailed route left 1 violation (an M4 short at
-  bank 0's west edge), and the routed sign-off before the ECO reads setup
-  **-96.4 ps** at SS on 457 endpoints (S34: -73.0 ps on 157) and hold
-  -19.6 ps at FF. Its ECO stopped once in its detailed route on a scan
-  enable pin without an access point (DRT-1231); with that flop padded it
-  routed to 3 violations at bank 0's west edge. After the ECO a sign-off
-  run of its timing, electrical and routing checks reads setup **-61.5 ps**
-  at SS on 180 endpoints (S34: -61.2 ps on 103), hold -7.4 ps at FF on 24
-  completion data inputs, electrical passing and routing failing on those
-  3 violations, and one clock pin at 70.0 ps of slew at TT
-  (buffer_data[457]); no whole sign-off has run (runs/slice_route.rst, section S35;
-  runs/ciu_slice_signoff_s35_eco.txt).
-- T28, the top on S35's routed views, routed globally with no overflow,
-  setup -62.7 ps at SS and hold -6.3 ps at SS and -3.1 ps at FF, every
-  slice clock pin within 40.8 ps of the top's registers at FF (limit
-  58.8 ps). Its detailed route was not started (runs/top_route.rst, section
-  T28).
-
-The fourteenth pass rebuilt the previous RTL from synthesis:
-
-- S34, the slice with its release queue (43,809 cells) in the outline held
-  at S31's 155.196 x 155.520 um, where it starts at 55.7% utilization
-  against the target of 53%. It repeats S33's route figure for figure (0
-  violations, -73.0 ps at SS before the ECO). Its ECO now moves a register
-  clock pin that hangs over 50 um from its tree buffer to a nearer net of
-  the same tree when setup allows (commit f729105): it moved bypass_data[101]
-  and kept beat_slot[5], whose every nearer net would cost its -68.8 ps
-  path 24 to 47 ps. Its whole sign-off run with --record ended **SIGNOFF
-  OPEN with 26 checks passed**, routing, drc, lvs, electrical, crossings,
-  ir, bench, coverage, gatesim and mutants among them: setup -61.2 ps at SS
-  on 103 endpoints and one clock pin over the clock slew limit at TT
-  (beat_slot[5], 79.2 ps), both listed in signoff/pending
-  (runs/slice_route.rst, section S34; runs/ciu_slice_signoff_s34.txt).
-  S33, the same route with the previous ECO, read -52.6 ps and two clock
-  pins.
-- T27, the top on S34's routed views with the rows cut at the foot of the
-  elbow, where every detailed route from T20 to T26 ended with its last
-  violations (commit d951cfd): global route with no overflow, setup
-  -50.5 ps at SS and hold -33.6 ps at FF. Its detailed route ended at **1
-  violation** in 17 iterations (an M3 spacing between a clock balance net
-  and a VDD strap above slice 0), none at the elbow (T26: stopped at 76,
-  all at the elbow). Signed off for timing before any ECO, it reads setup
-  -75.8 ps at SS on 15 endpoints and hold -92.9 ps at FF on 1,271, with
-  hold missing at SS and TT too; no ECO pass has run on it
-  (runs/top_route.rst, section T27; runs/ciu_top_signoff_t27_routed.txt).
+- S35's ECO had left 3 router violations at bank 0's west edge. A scripted
+  metal repair (make slice-fix, slice-fix2) routes again the nets around
+  the markers; each of its two passes cleared what it was given and left
+  one M4 spacing a few um further up the same edge. S35's whole sign-off
+  with --record ends **SIGNOFF OPEN with 25 checks passed**: setup
+  -61.5 ps at SS on 180 endpoints, hold -6.4, -5.1 and -8.3 ps at SS, TT
+  and FF on completion data inputs, that one router violation, and one
+  clock pin at 70.0 ps of slew at TT (buffer_data[457]), each listed in
+  signoff/pending; lvs, drc, electrical, ir, power, bench, coverage,
+  mutants, gatesim, equiv and rtl pass (runs/slice_route.rst, section
+  S35's whole sign-off; runs/ciu_slice_signoff_s35.txt). The top's views
+  were written from its parasitics, one corner a session.
+- T28's detailed route ended at 2 markers, one M2 spacing at the notch's
+  west edge that every route since T20 has left. Its whole sign-off, the
+  first equiv, rtl and gatesim check on a top since T10, ends **SIGNOFF
+  FAIL**: equiv finds 314 registers whose next state differs from the
+  synthesized netlist. The tree stage's late sink step (since commit
+  b9b3d92, so on every top from T22 on) moved registers to leaf buffers
+  of other clock gates: g_stage[1].reset_stage hung on slice 1's gated
+  beat clock. T28 therefore does not implement its RTL. Commit 32741ba
+  keeps each register below its own clock root and fails the tree stage,
+  the sink balance and the ECO's clock step if any clock pin changes root
+  (on T28's tree database the check fails on the same 314 pins).
+  T28's other figures: setup -117.1 ps at SS, hold -93.2 ps at FF on
+  1,044 endpoints, 828 slew pins at SS (runs/top_route.rst, section
+  T28's sign-off; runs/ciu_top_signoff_t28.txt).
+- T29, T28's placement with the mended tree stage on S35's final views,
+  routed globally with no overflow: no clock pin changed root, setup
+  -78.1 ps at SS, hold -4.7 ps at SS and -14.9 ps at FF, every slice clock
+  pin within 45.4 ps of the top's registers at FF. Its detailed route,
+  ECO and sign-off have not run (runs/top_route.rst, section T29).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
-run, seeds 1 to 4, and S34's sign-off bench).
+run, seeds 1 to 4, and S35's sign-off bench).
 
 The previous RTL's best figures are in the run records: S31 (the slice's
 whole sign-off run, SIGNOFF OPEN on setup -44.0 ps alone) and T24g (the top
 after two ECO passes: setup -6.2 ps, hold -13.5 ps at FF, the clocks check
 passing, 28 slew pins, 9 routing violations, 2 shorts, drc passing). Those
-layouts are not of this RTL. Figures before sign-off rest on estimated or
+layouts are not of this RTL, and T24g was built with the late sink step
+that moved registers across clock gates. Figures before sign-off rest on estimated or
 the kit's extracted parasitics and on typical-only SRAM views derated by
 10%, so they are estimates.
 
