@@ -110,6 +110,11 @@ S35  slice     S35 routed in 17 iterations, sign-off  routed       -96.4    -12.
 S35  slice     ECO, queue flop padded (e6b0286)       routed ECO   -61.5    -4.16      -7.4 FF   -          3     -        slice_route.rst
 T28  top       S35's routed views (7a95602)           global route -62.7    -0.80      -6.3      0          -     -        top_route.rst
 S35  slice     metal repair, two passes (3ad0f9b)     routed ECO   -61.5    -4.16      -8.3 FF   -          1     7,140    slice_route.rst
+T28  top       T28 routed in 17 iterations            detail route -        -          -         -          2     -        top_route.rst
+T28  top       T28 routed, whole sign-off (clock      routed       -117.1   -2.63      -93.2 FF  -          -     -        top_route.rst
+               fault: 314 registers across gates)
+T29  top       T28 placed, tree keeps clock roots     global route -78.1    -0.56      -4.7      0          -     -        top_route.rst
+               (32741ba), S35's final views
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -219,4 +224,6 @@ The sixteenth pass repairs S35's last router violations by a scripted
 metal repair (commit 3ad0f9b), which leaves one at the same edge, and
 signs S35 off in full: SIGNOFF OPEN with 25 checks passed. T28's detailed
 route runs on S35's routed views, and T28 is signed off on S35's final
-views.
+views. Its equiv check finds registers moved across clock gates by the
+tree stage (every top from T22 on); T29 is T28's placement with the
+mended tree stage, to global route.

@@ -18,20 +18,19 @@ ciu_slice,synth_cells,43535
 ciu_slice,timed_endpoints,32834
 ciu_slice,wire_length_um,408450
 ciu_top,bench_cpl_accept_pct,100
-ciu_top,bench_cycles,7964
+ciu_top,bench_cycles,8674
 ciu_top,bench_egr_chunk_pct,100
 ciu_top,bench_iss_accept_pct,100
-ciu_top,bench_latency_cycles,9
-ciu_top,cell_area_um2,4187.49
-ciu_top,core_area_um2,566247
-ciu_top,die_area_um2,569524
-ciu_top,excepted_endpoints,220
-ciu_top,exceptions,12
-ciu_top,hold_slack_ns,-0.156963
+ciu_top,bench_latency_cycles,10
+ciu_top,cell_area_um2,7021.25
+ciu_top,core_area_um2,573238
+ciu_top,die_area_um2,576537
+ciu_top,excepted_endpoints,428
+ciu_top,exceptions,14
+ciu_top,hold_slack_ns,-0.093197
 ciu_top,max_delays_ns,16.176
 ciu_top,period_ns,1.176
-ciu_top,power_mw,383.615
-ciu_top,setup_slack_ns,-0.252006
-ciu_top,synth_cells,16568
-ciu_top,timed_endpoints,30484
-ciu_top,wire_length_um,1.27808e+06
+ciu_top,setup_slack_ns,-0.117134
+ciu_top,synth_cells,25255
+ciu_top,timed_endpoints,47756
+ciu_top,wire_length_um,1.49762e+06

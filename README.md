@@ -87,9 +87,10 @@ The sixteenth pass finished S35 and routed and signed off T28:
   keeps each register below its own clock root and fails the tree stage,
   the sink balance and the ECO's clock step if any clock pin changes root
   (on T28's tree database the check fails on the same 314 pins).
-  T28's other figures: setup -117.1 ps at SS, hold -93.2 ps at FF on
-  1,044 endpoints, 828 slew pins at SS (runs/top_route.rst, section
-  T28's sign-off; runs/ciu_top_signoff_t28.txt).
+  T28's sign-off ends **SIGNOFF FAIL with 17 checks passed**, drc among
+  them; setup -117.1 ps at SS, hold -93.2 ps at FF on 1,044 endpoints and
+  828 slew pins at SS, before any ECO (runs/top_route.rst, section T28's
+  sign-off; runs/ciu_top_signoff_t28.txt).
 - T29, T28's placement with the mended tree stage on S35's final views,
   routed globally with no overflow: no clock pin changed root, setup
   -78.1 ps at SS, hold -4.7 ps at SS and -14.9 ps at FF, every slice clock
@@ -110,36 +111,36 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S34 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S34 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams; a 48-entry queue reads 93.55%) | +test=workload seeds 1 to 4 on commit 5304f84; S34's sign-off bench (90 random slots per slice) 100% |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S34 |
-| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S34 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S34; runs/mutants.rst |
-| Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | CI on a clean clone of 060af23; runs/mutants.rst |
-| Line and branch coverage, top | 90% each | passes | CI on a clean clone of 060af23 |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S35 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench, S35 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams; a 48-entry queue reads 93.55%) | +test=workload seeds 1 to 4 on commit 5304f84; S35's sign-off bench 100% |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S35 |
+| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S35 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S35; runs/mutants.rst |
+| Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | top sign-off, T28; runs/mutants.rst |
+| Line and branch coverage, top | 90% each | passes | top sign-off, T28 |
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,541 synthesized (565 flops of them the release queue and its count) | synthesis of S35 |
-| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S34 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S35 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, -96.4 ps at sign-off routed on 457 endpoints, **-61.5 ps after the ECO** on 180 endpoints (beat_slot[2] to bypass_line[80]), not a whole sign-off. Previous RTL, S34: -1.0 ps at placement, -56.4 ps at global route (a clock-gating check from beat_slot[5]; the grant loop -25.4 ps), -73.0 ps at sign-off routed; **-61.2 ps after the ECO** on 103 endpoints (S34; S33, the same route with the previous ECO: -52.6 ps); S31 on the previous RTL: -44.0 ps | runs/slice_route.rst |
-| Slice hold | met | met at every corner after the ECO (S34 whole sign-off, +4.9 ps; -44.0 ps at FF before it) | runs/ciu_slice_signoff_s34.txt |
-| Slice clock slew at TT | at most 60 ps | **79.2 ps on 1 pin** (S34: beat_slot[5], 57.9 um from its buffer); the ECO moved the other far pin, bypass_data[101] (86.8 ps on S33), to a leaf 4.3 um away, and kept beat_slot[5], whose every nearer net costs its -68.8 ps path 24 to 47 ps of setup | runs/ciu_slice_signoff_s34.txt |
-| Slice routing, DRC, LVS | clean | all pass after the ECO (S34 whole sign-off, 0 router violations) | runs/ciu_slice_signoff_s34.txt |
-| Slice power | - | 47.9 mW (S34 sign-off) | runs/ciu_slice_signoff_s34.txt |
-| Top setup, SS | as the slice | T28 at global route: -62.7 ps (egr_ready[7] into u_slice7). Previous RTL, T27 routed, before any ECO: **-75.8 ps** at sign-off on 15 endpoints (egr_ready[0] into slice 0), -50.5 ps at global route; on the previous RTL, T24g after two ECO passes read -6.2 ps at sign-off | runs/top_route.rst |
-| Top hold | met | T28 at global route: -6.3 ps at SS, -3.1 ps at FF. Previous RTL, T27 routed, before any ECO: **-58.7 ps at SS, -71.4 ps at TT, -92.9 ps at FF** (1,271 endpoints) at sign-off, output hold -10.3 ps at FF; T24g: met at SS and TT, -13.5 ps at FF on 3 endpoints | runs/top_route.rst |
-| Top clock slew at TT | at most 60 ps | T28 not routed; T27 not signed off (its routed database on the kit's extraction: register clock slew at most 24.4 ps); T24g: 42.8 ps, passes | runs/top_route.rst |
-| Slice clock pins against top registers | within 5% of the period | T28 at global route: core_clk within -18.3 to +19.3 ps at SS and +0.7 to +40.8 ps at FF (limit 58.8); T27: up to +61.1 ps at FF | runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | T27 not signed off; T24g: passes, 39.9 ps at SS, 24.4 ps at TT, 29.2 ps at FF | runs/top_route.rst |
-| Top routing, DRC, LVS | clean | T27's detailed route: 1 violation (M3 spacing above slice 0), none at the elbow, before any ECO; not signed off (T26's stopped at 76, all at the completion trunk's turn beside slice 0); T24g: routing 9 violations and lvs 2 shorts there and at the notch, drc passing | runs/top_route.rst |
-| Top slew and capacitance | Liberty's and the SDC's limits | T27 not signed off; T24g: 28 slew pins at SS (worst 389 ps), 1 at TT, none at FF, no capacitance pin | runs/top_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, -96.4 ps at sign-off routed on 457 endpoints, **-61.5 ps at its whole sign-off** after the ECO and metal repair, on 180 endpoints (beat_slot[2] to bypass_line[80]). Previous RTL: S34 -61.2 ps on 103 endpoints, S33 -52.6 ps; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s35.txt; runs/slice_route.rst |
+| Slice hold | met | **S35: -6.4 ps at SS, -5.1 ps at TT, -8.3 ps at FF** (30 endpoints), all completion data inputs into beat_data, after the ECO (whose estimate read +10.0 ps before its route) and the metal repair; S34 met at every corner | runs/ciu_slice_signoff_s35.txt |
+| Slice clock slew at TT | at most 60 ps | **S35: 70.0 ps on 1 pin** (u_cbuf.buffer_data[457]); the tree stage left at most 35.2 ps, and the ECO's own report reads 81.2 ps after its route; S34: beat_slot[5] at 79.2 ps | runs/ciu_slice_signoff_s35.txt |
+| Slice routing, DRC, LVS | clean | S35: **1 router violation** (an M4 spacing between a wire and bank 0's west edge, left by the metal repair; the ECO left 3 there), drc and lvs pass; S34: all pass | runs/ciu_slice_signoff_s35.txt |
+| Slice power | - | 47.1 mW (S35 sign-off) | runs/ciu_slice_signoff_s35.txt |
+| Top setup, SS | as the slice | T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top hold | met | T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
+| Top clock slew at TT | at most 60 ps | T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
+| Slice clock pins against top registers | within 5% of the period | T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | T28: **fails**, 24 to 26 of 585 core_clk port registers over, up to 66.2 ps at SS, 74.0 ps at TT and 78.5 ps at FF (rel_tag[8]), before the ECO's clock step | runs/ciu_top_signoff_t28.txt |
+| Top routing, DRC, LVS | clean | T28: 1 router violation (M2 spacing at the notch's west edge, left by every route since T20), drc passes, lvs finds no short | runs/ciu_top_signoff_t28.txt |
+| Top slew and capacitance | Liberty's and the SDC's limits | T28 before any ECO: **828 slew pins at SS** (clone32664/A, 1.40 ns), 349 at TT, 343 at FF; 2 capacitance pins (input port buffers input684 and input693) | runs/ciu_top_signoff_t28.txt |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
-| Slice starting utilization | 53% | **55.2%** in the outline held for the die-area goal (listed in signoff/pending; S34: 55.7%) | make check-utilization on S35's routed slice |
-| SLVT share of cells | at most 32% | slice 13.4%, top 4.6%, unit 12.7% | make check-slvt on S35's routed slice and T28's placed database (S34's final slice and T27: 13.9, 4.6 and 13.1%) |
-| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T28's placed database |
-| Port edges | as the floorplan (specification, 5.3 and 5.5) | passes: every slice and top group on its edge, the slice's inbound pins from x 51.957 um, and T28's abstract equal to the slice's pins | make check-pins on S35's routed slice and T28's placed database (S34: 52 of chunk 0's pins west of the east two thirds) |
-| Setup and hold, flat, both modes | met | not run on this RTL; T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S34 sign-off); top not run on T26 or T27; T20 passed (0.92% VDD, 0.64% VSS, sign-off ir check alone, with S31's slice GDS) | runs/top_grid.rst |
+| Slice starting utilization | 53% | **55.2%** in the outline held for the die-area goal (listed in signoff/pending; S34: 55.7%) | make check-utilization on S35's final database |
+| SLVT share of cells | at most 32% | slice 13.8%, top 3.9%, unit 12.8% | make check-slvt on S35's and T28's final databases |
+| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T28's final database |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | passes: every slice and top group on its edge, the slice's inbound pins from x 51.957 um, and T28's abstract equal to the slice's 806 signal pins | make check-pins on S35's and T28's final databases |
+| Setup and hold, flat, both modes | met | not run on this RTL's layout (T28 carries the clock fault; a session on it was stopped after 45 minutes). T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S35 sign-off); top: T28's run stopped, since the workload fails on its final netlist (the clock fault); T20 passed (0.92% VDD, 0.64% VSS) | runs/ciu_top_signoff_t28.txt; runs/top_grid.rst |
 
 ## Status
 
@@ -171,10 +172,20 @@ Closed:
   reset simulation (make check-xprop). CI checks the slice's chains as the
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
-  (passes on T28's placed database).
+  (passes on T28's final database).
 - Port edges: chunk 0's completion data pins start at the north edge's
-  first third (commit 7a95602), and check-pins passes on S35's routed
-  slice with T28's placed top.
+  first third (commit 7a95602), and check-pins passes on S35's and T28's
+  final databases.
+- The slice's whole sign-off on this RTL: S35 ends SIGNOFF OPEN with 25
+  checks passed, every failing item listed in signoff/pending.
+- The top's clock fault: the tree stage moved registers across clock gates
+  (every top from T22 to T28); it now keeps each clock pin below its own
+  clock root and fails if any moves (commit 32741ba; T29's tree stage
+  passes the check, T28's database fails it on the 314 registers that
+  equiv named).
+- The top's crossings: the scan inputs, which the func SDC leaves without
+  a setup check, are listed as static in func (T28's crossings check
+  failed on them; not yet run again).
 - The slice's crossings: the weight table's read registers load on the
   synchronized request (crossings check passes, S24).
 - The slice's routing: with the SRAMs clocked ahead of the registers the
@@ -191,54 +202,58 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: S34's whole sign-off read -61.2 ps at SS on 103 endpoints
-  (S33, the same route with the previous ECO, -52.6 ps; S31 before the
-  release queue: -44.0 ps), through the grant loop's shared eligibility
-  terms, the tenant search and the 96-way field select, about 1.2 ns of logic and wire
-  at SS. Four RTL changes moved the path's start, not its length, a fifth
-  (S29) made it longer, an ECO margin (S30) made it worse, and a sixth
-  (S32, taken back) read -37.5 ps at best at global route. What is left
-  lies in the eligibility and credit terms ahead of the search.
-- Slice clock slew at TT: S34's whole sign-off had one pin over 60 ps,
-  beat_slot[5] at 79.2 ps, which the tree stage hung 57.9 um from its buffer on the gated
-  beat clock, one level above the leaves. The ECO's far clock pin step moved
-  the other such pin (bypass_data[101], 86.8 ps on S33) and keeps this one,
-  because every nearer net of its tree would cost the slice's worst setup
-  path, which it launches, 24 to 47 ps. Buffering far sinks in the ECO
-  (S33b) made hold fail at every corner and was taken back. The tree stage
-  is where this flop would be placed on a net of its own depth nearby; not
-  tried. S35's tree hung no register far from its buffer (35.2 ps after
-  the tree); its sign-off has not run.
+- Slice setup: S35's whole sign-off reads -61.5 ps at SS on 180 endpoints
+  (beat_slot[2] to bypass_line[80]); S34 on the previous RTL -61.2 ps, S31
+  before the release queue -44.0 ps. The misses run through the grant
+  loop's shared eligibility terms, the tenant search and the 96-way field
+  select, about 1.2 ns of logic and wire at SS. Four RTL changes moved the
+  path's start, not its length, a fifth (S29) made it longer, an ECO
+  margin (S30) made it worse, and a sixth (S32, taken back) read -37.5 ps
+  at best at global route.
+- Slice hold: S35 misses by 5 to 8 ps at every corner on completion data
+  inputs into beat_data (30 endpoints at FF), where the ECO's estimate
+  before its route read +10.0 ps; no second ECO pass has run.
+- Slice clock slew at TT: S35 has one pin over 60 ps, buffer_data[457] at
+  70.0 ps; its tree left 35.2 ps at most, so the ECO's route or buffers
+  raised it; not traced further.
+- Slice routing: S35 has 1 router violation, an M4 spacing between a wire
+  and bank 0's west edge, where every route of S35 left its last ones; a
+  routing keep-out along that edge has not been tried.
 - Slice starting utilization: 55.2% against 53% (S35). The 66-entry
   release queue and its count add 565 flops to the netlist before the
   queue, which filled the outline at 53.00%, and the outline is held at
   S31's so that the die stays within its goal of 24,200 um2 and the top
   keeps its floorplan. No queue deep enough for the drain goal fits both
   (review case Q1).
-- Slice S35: after its ECO, setup -61.5 ps at SS on 180 endpoints, hold
-  -7.4 ps at FF on 24 completion data inputs, 3 router violations at
-  bank 0's west edge and one clock pin at 70.0 ps of slew at TT
-  (buffer_data[457]); its whole sign-off with --record has not run, so the views for the top are of its routed
-  database before the ECO.
-- Top of this RTL: T28 (S35's routed views) at global route, with no
-  overflow, setup -62.7 ps at SS and hold -6.3 ps at SS; its detailed
-  route, ECO and sign-off have not run. On the previous RTL, T27's ECO did
-  not finish (runs/top_route.rst).
-- Top of the previous RTL: T27 (S34's routed views, rows cut at the foot of the elbow) routed
-  globally with no overflow, setup -50.5 ps at SS and hold -33.6 ps at FF,
-  and its detailed route ended at 1 violation, none at the elbow, where
-  every route from T20 to T26 had left its last ones. Its routed sign-off
-  before any ECO reads setup -75.8 ps at SS and hold -92.9 ps at FF (and
-  misses hold at SS and TT); its ECO did not finish, and its drc, ir,
-  lvs, electrical and routing checks have not been run. The ECO passes of T24 took 2 to 3 hours each. On the previous RTL, T24g (T24 after two
-  ECO passes) read setup -6.2 ps, hold -13.5 ps at FF, 28 slew pins, 9
-  routing violations and 2 shorts, with drc passing.
-- Flat timing, budgets and skew: not run on this RTL. On T27 routed
-  before any ECO, with S34, all three fail: setup -63.4 ps at SS on 832
-  endpoints inside the levels, hold -127.7 ps at SS and -110.1 ps at FF,
-  1,053 budget faults, and registers across each slice spread by 189.6 to
-  232.0 ps at SS against 58.8 (runs/flat_timing.rst). T24g with S31 read
-  setup -123.9 ps out of slice 7's rel_valid.
+- Top of this RTL: T28 does not implement its RTL (the clock fault above),
+  so its sign-off stands only for its physical and timing figures:
+  SIGNOFF FAIL with 17 checks passed (drc, bench, coverage and mutants
+  among them); setup -117.1 ps at SS, hold -93.2 ps at FF on 1,044
+  endpoints, 828 slew pins at SS, port skew up to 78.5 ps at FF, 1 M2
+  spacing at the notch, and power and ir stopped because the workload
+  fails on the final netlist (runs/ciu_top_signoff_t28.txt).
+  T29, with the mended tree stage, has reached global route (setup
+  -78.1 ps at SS, no overflow); its detailed route, ECO passes and
+  sign-off have not run. The ECO passes of T24 took 2 to 3 hours each.
+- The top's gatesim: on T28's synthesized and final netlists, every run
+  from a random start stops at 1 ns on slice 6's own invariant assertion
+  (ciu_dwrr: release_nonzero against release_credits), and the runs from
+  all ones pass. The assertion checks whenever reset is low; a slice's
+  reset comes from a stage register that also starts at random, so it can
+  check a random state before the slice's first reset. That reading is
+  not yet confirmed by a run, and the assertions are not yet limited to
+  the cycles after a reset.
+- The top's rtl check on T28: besides the clock fault's registers, the
+  release merge's write pointers have no partner in the netlist, so
+  rel_valid[0], rel_valid[1] and the slices' rel_credit inputs are
+  unmatched and 136 merge entries undecided; not traced further.
+- Flat timing, budgets and skew: not run on this RTL's layout. A check-flat
+  session on T28 was stopped after 45 minutes, since T28 carries the clock
+  fault. On T27 (the previous RTL) routed before any ECO, with S34, all
+  three failed: setup -63.4 ps at SS on 832 endpoints inside the levels,
+  hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, and
+  registers across each slice spread by 189.6 to 232.0 ps at SS against
+  58.8 (runs/flat_timing.rst).
 - Mutant survivors: the weight table's read enable (a Yosys proof shows
   that it changes no answer that the ring node loads, which the sign-off
   check does not read), the ready tracker's tail-state check (argued
