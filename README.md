@@ -184,8 +184,9 @@ Closed:
   passes the check, T28's database fails it on the 314 registers that
   equiv named).
 - The top's crossings: the scan inputs, which the func SDC leaves without
-  a setup check, are listed as static in func (T28's crossings check
-  failed on them; not yet run again).
+  a setup check, are listed as static in func; signoff run --only
+  crossings on T28 then passes (8 of 8 items, the static entry noted as
+  taken on its reason).
 - The slice's crossings: the weight table's read registers load on the
   synchronized request (crossings check passes, S24).
 - The slice's routing: with the SRAMs clocked ahead of the registers the
