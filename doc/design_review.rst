@@ -479,13 +479,18 @@ are the faults found, each with its severity, fix, cover and status.
        that outline, 31.5 um2 below the largest total that the goal allows,
        so any queue that meets the drain goal misses one of the two.
      - serious
-     - The queue is cut to 66 entries (Q2). S35's netlist (43,541 cells)
-       starts at 55.2%, and at 53% its die would be 25,145 um2. Holding released slots outside flops, for example as a
-       list through the link table's spare bits, was proposed and not
-       worked out. The outline stays held for the die-area goal.
-     - check-floorplan-starting-utilization and check-utilization (pending
-       rows)
-     - open
+     - The queue is cut to 66 entries (Q2), which left S35's netlist
+       (43,541 cells) at 55.2%. The queue then keeps its backlog in rows
+       64 to 79 of the stream table, which no tenant uses, four slots to a
+       row, with only a head and a tail row of four slots in flops: 96
+       flops in place of 562 (section 3.3 of the Specification). Synthesis
+       also drops assertions before it optimizes; kept to its end, they
+       left the same netlist 73.2 um2 larger. S36's netlist (40,009 cells,
+       5,920.6 um2 of standard cells) starts at 53.2% in the held outline.
+     - check-floorplan-starting-utilization (55.2% on S35's netlist, 53.2%
+       on S36's); the invariant bench drives the queue with its table rows
+       and fails on two broken copies of it (tests/invariants)
+     - closed in the RTL; layout S36
    * - Q2
      - 96 entries, one per stream, is not the release backlog. A stream of
        64-byte slots ends at most one slot in every four of its grants, so

@@ -400,9 +400,16 @@ on rel_tag at most 310 core cycles after its slot's last chunk was granted,
 and so at most 310 cycles after that chunk left the egress port. At most
 73 earlier tags of the slice wait ahead of it, 65 under the grant loop's
 release count of the 66-entry release queue and 8 in the top's FIFO. While
-they wait, the merge serves the slice at least once in every four cycles,
-so the tag appears at most 1 + 4 x 73 = 293 cycles after the grant. The
-bound of 310 leaves 17 cycles above that figure.
+they wait in the top's FIFO, the merge serves the slice at least once in
+every four cycles, which gives 1 + 4 x 73 = 293 cycles after the grant.
+The queue keeps its backlog in rows of the stream table and sends from a
+row of four slots in flops. Loading the next row leaves it at most two
+cycles without a slot to send for every four sent, so the top's FIFO can
+run empty only while the merge serves the slice faster than once in four
+cycles. The derivation does not count such cycles, and the bound of 310
+leaves 17 cycles above 293 for them. The testbench checks the bound on
+every tag of every run; the most it has seen is 290 cycles
+(+test=backpressure, every slice's queue held full).
 
 A counter read includes every event that reached its counting point more
 than two core cycles before the core side makes the access, and no event

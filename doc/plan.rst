@@ -43,7 +43,9 @@ completion buffer  fakeram_256x128   4     16.72 x 84.00  chunk k of slot s in b
 link table         fakeram7_256x32   1     8.36 x 42.00   next slot [7:0] and its length
                                                           [13:8], address s
 stream table       fakeram7_128x64   1     16.72 x 21.60  tails of stream 0 [7:0] and
-                                                          stream 1 [15:8], row t
+                                                          stream 1 [15:8], row t;
+                                                          release queue slots
+                                                          [63:32], rows 64 to 79
 ================== ================= ===== ============== ===================================
 
 1.1 Tenants per slice
@@ -52,14 +54,14 @@ stream table       fakeram7_128x64   1     16.72 x 21.60  tails of stream 0 [7:0
 The package parameter ciu_pkg::TENANTS is 48. The specification accepts 48
 to 80 tenants and asks for the value whose slice comes nearest 24,000 cells.
 The first synthesis at 64 tenants gave 49,106 cells after the scan swap. At
-48 tenants the slice has 43,541 cells, made of 7,799 scan flops, 16 clock
-gates, 27,420 logic cells, 3,946 buffers and 4,353 inverters (run S35). The
-release queue and its count account for 565 of the flops. Every stream
+48 tenants the slice has 40,009 cells, made of 7,333 scan flops, 16 clock
+gates, 24,802 logic cells, 3,589 buffers and 4,268 inverters (run S36). The
+release queue and its count account for 104 of the flops. Every stream
 keeps 35 flops of state and costs about 150 cells with its logic, and the
 slot flags, tables and data path do not shrink with the tenant count. No
 accepted value reaches 24,000 cells, and 48 is the nearest.
 
-The planned size is therefore corrected to about 43,500 cells per slice.
+The planned size is therefore corrected to about 40,000 cells per slice.
 The 96 streams at about 150 cells each give about 14,400 cells. The slot
 flags, the issue and link pipeline, the ring node, the completion data path
 and the release queue make up the other 29,000 or so, and do not scale with
@@ -67,7 +69,7 @@ the tenant count. The data path alone
 holds about 1,300 flops (the 512-bit input register, the 512-bit write
 buffer, the 128-bit bypass register and the egress FIFO) with their selects.
 With the top's own logic (25,163 cells after the scan swap, with the stage)
-the unit comes to about 373,000 cells (8 x 43,541 + 25,163). The cell
+the unit comes to about 345,000 cells (8 x 40,009 + 25,163). The cell
 limits are unchanged at 48,000 for the slice and 28,000 for the top, each
 judged at 1.5 times.
 
@@ -237,6 +239,18 @@ The slot of each granted last chunk is registered at edge 8 and written into
 the slice's release queue at edge 9, in grant order. The queue holds up to
 66 slots (section 3.5) and reports its oldest slot on rel_valid and rel_slot
 whenever the top's FIFO of that slice has room, at edge 10 at the earliest.
+
+The queue keeps two rows of four slots in flops, the head, from which it
+sends, and the tail, which collects new slots. Its backlog lies between them
+in rows 64 to 79 of the stream table, which no tenant uses, four slots to a
+row in bits 63:32. A slot goes straight into the head when the head, the
+table rows and the tail are empty, or the head sends its last slot in that
+cycle, so a lone slot is sent at edge 10. A full tail is written to the next
+table row, or moved into the head when no row is held and the head is
+empty. When the head empties and a row is held, the oldest row is read and
+loaded into the head at the next edge. Each row write or read takes the
+stream table's port for one cycle, in which the link pipeline waits (section
+4.2). Since a row is written only when full, 66 slots fill at most 16 rows.
 The chunk leaves at edge 10 or later, so a release can precede it on the
 egress port. The tag is free once released, because its data has already
 left the bank.
@@ -250,7 +264,7 @@ rel_valid[0].
 
 A slice grants a slot's last chunk only while its queue has an entry free for
 the slot, and an entry is free again in the cycle after its slot was sent. A
-tag waits behind at most 95 tags in its slice's queue and 8 in the top's
+tag waits behind at most 65 tags in its slice's queue and 8 in the top's
 FIFO, and a slice with a tag in the top's FIFO is served at least once in
 every four cycles, so the delay from a last chunk to its release is bounded
 (section 8.1 of the port and register specification).
@@ -304,7 +318,9 @@ core_ready low for about 16 core cycles after a reset would remove the case.
 The unit accepts a beat in every cycle outside reset, and one issue record
 per cycle while no slice receives more than half of them. A slice links one
 record per cycle for a run to one tenant and otherwise one every two cycles,
-less the cycles taken by refill reads. A run of records to one tenant of one
+less the cycles taken by refill reads and by the release queue's row
+accesses (one for every four slots released, and one for every four sent
+while rows are held). A run of records to one tenant of one
 slice is limited by the credit loop of section 3.2. Eight records are
 accepted, and then iss_ready is 0 for two cycles, so such a run is accepted
 at 80%. This rate comes from a cycle model of the credit logic in Python,
@@ -405,6 +421,10 @@ The link pipeline holds one record at a time in stage L1.
 An empty stream never reads its tail, so a stale row is harmless. The refill
 read has priority on the link table's port. L1 and its row write stall in
 every cycle with a refill read, even for a record to an empty stream.
+The release queue's row accesses (section 3.3) have priority on the stream
+table's port: in such a cycle no row is read for L0, and L1 and its row
+write stall. L1 then keeps the row it holds in its forwarding register,
+since the access replaces the table's read data.
 
 4.3 Same-cycle rules
 --------------------
@@ -532,11 +552,11 @@ The outline was sized from the scan-inserted netlist so that it started at
 allowance. flow/scripts/floorplan_slice.tcl computes it from the netlist.
 The outline is now held at 155.196 x 155.520 um (SLICE_CORE_UM), because
 the die area is a goal of 24,200 um2 at most and the top is built around
-the slice. The netlist with the release queue (43,541 cells in run S35,
-6,379.4 um2 of standard cells and 5,934 hold buffers allowed) starts at
-55.2% in it, and at 53% would need a die of 158.382 x 158.760 um
-(25,145 um2). The derivation below is that of the netlist before the
-release queue (39,413 cells), which gives the held outline.
+the slice. The derivation below is that of the netlist before the release
+queue (39,413 cells), which gives the held outline. The netlist of run S36,
+with the release queue in the stream table's spare rows (40,009 cells,
+5,920.6 um2 of standard cells and 5,779 hold buffers allowed), starts at
+53.2% in it.
 
 ::
 

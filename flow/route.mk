@@ -77,11 +77,13 @@ SLICE_ECO_REROUTE  ?= changed
 # reached +45.4 ps on its estimate by resizing 1,088 cells, rerouted 24,666
 # nets and read -90.4 ps at sign-off, so the margin stays at 0.
 SLICE_ECO_SETUP_MARGIN ?= 0
-# Cells padded by two sites before the ECO's legalization. S33's ECO stopped
-# in its detailed route's second iteration on a scan input without an
-# access point beside the new hold buffers (DRT-1231), and S35's on a scan
-# enable in the release queue.
-SLICE_ECO_PAD_INSTANCES ?= u_egress.entries\[106\]$$_DFF_P_ u_release_queue.entry\[11\]\[0\]$$_DFFE_PP_
+# Cells padded by two sites before the ECO's legalization, by instance name,
+# which each synthesis gives anew. S33's ECO stopped in its detailed route's
+# second iteration on a scan input without an access point beside the new
+# hold buffers (DRT-1231), and S35's on a scan enable in the release queue;
+# they padded u_egress.entries[106] and u_release_queue.entry[11][0] (commit
+# 4c4ab78). S36's netlist has neither.
+SLICE_ECO_PAD_INSTANCES ?=
 # Register clock pins further than this (um) from their tree buffer move to
 # the nearest net of the same tree (clock_far.tcl); 0 turns it off. S33's
 # clocks check failed on two such pins, 53.0 and 57.9 um from their buffers,
@@ -113,8 +115,10 @@ $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco
 SLICE_FIX_SOURCE    ?= 6_4_eco
 SLICE_FIX_WINDOW_UM ?= 2
 # Pins (instance/pin) whose nets are routed again too: S35's first fix
-# stopped with DRT-1231 on this scan enable pin without an access point.
-SLICE_FIX_PIN_NETS  ?= u_issue_queue.entries\[71\]$$_DFF_P_/SE
+# stopped with DRT-1231 on the scan enable pin of u_issue_queue.entries[71]
+# without an access point (commit 4c4ab78). Instance names are the
+# synthesis's, and S36's netlist is a new one.
+SLICE_FIX_PIN_NETS  ?=
 
 slice-fix: $(SLICE_BUILD)/6_5_fix.odb
 

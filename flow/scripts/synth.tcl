@@ -62,6 +62,11 @@ setattr -unset init
 # attribute, so that synthesis does not merge it with its twins.
 setattr -set keep 1 a:keep %ci1 t:\$dff t:\$sdff t:\$adff t:\$dffe t:\$sdffe %u %u %u %u %i
 hierarchy -check -top $design
+# Assertions are simulation checks: removed before any optimization, so that
+# their cones shape nothing. Kept through synthesis and removed at its end,
+# they left the slice's netlist 73.2 um2 larger (5,459.2 against 5,386.0 um2
+# of cells before the scan swap, same RTL).
+chformal -remove
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -71,7 +76,6 @@ hierarchy -check -top $design
 synth -flatten -top $design -run :fine
 synth -top $design -run fine: -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
 opt -purge
 
 # Register names follow the RTL, which equivalence and scan reports rely on

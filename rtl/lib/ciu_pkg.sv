@@ -24,6 +24,14 @@ package ciu_pkg;
   // RELEASE_CREDITS of them, and two more are between the grant and the queue.
   localparam int RELEASE_QUEUE = 3 * STREAMS / 4 - RELEASE_CREDITS + 2;
 
+  // The release queue keeps its backlog in rows of the stream table that no
+  // tenant uses, RELEASE_ROW_SLOTS slots to a row in the row's upper half. A
+  // row is written only when full, so at most RELEASE_QUEUE / RELEASE_ROW_SLOTS
+  // rows are ever held.
+  localparam int RELEASE_ROW_SLOTS = 4;
+  localparam int RELEASE_ROWS      = RELEASE_QUEUE / RELEASE_ROW_SLOTS;
+  localparam int RELEASE_ROW_BASE  = 64;
+
   // Weights
   localparam logic [5:0] WEIGHT_RESET = 6'd3;
 

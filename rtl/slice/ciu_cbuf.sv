@@ -101,6 +101,19 @@ module ciu_cbuf
   // that one select drives one bank's 128 data bits and slot, not all four
   // banks'. Sign-off of run S25 after its ECO read -44.6 ps at SS from the
   // one buffer_valid register through its select tree to bank 2's data.
+  // The checks run from the first reset on: until a reset reaches this
+  // module, which in the top comes some edges after the reset pin, its
+  // registers hold any value. checks_on feeds nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
     (* keep *) logic buffer_valid_copy;
     logic            bank_write;
@@ -118,7 +131,7 @@ module ciu_cbuf
     // The copy must equal buffer_valid; the bench runs this check in every
     // cycle after reset.
     always_ff @(posedge clock) begin
-      if (!reset) begin
+      if (checks_on && !reset) begin
         assert (buffer_valid_copy == buffer_valid)
           else $error("ciu_cbuf: a bank's copy of buffer_valid differs from buffer_valid");
       end

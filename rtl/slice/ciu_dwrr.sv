@@ -401,8 +401,21 @@ module ciu_dwrr
 
   // The register must equal the compare that it replaces; the bench runs
   // this check in every cycle after reset.
+  // The checks run from the first reset on: until a reset reaches this
+  // module, which in the top comes some edges after the reset pin, its
+  // registers hold any value. checks_on feeds nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checks_on && !reset) begin
       assert (release_nonzero == (release_credits != '0))
         else $error("ciu_dwrr: release_nonzero differs from release_credits != 0");
     end

@@ -6,7 +6,8 @@ module ciu_issue_queue
   import ciu_pkg::*;
 #(
   localparam int TENANT_BITS = $clog2(TENANTS),
-  localparam int STREAM_BITS = TENANT_BITS + 1
+  localparam int STREAM_BITS = TENANT_BITS + 1,
+  localparam int RELEASE_ROW_BITS = $clog2(RELEASE_ROWS)
 ) (
   input  logic                      clock,
   input  logic                      reset,
@@ -35,10 +36,23 @@ module ciu_issue_queue
   input  logic                      refill_read,
   input  logic [7:0]                refill_address,
   output logic [7:0]                refill_slot,
-  output logic [5:0]                refill_length
+  output logic [5:0]                refill_length,
+
+  // Release queue rows in the stream table (u_release_queue)
+  input  logic                      release_access,
+  input  logic                      release_write,
+  input  logic [RELEASE_ROW_BITS-1:0] release_row,
+  input  logic [8*RELEASE_ROW_SLOTS-1:0] release_write_data,
+  output logic [8*RELEASE_ROW_SLOTS-1:0] release_read_data
 );
 
   localparam int DEPTH      = 8;
+
+  // The release queue's rows lie above every tenant's row, within the table
+  if (RELEASE_ROW_BASE < TENANTS || RELEASE_ROW_BASE + RELEASE_ROWS > 128) begin : g_rows_check
+    $error("ciu_issue_queue: the release queue's rows do not fit the stream table");
+  end
+
   localparam int ENTRY_BITS = 8 + TENANT_BITS + 1 + 6;
 
   // ==========================================================================
@@ -112,8 +126,9 @@ module ciu_issue_queue
 
   // A record leaves the FIFO when L1 is free, or when L1 finishes a record of
   // the same tenant whose row is then forwarded. No record leaves in a cycle
-  // that drops one at entry, so the two credit returns never coincide.
-  assign pop = ~fifo_empty & ~entry_drop & (~l1_valid | (link_done & same_tenant));
+  // that drops one at entry, so the two credit returns never coincide. A
+  // cycle in which the release queue has the stream table reads no row.
+  assign pop = ~fifo_empty & ~entry_drop & ((~l1_valid & ~release_access) | (link_done & same_tenant));
   assign row_read = pop & ~l1_valid;
 
   always_ff @(posedge clock) begin
@@ -138,7 +153,7 @@ module ciu_issue_queue
   // Link pipeline stage L1
   // ==========================================================================
 
-  // Only the tail fields and the link fields are used
+  // Only the tail fields, the release rows' field and the link fields are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] stream_read_data;
   logic [31:0] link_read_data;
@@ -146,8 +161,9 @@ module ciu_issue_queue
   logic [15:0] row_tails;
   logic [15:0] row_written;
 
-  // The refill read has the link table port, so L1 waits for it.
-  assign link_done = l1_valid & ~refill_read;
+  // The refill read has the link table's port and the release queue the
+  // stream table's, so L1 waits for either.
+  assign link_done = l1_valid & ~refill_read & ~release_access;
 
   assign row_tails = l1_forward ? l1_row : stream_read_data[15:0];
   assign link_tail = l1_stream ? row_tails[15:8] : row_tails[7:0];
@@ -169,8 +185,19 @@ module ciu_issue_queue
       l1_tenant <= head_tenant;
       l1_stream <= head_stream;
       link_length <= head_length;
+    end
+  end
+
+  // L1 takes its row from the stream table's read data until it finishes,
+  // unless the row was forwarded. A release queue access overwrites that
+  // read data, so L1 keeps the row it holds in l1_row from then on.
+  always_ff @(posedge clock) begin
+    if (pop) begin
       l1_forward <= l1_valid;
       l1_row <= row_written;
+    end else if (release_access & l1_valid) begin
+      l1_forward <= 1'b1;
+      l1_row <= row_tails;
     end
   end
 
@@ -180,14 +207,21 @@ module ciu_issue_queue
   // Stream and link tables
   // ==========================================================================
 
+  // A tenant's row holds its two tails in bits 15:0; the release queue's
+  // rows (RELEASE_ROW_BASE on, above every tenant) hold its slots in bits
+  // 63:32. Each write carries both fields, and only the row's own field is
+  // ever read.
   ciu_sram_stream u_stream_table (
     .clock      (clock),
-    .enable     (row_read | link_done),
-    .write      (link_done),
-    .address    (link_done ? 7'(l1_tenant) : 7'(head_tenant)),
-    .write_data ({48'd0, row_written}),
+    .enable     (row_read | link_done | release_access),
+    .write      (link_done | (release_access & release_write)),
+    .address    (release_access ? 7'(RELEASE_ROW_BASE) + 7'(release_row)
+                                : (link_done ? 7'(l1_tenant) : 7'(head_tenant))),
+    .write_data ({release_write_data, 16'd0, row_written}),
     .read_data  (stream_read_data)
   );
+
+  assign release_read_data = stream_read_data[63:32];
 
   ciu_sram_link u_link_table (
     .clock      (clock),

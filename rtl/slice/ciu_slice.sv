@@ -182,6 +182,12 @@ module ciu_slice
 
   logic                     egress_credit_return;
 
+  logic                     table_access;
+  logic                     table_write;
+  logic [$clog2(RELEASE_ROWS)-1:0] table_row;
+  logic [8*RELEASE_ROW_SLOTS-1:0]  table_write_data;
+  logic [8*RELEASE_ROW_SLOTS-1:0]  table_read_data;
+
   logic                     reg_valid;
   logic                     reg_write;
   logic [12:0]              reg_address;
@@ -211,7 +217,12 @@ module ciu_slice
     .refill_read       (refill_request),
     .refill_address    (refill_request_slot),
     .refill_slot       (refill_slot),
-    .refill_length     (refill_length)
+    .refill_length     (refill_length),
+    .release_access     (table_access),
+    .release_write      (table_write),
+    .release_row        (table_row),
+    .release_write_data (table_write_data),
+    .release_read_data  (table_read_data)
   );
 
   ciu_cbuf u_cbuf (
@@ -341,7 +352,8 @@ module ciu_slice
     .release_slot          (released_slot)
   );
 
-  // Released slots wait here, in grant order, for room in the top's merge
+  // Released slots wait here, in grant order, for room in the top's merge;
+  // the backlog is kept in spare rows of the issue queue's stream table
   ciu_release_queue u_release_queue (
     .clock               (core_clk),
     .reset               (core_reset),
@@ -350,7 +362,12 @@ module ciu_slice
     .merge_credit_return (release_credit),
     .release_valid       (rel_valid),
     .release_slot        (rel_slot),
-    .entry_freed         (release_entry_freed)
+    .entry_freed         (release_entry_freed),
+    .table_access        (table_access),
+    .table_write         (table_write),
+    .table_row           (table_row),
+    .table_write_data    (table_write_data),
+    .table_read_data     (table_read_data)
   );
 
   // ==========================================================================

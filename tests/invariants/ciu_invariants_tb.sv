@@ -8,6 +8,15 @@
 // modules with random inputs, far outside the slice's protocol, so that
 // every combination of credit spend and return and of beat and grant
 // arrives, and ends with INVARIANTS PASS unless an assertion fails.
+//
+// It also drives the release queue, with its rows in a model of the stream
+// table that a stand-in for the link pipeline reads and writes in every
+// other cycle, under the slice's protocol: a slot is pushed only while the
+// bench's copy of the grant loop's release count has an entry, and merge
+// credits come back only for slots sent. The bench checks that the slots
+// leave in the order they came, each once, that the top's FIFO never
+// overflows, and that every way through the queue (direct push, move,
+// spill, fetch, all of the table's rows held) comes up.
 module ciu_invariants_tb;
   import ciu_pkg::*;
 
@@ -122,6 +131,101 @@ module ciu_invariants_tb;
   );
 
   // --------------------------------------------------------------------------
+  // Release queue and its rows in the stream table
+  // --------------------------------------------------------------------------
+  localparam int ROW_BITS = $clog2(RELEASE_ROWS);
+
+  logic                           rq_push_valid = 1'b0;
+  logic [7:0]                     rq_push_slot = '0;
+  logic                           rq_credit_return = 1'b0;
+  logic                           rq_release_valid, rq_entry_freed;
+  logic [7:0]                     rq_release_slot;
+  logic                           rq_access, rq_write;
+  logic [ROW_BITS-1:0]            rq_row;
+  logic [8*RELEASE_ROW_SLOTS-1:0] rq_write_data;
+  logic [63:0]                    table_read_data;
+  logic                           other_request = 1'b0, other_write = 1'b0;
+  logic [6:0]                     other_row = '0;
+  logic [63:0]                    other_data = '0;
+  logic                           other_access;
+
+  ciu_release_queue u_release_queue (
+    .clock               (clock),
+    .reset               (reset),
+    .push_valid          (rq_push_valid),
+    .push_slot           (rq_push_slot),
+    .merge_credit_return (rq_credit_return),
+    .release_valid       (rq_release_valid),
+    .release_slot        (rq_release_slot),
+    .entry_freed         (rq_entry_freed),
+    .table_access        (rq_access),
+    .table_write         (rq_write),
+    .table_row           (rq_row),
+    .table_write_data    (rq_write_data),
+    .table_read_data     (table_read_data[63:32])
+  );
+
+  // The link pipeline's stand-in uses the port only where the queue doesn't
+  assign other_access = other_request & ~rq_access;
+
+  fakeram7_128x64 u_stream_table (
+    .clk     (clock),
+    .ce_in   (rq_access | other_access),
+    .we_in   (rq_access ? rq_write : other_write),
+    .addr_in (rq_access ? 7'(RELEASE_ROW_BASE) + 7'(rq_row) : other_row),
+    .wd_in   (rq_access ? {rq_write_data, 32'd0} : other_data),
+    .rd_out  (table_read_data)
+  );
+
+  // Protocol and order model, run between edges: the outputs of the last
+  // edge are read, and the inputs for the next one set
+  int unsigned rq_free     = RELEASE_QUEUE;
+  int unsigned rq_fifo     = 0;
+  int unsigned rq_phase    = 0;
+  int unsigned rq_released = 0;
+  logic [7:0]  rq_expected[$];
+
+  always @(negedge clock) begin
+    if (reset) begin
+      rq_push_valid    = 1'b0;
+      rq_credit_return = 1'b0;
+      other_request    = 1'b0;
+    end else begin
+      if (rq_release_valid) begin
+        if (rq_expected.size() == 0) begin
+          $error("ciu_invariants_tb: release queue sent slot %0d with none pushed", rq_release_slot);
+        end else if (rq_release_slot != rq_expected[0]) begin
+          $error("ciu_invariants_tb: release queue sent slot %0d, expected %0d", rq_release_slot,
+                 rq_expected[0]);
+          void'(rq_expected.pop_front());
+        end else begin
+          void'(rq_expected.pop_front());
+        end
+        rq_released++;
+        rq_fifo++;
+        if (rq_fifo > RELEASE_CREDITS) begin
+          $error("ciu_invariants_tb: release queue overfilled the top's FIFO");
+        end
+      end
+      if (rq_entry_freed) rq_free++;
+      if ($urandom % 500 == 0) rq_phase = $urandom % 4;
+      // The top's FIFO: phase 0 drains it slowly, so that the rows fill
+      rq_credit_return = rq_fifo > 0 && ($urandom % 8) < 1 + 2 * rq_phase;
+      if (rq_credit_return) rq_fifo--;
+      rq_push_valid = rq_free > 0 && ($urandom % 4) < (rq_phase == 0 ? 3 : rq_phase);
+      if (rq_push_valid) begin
+        rq_push_slot = 8'($urandom);
+        rq_expected.push_back(rq_push_slot);
+        rq_free--;
+      end
+      other_request = ($urandom % 2) != 0;
+      other_write   = ($urandom % 2) != 0;
+      other_row     = 7'($urandom % TENANTS);
+      other_data    = {$urandom, $urandom};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Random inputs, new after every rising edge
   // --------------------------------------------------------------------------
   function automatic logic [STREAMS-1:0] random_lines(int unsigned percent);
@@ -178,6 +282,8 @@ module ciu_invariants_tb;
   // --------------------------------------------------------------------------
   int unsigned reach_spend = 0, reach_return = 0, reach_both = 0;
   int unsigned reach_empty = 0, reach_wrap = 0, reach_load = 0;
+  int unsigned reach_direct = 0, reach_move = 0, reach_spill = 0, reach_fetch = 0;
+  int unsigned reach_rows_full = 0;
 
   always @(posedge clock) begin
     if (!reset) begin
@@ -187,6 +293,12 @@ module ciu_invariants_tb;
       reach_empty  += (u_dwrr.release_credits == '0) ? 1 : 0;
       reach_wrap   += (u_dwrr.release_credits == '1) ? 1 : 0;
       reach_load   += u_cbuf.buffer_load ? 1 : 0;
+      reach_direct += u_release_queue.direct ? 1 : 0;
+      reach_move   += u_release_queue.move ? 1 : 0;
+      reach_spill  += u_release_queue.spill ? 1 : 0;
+      reach_fetch  += u_release_queue.fetch ? 1 : 0;
+      reach_rows_full += (ROW_BITS + 1)'(u_release_queue.write_row - u_release_queue.read_row)
+                         == (ROW_BITS + 1)'(RELEASE_ROWS) ? 1 : 0;
     end
   end
 
@@ -203,8 +315,11 @@ module ciu_invariants_tb;
     end
     $display("reach: spend %0d, return %0d, both %0d, empty %0d, full %0d, buffer loads %0d",
              reach_spend, reach_return, reach_both, reach_empty, reach_wrap, reach_load);
+    $display("reach: release queue: %0d slots sent, direct %0d, move %0d, spill %0d, fetch %0d, rows full %0d",
+             rq_released, reach_direct, reach_move, reach_spill, reach_fetch, reach_rows_full);
     if (reach_spend == 0 || reach_return == 0 || reach_both == 0 || reach_empty == 0 ||
-        reach_wrap == 0 || reach_load == 0) begin
+        reach_wrap == 0 || reach_load == 0 || reach_direct == 0 || reach_move == 0 ||
+        reach_spill == 0 || reach_fetch == 0 || reach_rows_full == 0) begin
       $error("ciu_invariants_tb: a case of the invariants was never reached");
     end
     $display("INVARIANTS PASS: %0d cycles, seed %0d", CYCLES, seed);

@@ -2,10 +2,12 @@
 # ============================================================================
 # fault.sh: the invariant bench must fail on RTL with a broken copy
 # ============================================================================
-# fault.sh OUT: two copies of the RTL, each with one duplicated register
-# made wrong (the release count's spend case compared with zero; a bank's
-# copy of buffer_valid loaded from the accepted beat), must each fail
-# run.sh with that module's assertion message.
+# fault.sh OUT: copies of the RTL, each with one fault, must each fail
+# run.sh with the message named: a duplicated register made wrong (the
+# release count's spend case compared with zero; a bank's copy of
+# buffer_valid loaded from the accepted beat), and the release queue's
+# order broken (the tail moved into the head while table rows are held; a
+# full tail written over the oldest row).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=$1
@@ -36,4 +38,12 @@ fault buffer_valid_copy slice/ciu_cbuf.sv \
   "buffer_valid_copy <= buffer_load;" \
   "buffer_valid_copy <= beat_accept;" \
   "copy of buffer_valid differs"
+fault release_move_early slice/ciu_release_queue.sv \
+  "assign move       = head_done \& rows_empty \& ~fetch_wait" \
+  "assign move       = head_done \& ~fetch_wait" \
+  "release queue sent slot"
+fault release_spill_row slice/ciu_release_queue.sv \
+  "assign table_row        = spill ? write_row" \
+  "assign table_row        = spill ? read_row" \
+  "release queue sent slot"
 exit $status

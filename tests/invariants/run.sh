@@ -14,7 +14,8 @@ command -v verilator > /dev/null || { echo "FAIL invariants: verilator is missin
 rm -rf "$out"
 mkdir -p "$out"
 sources=("$rtl/lib/ciu_pkg.sv" "$rtl/lib/ciu_clock_gate.sv" "$rtl/lib/ciu_sram_cbuf.sv"
-         models/fakeram_256x128.sv "$rtl/slice/ciu_dwrr.sv" "$rtl/slice/ciu_cbuf.sv"
+         models/fakeram_256x128.sv models/fakeram7_128x64.sv "$rtl/slice/ciu_dwrr.sv"
+         "$rtl/slice/ciu_cbuf.sv" "$rtl/slice/ciu_release_queue.sv"
          tests/invariants/icg_model.sv tests/invariants/ciu_invariants_tb.sv)
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "FAIL invariants: $file is missing"; exit 1; }
@@ -35,7 +36,7 @@ for seed in 1 2; do
     echo "FAIL invariants: seed $seed (exit $code, log $log)"
     status=1
   else
-    echo "PASS invariants: seed $seed; $(grep -m 1 '^reach:' "$log")"
+    echo "PASS invariants: seed $seed; $(grep '^reach:' "$log" | paste -sd ' ')"
   fi
 done
 exit $status
