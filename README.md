@@ -24,7 +24,7 @@ in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
 
 The RTL was frozen at commit 3c0c685, the RTL on which the second pass of
 both levels ran. A later RTL change needs a reason from a report, a review
-case or a failing test, named in its commit message. Eight changes have been
+case or a failing test, named in its commit message. Nine changes have been
 made since, each for a report, a review case or a failing test:
 
 | Commit | Change | Reason |
@@ -37,11 +37,12 @@ made since, each for a report, a review case or a failing test:
 | de39fe9 | each slice takes core_rst from a stage register of its own beside it in the top; slice reset edges and the ready ports move by one edge, and core_rst_n must stay low for four core_clk edges | T15's sign-off: -279.8 ps at SS from the reset synchronizer at the elbow to slice 7's core_rst (review case P3) |
 | 525787f | each slice queues its released slots, in grant order, in a release queue of one entry per stream (96), which sends them to the top's merge as its FIFO has room; the grant loop's release count counts queue entries; the top is unchanged | the bench's drain at full tenancy (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights): 75.2 to 78.4% in the worst slice against the goal of 95%, with eight release credits per slice |
 | 5304f84 | the release queue holds 66 entries (3 STREAMS / 4 - RELEASE_CREDITS + 2), the most tags of 64-byte slots that wait for the release lanes at any weights less the top's FIFO, in place of one per stream; release bound 310 cycles; the bench's drain holds 250 slots per slice over every stream | review cases Q2 and Q3 of the release queue: 96 entries against a backlog of at most 72 tags (64 entries read 99.50% on the drain goal's traffic), with the slice 2.7 points over its 53% starting utilization; the bench's drain of 90 random slots read 100% with a 32-entry queue |
+| 65ef1ef | the release queue keeps its backlog in rows 64 to 79 of the stream table, four slots a row, with a head and a tail row of four slots in flops (96 flops in place of 562); its row accesses have the stream table's port for a cycle, in which the link pipeline waits; the slice's assertions check from the module's first reset | the floorplan check on S35's netlist: starting utilization 55.2% against 52.5 to 53.5% in the held outline (review case Q1); the top's gatesim on T28: every run from a random start stopped at 1 ns on ciu_dwrr's assertion before slice 6's first reset |
 
 The second and the seventh changed the plan after its review, so each had
 a review of its own (doc/design_review.rst, sections Stage register per
-slice and Release queue per slice); the eighth mends two of the cases that
-the second of these found. Two
+slice and Release queue per slice); the eighth and the ninth mend three
+of the cases that the second of these found. Two
 more were taken back. Commit 354d6da (the slice's granted fields selected
 per search) read 73.7 ps worse at global route (run S29) and was taken back
 in commit 1e08036. Commits 5a65f4d to 9f873d8 (the granted fields
@@ -55,8 +56,13 @@ RTL) and were taken back in commit b022578.
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
 [runs/index.rst](runs/index.rst), and each run's record is named there.
-This README's figures are of commit 5304f84's RTL, whose release queue
-holds 66 entries. S35 is its slice, with the flow of commit 7a95602, its
+Commit 65ef1ef keeps the release queue's backlog in the stream table. Its
+slice, S36, is being laid out: its netlist (40,009 cells, 5,920.6 um2 of
+standard cells) starts at 53.2% in the held outline, within 52.5 to 53.5%,
+and the slice bench, coverage and mutant checks pass on its RTL. Its top
+will be laid out on S36's views. Until their rows below are replaced, the
+figures below are of commit 5304f84's RTL, whose release queue kept 66
+entries in flops. S35 is its slice, with the flow of commit 7a95602, its
 ECO padding of commit e6b0286 and the metal repair of commit 3ad0f9b. T28
 is its top on S35's routed views; T29 is T28's placement with the tree
 stage of commit 32741ba. The previous RTL's builds (S34, T27) are in the
