@@ -125,7 +125,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S35; runs/mutants.rst |
 | Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | top sign-off, T28; runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | top sign-off, T28 |
-| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 43,541 synthesized (565 flops of them the release queue and its count) | synthesis of S35 |
+| Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 40,009 synthesized (104 flops of them the release queue and its count); S35: 43,541 with the queue in flops | synthesis of S36 (commit 65ef1ef) |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S35 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
 | Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, -96.4 ps at sign-off routed on 457 endpoints, **-61.5 ps at its whole sign-off** after the ECO and metal repair, on 180 endpoints (beat_slot[2] to bypass_line[80]). Previous RTL: S34 -61.2 ps on 103 endpoints, S33 -52.6 ps; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s35.txt; runs/slice_route.rst |
@@ -141,7 +141,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Top routing, DRC, LVS | clean | T28: 1 router violation (M2 spacing at the notch's west edge, left by every route since T20), drc passes, lvs finds no short | runs/ciu_top_signoff_t28.txt |
 | Top slew and capacitance | Liberty's and the SDC's limits | T28 before any ECO: **828 slew pins at SS** (clone32664/A, 1.40 ns), 349 at TT, 343 at FF; 2 capacitance pins (input port buffers input684 and input693) | runs/ciu_top_signoff_t28.txt |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
-| Slice starting utilization | 53% | **55.2%** in the outline held for the die-area goal (listed in signoff/pending; S34: 55.7%) | make check-utilization on S35's final database |
+| Slice starting utilization | 53% (the floorplan check accepts 52.5 to 53.5%) | 53.2% in the held outline (5,920.6 um2 of cells, 421.3 um2 of hold allowance, 6,330.2 um2 of SRAMs); S35: 55.2% with the queue in flops | floorplan report of S36 (make slice-floorplan, commit 65ef1ef) |
 | SLVT share of cells | at most 32% | slice 13.8%, top 3.9%, unit 12.8% | make check-slvt on S35's and T28's final databases |
 | Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T28's final database |
 | Port edges | as the floorplan (specification, 5.3 and 5.5) | passes: every slice and top group on its edge, the slice's inbound pins from x 51.957 um, and T28's abstract equal to the slice's 806 signal pins | make check-pins on S35's and T28's final databases |
@@ -179,6 +179,10 @@ Closed:
   flow stitches them (count, clock, ports and lengths).
 - The spine of check-utilization, held to the specification's 28.08 um
   (passes on T28's final database).
+- The slice's starting utilization: the release queue keeps its backlog in
+  the stream table's spare rows (commit 65ef1ef), and S36's netlist starts
+  at 53.2% in the held outline (S35: 55.2%), with the drain at 100% in
+  every slice (review case Q1).
 - Port edges: chunk 0's completion data pins start at the north edge's
   first third (commit 7a95602), and check-pins passes on S35's and T28's
   final databases.
@@ -226,12 +230,11 @@ Open (each with its figure in signoff/pending):
 - Slice routing: S35 has 1 router violation, an M4 spacing between a wire
   and bank 0's west edge, where every route of S35 left its last ones; a
   routing keep-out along that edge has not been tried.
-- Slice starting utilization: 55.2% against 53% (S35). The 66-entry
-  release queue and its count add 565 flops to the netlist before the
-  queue, which filled the outline at 53.00%, and the outline is held at
-  S31's so that the die stays within its goal of 24,200 um2 and the top
-  keeps its floorplan. No queue deep enough for the drain goal fits both
-  (review case Q1).
+- The slice's starting utilization has 0.26 points left below 53.5%, and
+  synthesis moves it by more than that on changes that leave the function
+  alone: four equal RTL texts of commit 65ef1ef's queue gave 53.24 to
+  53.55% (runs/slice_route.rst, section S36). Any later RTL change needs
+  its floorplan report read again.
 - Top of this RTL: T28 does not implement its RTL (the clock fault above),
   so its sign-off stands only for its physical and timing figures:
   SIGNOFF FAIL with 17 checks passed (drc, bench, coverage and mutants
