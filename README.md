@@ -245,14 +245,13 @@ Open (each with its figure in signoff/pending):
   T29, with the mended tree stage, has reached global route (setup
   -78.1 ps at SS, no overflow); its detailed route, ECO passes and
   sign-off have not run. The ECO passes of T24 took 2 to 3 hours each.
-- The top's gatesim: on T28's synthesized and final netlists, every run
-  from a random start stops at 1 ns on slice 6's own invariant assertion
-  (ciu_dwrr: release_nonzero against release_credits), and the runs from
-  all ones pass. The assertion checks whenever reset is low; a slice's
-  reset comes from a stage register that also starts at random, so it can
-  check a random state before the slice's first reset. That reading is
-  not yet confirmed by a run, and the assertions are not yet limited to
-  the cycles after a reset.
+- The top's gatesim on a routed top of this RTL: on T28 every run from a
+  random start stopped at 1 ns on slice 6's invariant assertion, which
+  checked a random state before the slice's first reset. The slice's
+  assertions now check from their module's first reset (commit 65ef1ef),
+  and gatesim on T28's synthesized netlist passes all 12 runs; on T28's
+  final netlist all 12 fail, from every start, on the clock fault. No top
+  without the fault has been through gatesim yet.
 - The top's rtl check on T28: besides the clock fault's registers, the
   release merge's write pointers have no partner in the netlist, so
   rel_valid[0], rel_valid[1] and the slices' rel_credit inputs are
