@@ -115,6 +115,12 @@ T28  top       T28 routed, whole sign-off (clock      routed       -117.1   -2.6
                fault: 314 registers across gates)
 T29  top       T28 placed, tree keeps clock roots     global route -78.1    -0.56      -4.7      0          -     -        top_route.rst
                (32741ba), S35's final views
+S36  slice     queue in the stream table (65ef1ef)    synthesis    -        -          -         -          -     5,921    slice_route.rst
+S36  slice     S36 placed, tree, global route         global route -35.8    -2.72      -24.1 FF  0          -     -        slice_route.rst
+S36  slice     S36 routed in 14 iterations, sign-off  routed       -69.2    -7.98      -41.8 FF  -          1     -        slice_route.rst
+S36  slice     ECO on those parasitics                routed ECO   -83.0    -8.74      -1.9 FF   -          1     -        slice_route.rst
+T29  top       T29 routed in 20 iterations; equiv,    detail route -        -          -         -          3     -        top_route.rst
+               rtl and gatesim pass
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -227,3 +233,12 @@ route runs on S35's routed views, and T28 is signed off on S35's final
 views. Its equiv check finds registers moved across clock gates by the
 tree stage (every top from T22 on); T29 is T28's placement with the
 mended tree stage, to global route.
+
+The seventeenth pass keeps the release queue's backlog in the stream
+table's spare rows (commit 65ef1ef): S36 starts at 53.2% in the held
+outline, routes with one violation at bank 0's west edge and reads setup
+-69.2 ps before its ECO and -83.0 ps after it. T29's detailed route ends
+at 3 shorts, and equiv, rtl and gatesim pass on it, so the mended tree
+stage gives a top that implements its RTL. S36's pins differ from S35's,
+on which T29 was built, so the top is laid out again on S36's views
+(T30).

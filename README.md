@@ -56,52 +56,40 @@ RTL) and were taken back in commit b022578.
 The design is **not signed off**. The figures below come from the sign-off
 command unless a row says otherwise, and name their run; the run table is
 [runs/index.rst](runs/index.rst), and each run's record is named there.
-Commit 65ef1ef keeps the release queue's backlog in the stream table. Its
-slice, S36, is being laid out: its netlist (40,009 cells, 5,920.6 um2 of
-standard cells) starts at 53.2% in the held outline, within 52.5 to 53.5%,
-and the slice bench, coverage and mutant checks pass on its RTL. Its top
-will be laid out on S36's views. Until their rows below are replaced, the
-figures below are of commit 5304f84's RTL, whose release queue kept 66
-entries in flops. S35 is its slice, with the flow of commit 7a95602, its
-ECO padding of commit e6b0286 and the metal repair of commit 3ad0f9b. T28
-is its top on S35's routed views; T29 is T28's placement with the tree
-stage of commit 32741ba. The previous RTL's builds (S34, T27) are in the
-run records.
+This README's figures are of commit 65ef1ef's RTL, whose release queue
+keeps its backlog in the stream table's spare rows, unless a row names
+commit 5304f84's (the queue in flops, whose slice was S35 and top T28).
+S36 is the slice of commit 65ef1ef with its flow. The top's synthesized
+netlist is the same file under both RTLs, so T29 (T28's placement with
+the mended tree stage of commit 32741ba, on S35's views) is a top of this
+RTL too; T30, the top on S36's views, has been started.
 
-The sixteenth pass finished S35 and routed and signed off T28:
+The seventeenth pass moved the release queue into the stream table,
+laid out S36 and routed T29:
 
-- S35's ECO had left 3 router violations at bank 0's west edge. A scripted
-  metal repair (make slice-fix, slice-fix2) routes again the nets around
-  the markers; each of its two passes cleared what it was given and left
-  one M4 spacing a few um further up the same edge. S35's whole sign-off
-  with --record ends **SIGNOFF OPEN with 25 checks passed**: setup
-  -61.5 ps at SS on 180 endpoints, hold -6.4, -5.1 and -8.3 ps at SS, TT
-  and FF on completion data inputs, that one router violation, and one
-  clock pin at 70.0 ps of slew at TT (buffer_data[457]), each listed in
-  signoff/pending; lvs, drc, electrical, ir, power, bench, coverage,
-  mutants, gatesim, equiv and rtl pass (runs/slice_route.rst, section
-  S35's whole sign-off; runs/ciu_slice_signoff_s35.txt). The top's views
-  were written from its parasitics, one corner a session.
-- T28's detailed route ended at 2 markers, one M2 spacing at the notch's
-  west edge that every route since T20 has left. Its whole sign-off, the
-  first equiv, rtl and gatesim check on a top since T10, ends **SIGNOFF
-  FAIL**: equiv finds 314 registers whose next state differs from the
-  synthesized netlist. The tree stage's late sink step (since commit
-  b9b3d92, so on every top from T22 on) moved registers to leaf buffers
-  of other clock gates: g_stage[1].reset_stage hung on slice 1's gated
-  beat clock. T28 therefore does not implement its RTL. Commit 32741ba
-  keeps each register below its own clock root and fails the tree stage,
-  the sink balance and the ECO's clock step if any clock pin changes root
-  (on T28's tree database the check fails on the same 314 pins).
-  T28's sign-off ends **SIGNOFF FAIL with 17 checks passed**, drc among
-  them; setup -117.1 ps at SS, hold -93.2 ps at FF on 1,044 endpoints and
-  828 slew pins at SS, before any ECO (runs/top_route.rst, section T28's
-  sign-off; runs/ciu_top_signoff_t28.txt).
-- T29, T28's placement with the mended tree stage on S35's final views,
-  routed globally with no overflow: no clock pin changed root, setup
-  -78.1 ps at SS, hold -4.7 ps at SS and -14.9 ps at FF, every slice clock
-  pin within 45.4 ps of the top's registers at FF. Its detailed route,
-  ECO and sign-off have not run (runs/top_route.rst, section T29).
+- The release queue keeps 96 flops in place of 562. S36's netlist starts
+  at 53.2% in the held outline (S35: 55.2%), and check-floorplan and
+  check-utilization pass; the drain reads 100% in every slice. S36 was
+  routed (1 router violation), judged on its routed parasitics (setup
+  -69.2 ps, hold -41.8 ps at FF), repaired by the ECO (769 hold buffers)
+  and judged again: setup -83.0 ps at SS on 415 endpoints, hold -1.9 ps at
+  FF on 3 scan-input endpoints, 7 to 20 slew pins on one scan-enable
+  branch, one clock pin at 69.1 ps at TT and one M4 spacing at bank 0's
+  west edge, each in signoff/pending (runs/slice_route.rst, section S36;
+  runs/ciu_slice_signoff_s36_eco.txt). S36's whole sign-off with --record
+  was started at the time this README was written and is not reported
+  here.
+- T29's detailed route ended at 3 M3 shorts to the supply straps
+  (14,481 s). On its routed database equiv, rtl and gatesim pass every
+  item (all 24 gatesim runs; runs/ciu_top_signoff_t29_logic.txt): the
+  mended tree stage gives a top that implements its RTL, and the rtl
+  check's unmatched release merge of T28 came from the clock fault. The
+  slice's assertions now check from their module's first reset (commit
+  65ef1ef), which T28's gatesim had tripped before any slice reset.
+- T29 cannot take S36: the slice's pins are placed by each slice run, and
+  762 of S36's 806 signal pins lie elsewhere than S35's, on which T29 was
+  built (make check-pins on S36's and T29's final databases). The top is
+  therefore laid out again on S36's views (T30).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S35's sign-off bench).
@@ -117,10 +105,10 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Completion beats accepted | at least 98% | 100% | slice sign-off bench, S35 |
-| Issue records accepted | at least 98% | 100% | slice sign-off bench, S35 |
-| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams; a 48-entry queue reads 93.55%) | +test=workload seeds 1 to 4 on commit 5304f84; S35's sign-off bench 100% |
-| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench, S35 |
+| Completion beats accepted | at least 98% | 100% | slice sign-off bench on commit 65ef1ef's RTL (signoff run --only bench); S35 |
+| Issue records accepted | at least 98% | 100% | slice sign-off bench on commit 65ef1ef's RTL; S35 |
+| Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams); releases at most 286 cycles after their last chunk in the drain and 290 with every queue held full | slice sign-off bench on commit 65ef1ef's RTL (+test=workload, +test=backpressure) |
+| Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench on commit 65ef1ef's RTL |
 | Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S35 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S35; runs/mutants.rst |
 | Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | top sign-off, T28; runs/mutants.rst |
@@ -142,9 +130,9 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Top slew and capacitance | Liberty's and the SDC's limits | T28 before any ECO: **828 slew pins at SS** (clone32664/A, 1.40 ns), 349 at TT, 343 at FF; 2 capacitance pins (input port buffers input684 and input693) | runs/ciu_top_signoff_t28.txt |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% (the floorplan check accepts 52.5 to 53.5%) | 53.2% in the held outline (5,920.6 um2 of cells, 421.3 um2 of hold allowance, 6,330.2 um2 of SRAMs); S35: 55.2% with the queue in flops | floorplan report of S36 (make slice-floorplan, commit 65ef1ef) |
-| SLVT share of cells | at most 32% | slice 13.8%, top 3.9%, unit 12.8% | make check-slvt on S35's and T28's final databases |
-| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on T28's final database |
-| Port edges | as the floorplan (specification, 5.3 and 5.5) | passes: every slice and top group on its edge, the slice's inbound pins from x 51.957 um, and T28's abstract equal to the slice's 806 signal pins | make check-pins on S35's and T28's final databases |
+| SLVT share of cells | at most 32% | slice 15.8%, top 3.8%, unit 14.5% (S35 and T28: 13.8, 3.9 and 12.8%) | make check-slvt on S36's and T29's final databases |
+| Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on S36's and T29's final databases |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | every slice and top group on its edge, the slice's inbound pins from x 51.957 um; **fails** on the abstract: 762 of S36's 806 signal pins lie elsewhere than in S35's abstract, on which T29 was built (S35 with T28 passed) | make check-pins on S36's and T29's final databases |
 | Setup and hold, flat, both modes | met | not run on this RTL's layout (T28 carries the clock fault; a session on it was stopped after 45 minutes). T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S35 sign-off); top: T28's run stopped, since the workload fails on its final netlist (the clock fault); T20 passed (0.92% VDD, 0.64% VSS) | runs/ciu_top_signoff_t28.txt; runs/top_grid.rst |
 
@@ -152,22 +140,24 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 
 Closed:
 - RTL of both levels at full size, with all 48 SRAMs behind wrappers, clock
-  gates with test enable, scan ports and synchronous resets, and the eight
-  changes after the freeze listed above, the last two of them the slice's
-  release queue and its depth of 66 entries, with which the drain at full
-  tenancy over every stream reads 100% in every slice.
+  gates with test enable, scan ports and synchronous resets, and the nine
+  changes after the freeze listed above, the last three of them the
+  slice's release queue, its depth of 66 entries, and its backlog in the
+  stream table's spare rows, with which the drain at full tenancy over
+  every stream reads 100% in every slice.
 - The release queue's own review (doc/design_review.rst, section Release
-  queue per slice): of its seven cases, the depth (Q2), the bench's drain
-  (Q3) and five document and record cases are mended; the slice's area
-  (Q1) stays open below.
+  queue per slice): all seven cases are mended, the slice's area (Q1) by
+  commit 65ef1ef.
 - The self-checking testbench (16 runs on both levels), whose every run
   checks each slice's release order and a release bound of 310 cycles, and
   whose backpressure run holds every slice's release queue full, with line and
   branch coverage and mutant checks in CI (make ci); the weight table's
   every answer class on every slice, and an assertion that scan stays off
   in func. The slice's two duplicated registers assert that they equal what
-  they stand for, under random inputs and in every bench run
-  (make check-invariants, with its fault test).
+  they stand for, under random inputs and in every bench run, and the
+  release queue with its table rows keeps order under random traffic
+  (make check-invariants, with its fault test of four broken copies). The
+  slice's assertions check from their module's first reset.
 - Murphi models of the tag protocol and the slice pipeline (make model),
   the Python reference model and its tests.
 - Scan chains stitched by location on both levels, with a shift simulation
@@ -183,16 +173,18 @@ Closed:
   the stream table's spare rows (commit 65ef1ef), and S36's netlist starts
   at 53.2% in the held outline (S35: 55.2%), with the drain at 100% in
   every slice (review case Q1).
-- Port edges: chunk 0's completion data pins start at the north edge's
-  first third (commit 7a95602), and check-pins passes on S35's and T28's
-  final databases.
-- The slice's whole sign-off on this RTL: S35 ends SIGNOFF OPEN with 25
-  checks passed, every failing item listed in signoff/pending.
+- Port edges within each level: chunk 0's completion data pins start at
+  the north edge's first third (commit 7a95602), and check-pins passes on
+  S35's and T28's final databases; on S36's, every slice group is on its
+  edge (the top's fault is in Open).
+- SLVT share on the final databases of S36 and T29: slice 15.8%, top 3.8%,
+  unit 14.5% (make check-slvt, limit 32%).
 - The top's clock fault: the tree stage moved registers across clock gates
   (every top from T22 to T28); it now keeps each clock pin below its own
-  clock root and fails if any moves (commit 32741ba; T29's tree stage
-  passes the check, T28's database fails it on the 314 registers that
-  equiv named).
+  clock root and fails if any moves (commit 32741ba). T29's routed
+  database passes equiv, rtl and gatesim (all 24 runs), so the top
+  implements its RTL, and the release merge's unmatched registers in
+  T28's rtl check were the same fault.
 - The top's crossings: the scan inputs, which the func SDC leaves without
   a setup check, are listed as static in func; signoff run --only
   crossings on T28 then passes (8 of 8 items, the static entry noted as
@@ -213,49 +205,49 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- Slice setup: S35's whole sign-off reads -61.5 ps at SS on 180 endpoints
-  (beat_slot[2] to bypass_line[80]); S34 on the previous RTL -61.2 ps, S31
-  before the release queue -44.0 ps. The misses run through the grant
-  loop's shared eligibility terms, the tenant search and the 96-way field
-  select, about 1.2 ns of logic and wire at SS. Four RTL changes moved the
-  path's start, not its length, a fifth (S29) made it longer, an ECO
-  margin (S30) made it worse, and a sixth (S32, taken back) read -37.5 ps
-  at best at global route.
-- Slice hold: S35 misses by 5 to 8 ps at every corner on completion data
-  inputs into beat_data (30 endpoints at FF), where the ECO's estimate
-  before its route read +10.0 ps; no second ECO pass has run.
-- Slice clock slew at TT: S35 has one pin over 60 ps, buffer_data[457] at
-  70.0 ps; its tree left 35.2 ps at most, so the ECO's route or buffers
-  raised it; not traced further.
-- Slice routing: S35 has 1 router violation, an M4 spacing between a wire
-  and bank 0's west edge, where every route of S35 left its last ones; a
-  routing keep-out along that edge has not been tried.
+- The slice's whole sign-off of S36 with --record had not ended when this
+  README was written; S35's (previous RTL) ended SIGNOFF OPEN with 25
+  checks passed. The figures below are S36's after its ECO, judged on its
+  own parasitics (runs/ciu_slice_signoff_s36_eco.txt).
+- Slice setup: S36 reads -83.0 ps at SS on 415 endpoints (grant_valid to
+  refill_request), -69.2 ps before its ECO, which reached 0.0 ps on its
+  own estimate and lost it in its route; S35 -61.5 ps, S31 before the
+  release queue -44.0 ps. The misses run through the grant loop's shared
+  eligibility terms, the tenant search and the 96-way field select, about
+  1.2 ns of logic and wire at SS. Four RTL changes moved the path's start,
+  not its length, a fifth (S29) made it longer, an ECO margin (S30) made
+  it worse, and a sixth (S32, taken back) read -37.5 ps at best at global
+  route.
+- Slice hold: S36 misses by 1.9 ps at FF on 3 endpoints, from the scan
+  input port scan_in[10] into beat_data[384]'s scan input; SS and TT pass.
+- Slice slew: S36 has 7, 12 and 20 pins over 0.32 ns at SS, TT and FF, all
+  on one branch of the scan enable (up to 0.339 ns); S35 passed.
+- Slice clock slew at TT: S36 has one pin over 60 ps, beat_slot[7] at
+  69.1 ps (S35: buffer_data[457] at 70.0 ps); not traced.
+- Slice routing: S36's route and its ECO's each left 1 M4 spacing at bank
+  0's west edge, where every route of S35 left its last ones; the metal
+  repair was not run on S36, and a routing keep-out along that edge has
+  not been tried.
 - The slice's starting utilization has 0.26 points left below 53.5%, and
   synthesis moves it by more than that on changes that leave the function
   alone: four equal RTL texts of commit 65ef1ef's queue gave 53.24 to
   53.55% (runs/slice_route.rst, section S36). Any later RTL change needs
   its floorplan report read again.
-- Top of this RTL: T28 does not implement its RTL (the clock fault above),
-  so its sign-off stands only for its physical and timing figures:
-  SIGNOFF FAIL with 17 checks passed (drc, bench, coverage and mutants
-  among them); setup -117.1 ps at SS, hold -93.2 ps at FF on 1,044
-  endpoints, 828 slew pins at SS, port skew up to 78.5 ps at FF, 1 M2
-  spacing at the notch, and power and ir stopped because the workload
-  fails on the final netlist (runs/ciu_top_signoff_t28.txt).
-  T29, with the mended tree stage, has reached global route (setup
-  -78.1 ps at SS, no overflow); its detailed route, ECO passes and
-  sign-off have not run. The ECO passes of T24 took 2 to 3 hours each.
-- The top's gatesim on a routed top of this RTL: on T28 every run from a
-  random start stopped at 1 ns on slice 6's invariant assertion, which
-  checked a random state before the slice's first reset. The slice's
-  assertions now check from their module's first reset (commit 65ef1ef),
-  and gatesim on T28's synthesized netlist passes all 12 runs; on T28's
-  final netlist all 12 fail, from every start, on the clock fault. No top
-  without the fault has been through gatesim yet.
-- The top's rtl check on T28: besides the clock fault's registers, the
-  release merge's write pointers have no partner in the netlist, so
-  rel_valid[0], rel_valid[1] and the slices' rel_credit inputs are
-  unmatched and 136 merge entries undecided; not traced further.
+- The slice's pins are placed anew by each slice run: 762 of S36's 806
+  signal pins lie elsewhere than S35's, so a top built on one slice run's
+  abstract does not fit the next (check-pins fails on T29 with S36). A
+  pin plan held from run to run has not been made.
+- Top of this RTL: no top on S36's views has been routed. T30 (S36's
+  views of its ECO'd database, on the kit's extraction, from synthesis)
+  was started; its stages had not reached global route when this README
+  was written. T29 (on S35's views) routed to 3 M3 shorts to the supply
+  straps and has had no ECO or whole sign-off; T28's sign-off (the clock
+  fault) is the last whole top run: SIGNOFF FAIL with 17 checks passed,
+  setup -117.1 ps at SS, hold -93.2 ps at FF, 828 slew pins at SS, port
+  skew up to 78.5 ps at FF (runs/ciu_top_signoff_t28.txt). The top's
+  pending rows still describe T28, except those of equiv, rtl and
+  gatesim, which T29 passes. The ECO passes of T24 took 2 to 3 hours
+  each.
 - Flat timing, budgets and skew: not run on this RTL's layout. A check-flat
   session on T28 was stopped after 45 minutes, since T28 carries the clock
   fault. On T27 (the previous RTL) routed before any ECO, with S34, all
