@@ -75,10 +75,11 @@ laid out S36 and routed T29:
   and judged again: setup -83.0 ps at SS on 415 endpoints, hold -1.9 ps at
   FF on 3 scan-input endpoints, 7 to 20 slew pins on one scan-enable
   branch, one clock pin at 69.1 ps at TT and one M4 spacing at bank 0's
-  west edge, each in signoff/pending (runs/slice_route.rst, section S36;
-  runs/ciu_slice_signoff_s36_eco.txt). S36's whole sign-off with --record
-  was started at the time this README was written and is not reported
-  here.
+  west edge, each in signoff/pending (runs/slice_route.rst, section S36).
+  S36's whole sign-off with --record ends **SIGNOFF OPEN with 24 checks
+  passed**, on those items alone; lvs, drc, equiv, rtl, gatesim (24 runs),
+  bench, coverage, mutants, power (46.3 mW) and ir pass
+  (runs/ciu_slice_signoff_s36.txt).
 - T29's detailed route ended at 3 M3 shorts to the supply straps
   (14,481 s). On its routed database equiv, rtl and gatesim pass every
   item (all 24 gatesim runs; runs/ciu_top_signoff_t29_logic.txt): the
@@ -109,19 +110,20 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Issue records accepted | at least 98% | 100% | slice sign-off bench on commit 65ef1ef's RTL; S35 |
 | Egress chunks per slice cycle in the drain (all eight slices draining held 64-byte slots of every tenant, both streams, reset weights; worst slice, first chunk to last) | at least 95% | 100% in every slice (250 slots per slice over all 96 streams); releases at most 286 cycles after their last chunk in the drain and 290 with every queue held full | slice sign-off bench on commit 65ef1ef's RTL (+test=workload, +test=backpressure) |
 | Latency, beat to first chunk | at most 12 cycles | 10 cycles, with a stage register per slice | slice sign-off bench on commit 65ef1ef's RTL |
-| Line and branch coverage, slice | 90% each | passes (lines 100.0%, branches 99.3% by the design's own bench) | slice sign-off, S35 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 90%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S35; runs/mutants.rst |
+| Line and branch coverage, slice | 90% each | passes (lines 99.2%, branches 98.8% by the design's own bench) | slice sign-off, S36 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | bars met (100%, 95%), one survivor (weight-table read enable, shown by a Yosys proof to change no answer that the ring node loads) | slice sign-off, S36; runs/mutants.rst |
 | Mutants caught, top | 85% of 30, 70% of 20 | bars met, the three survivors listed in runs/mutants.rst (slice 3's ring_out_valid hold term, the ready tracker's tail check, slice 4's ring node send) | top sign-off, T28; runs/mutants.rst |
 | Line and branch coverage, top | 90% each | passes | top sign-off, T28 |
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 40,009 synthesized (104 flops of them the release queue and its count); S35: 43,541 with the queue in flops | synthesis of S36 (commit 65ef1ef) |
-| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S35 |
+| Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S36 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S35: -2.4 ps at placement, -29.4 ps at global route, -96.4 ps at sign-off routed on 457 endpoints, **-61.5 ps at its whole sign-off** after the ECO and metal repair, on 180 endpoints (beat_slot[2] to bypass_line[80]). Previous RTL: S34 -61.2 ps on 103 endpoints, S33 -52.6 ps; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s35.txt; runs/slice_route.rst |
-| Slice hold | met | **S35: -6.4 ps at SS, -5.1 ps at TT, -8.3 ps at FF** (30 endpoints), all completion data inputs into beat_data, after the ECO (whose estimate read +10.0 ps before its route) and the metal repair; S34 met at every corner | runs/ciu_slice_signoff_s35.txt |
-| Slice clock slew at TT | at most 60 ps | **S35: 70.0 ps on 1 pin** (u_cbuf.buffer_data[457]); the tree stage left at most 35.2 ps, and the ECO's own report reads 81.2 ps after its route; S34: beat_slot[5] at 79.2 ps | runs/ciu_slice_signoff_s35.txt |
-| Slice routing, DRC, LVS | clean | S35: **1 router violation** (an M4 spacing between a wire and bank 0's west edge, left by the metal repair; the ECO left 3 there), drc and lvs pass; S34: all pass | runs/ciu_slice_signoff_s35.txt |
-| Slice power | - | 47.1 mW (S35 sign-off) | runs/ciu_slice_signoff_s35.txt |
-| Top setup, SS | as the slice | T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S36: -13.7 ps at placement, -35.8 ps at global route, -69.2 ps at sign-off routed on 459 endpoints, **-83.0 ps at its whole sign-off** after the ECO, on 415 endpoints (grant_valid to refill_request). S35 (previous RTL) -61.5 ps; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s36.txt; runs/slice_route.rst |
+| Slice hold | met | **S36: -1.9 ps at FF** on 3 endpoints (scan_in[10] into beat_data[384]'s scan input), SS and TT met, after the ECO (-41.8 ps at FF before it); S35: -8.3 ps at FF | runs/ciu_slice_signoff_s36.txt |
+| Slice clock slew at TT | at most 60 ps | **S36: 69.1 ps on 1 pin** (beat_slot[7]); S35: buffer_data[457] at 70.0 ps | runs/ciu_slice_signoff_s36.txt |
+| Slice routing, DRC, LVS | clean | S36: **1 router violation** (an M4 spacing between the buffer_clock net and bank 0's west edge, left by the ECO's route; no metal repair ran), drc and lvs pass | runs/ciu_slice_signoff_s36.txt |
+| Slice slew and capacitance | Liberty's and the SDC's limits | **S36: 7, 12 and 20 pins over 0.32 ns** at SS, TT and FF, all on one scan-enable branch (up to 0.339 ns); no capacitance pin; S35 passed | runs/ciu_slice_signoff_s36.txt |
+| Slice power | - | 46.3 mW (S35: 47.1 mW) | slice sign-off, S36 |
+| Top setup, SS | as the slice | T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
 | Top hold | met | T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
 | Top clock slew at TT | at most 60 ps | T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
 | Slice clock pins against top registers | within 5% of the period | T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
@@ -134,7 +136,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on S36's and T29's final databases |
 | Port edges | as the floorplan (specification, 5.3 and 5.5) | every slice and top group on its edge, the slice's inbound pins from x 51.957 um; **fails** on the abstract: 762 of S36's 806 signal pins lie elsewhere than in S35's abstract, on which T29 was built (S35 with T28 passed) | make check-pins on S36's and T29's final databases |
 | Setup and hold, flat, both modes | met | not run on this RTL's layout (T28 carries the clock fault; a session on it was stopped after 45 minutes). T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
-| Static IR drop | 1% top, 2% slice | slice passes (S35 sign-off); top: T28's run stopped, since the workload fails on its final netlist (the clock fault); T20 passed (0.92% VDD, 0.64% VSS) | runs/ciu_top_signoff_t28.txt; runs/top_grid.rst |
+| Static IR drop | 1% top, 2% slice | slice passes (S36 sign-off); top: T28's run stopped, since the workload fails on its final netlist (the clock fault); T20 passed (0.92% VDD, 0.64% VSS) | runs/ciu_top_signoff_t28.txt; runs/top_grid.rst |
 
 ## Status
 
@@ -205,10 +207,9 @@ Closed:
   the collision table of the port specification.
 
 Open (each with its figure in signoff/pending):
-- The slice's whole sign-off of S36 with --record had not ended when this
-  README was written; S35's (previous RTL) ended SIGNOFF OPEN with 25
-  checks passed. The figures below are S36's after its ECO, judged on its
-  own parasitics (runs/ciu_slice_signoff_s36_eco.txt).
+- The slice's whole sign-off of S36 with --record ends SIGNOFF OPEN with
+  24 checks passed (runs/ciu_slice_signoff_s36.txt); the items below are
+  its open ones.
 - Slice setup: S36 reads -83.0 ps at SS on 415 endpoints (grant_valid to
   refill_request), -69.2 ps before its ECO, which reached 0.0 ps on its
   own estimate and lost it in its route; S35 -61.5 ps, S31 before the
