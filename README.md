@@ -62,7 +62,8 @@ commit 5304f84's (the queue in flops, whose slice was S35 and top T28).
 S36 is the slice of commit 65ef1ef with its flow. The top's synthesized
 netlist is the same file under both RTLs, so T29 (T28's placement with
 the mended tree stage of commit 32741ba, on S35's views) is a top of this
-RTL too; T30, the top on S36's views, has been started.
+RTL too; T30, the top on S36's views, has been placed and taken through
+its tree stage.
 
 The seventeenth pass moved the release queue into the stream table,
 laid out S36 and routed T29:
@@ -239,9 +240,12 @@ Open (each with its figure in signoff/pending):
   abstract does not fit the next (check-pins fails on T29 with S36). A
   pin plan held from run to run has not been made.
 - Top of this RTL: no top on S36's views has been routed. T30 (S36's
-  views of its ECO'd database, on the kit's extraction, from synthesis)
-  was started; its stages had not reached global route when this README
-  was written. T29 (on S35's views) routed to 3 M3 shorts to the supply
+  views of its ECO'd database on the kit's extraction, from synthesis) is
+  placed (setup -157.8 ps at SS on the flow's estimate) and through its
+  tree stage (+4.2 ps after repair, no clock pin off its root), but those
+  views give the slice 193.3 ps of insertion at SS where sign-off
+  parasitics give about 325, so its tree stage has to run again on the
+  views written from S36's sign-off (runs/top_route.rst, section T30). T29 (on S35's views) routed to 3 M3 shorts to the supply
   straps and has had no ECO or whole sign-off; T28's sign-off (the clock
   fault) is the last whole top run: SIGNOFF FAIL with 17 checks passed,
   setup -117.1 ps at SS, hold -93.2 ps at FF, 828 slew pins at SS, port
