@@ -243,8 +243,8 @@ Open (each with its figure in signoff/pending):
   views of its ECO'd database on the kit's extraction, from synthesis) is
   placed (setup -157.8 ps at SS on the flow's estimate) and through its
   tree stage (+4.2 ps after repair, no clock pin off its root), but those
-  views give the slice 193.3 ps of insertion at SS where sign-off
-  parasitics give about 325, so its tree stage has to run again on the
+  views give the slice 193.3 ps of insertion at SS where S35's views on
+  sign-off parasitics gave 326.9 ps, so its tree stage has to run again on the
   views written from S36's sign-off (runs/top_route.rst, section T30). T29 (on S35's views) routed to 3 M3 shorts to the supply
   straps and has had no ECO or whole sign-off; T28's sign-off (the clock
   fault) is the last whole top run: SIGNOFF FAIL with 17 checks passed,
