@@ -94,7 +94,7 @@ SLICE_ECO_FAR_CLOCK_UM ?= 50
 SLICE_ECO_SPEF     := $(if $(SLICE_ECO_SPEF_DIR),$(SLICE_ECO_SPEF_DIR)/SS.spef $(SLICE_ECO_SPEF_DIR)/FF.spef)
 
 $(SLICE_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_far.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/clock_far.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
 
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \

@@ -167,7 +167,7 @@ TOP_ECO_SPEF_DIR ?=
 TOP_ECO_SPEF     := $(if $(TOP_ECO_SPEF_DIR),$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef)
 
 $(TOP_STAMPS)/6_4_eco.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
 
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
 	$(call openroad_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS) \
@@ -181,7 +181,7 @@ TOP_ECO2_SPEF_DIR ?=
 TOP_ECO2_SPEF     := $(if $(TOP_ECO2_SPEF_DIR),$(TOP_ECO2_SPEF_DIR)/SS.spef $(TOP_ECO2_SPEF_DIR)/FF.spef)
 
 $(TOP_STAMPS)/6_5_eco2.md5: FORCE
-	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO2_SPEF))
+	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO2_SPEF))
 
 $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_5_eco2.md5
 	$(call openroad_stage,$(TOP),eco.tcl,6_5_eco2,$(TOP_ROUTE_SETTINGS) \

@@ -15,8 +15,8 @@ SIGNOFF_THREADS=${SIGNOFF_THREADS:-4}
 SIDE_THREADS=$((FLOW_THREADS > SIGNOFF_THREADS + 1 ? FLOW_THREADS - SIGNOFF_THREADS : 1))
 
 LOGS=build/ci
-STEPS=(model_tests invariants top_bench slice_bench slice_flow floorplan_check slice_early
-       top_synth top_early flow_faults)
+STEPS=(model_tests invariants top_bench slice_bench slice_flow floorplan_check eco_hold
+       slice_early top_synth top_early flow_faults)
 
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -80,12 +80,14 @@ floorplan_check() {
 # faults.
 flow_chain() {
   if ! run_step slice_flow make --no-print-directory NUM_CORES="$FLOW_THREADS" slice-gpl; then
-    for name in floorplan_check slice_early top_synth top_early flow_faults; do
+    for name in floorplan_check eco_hold slice_early top_synth top_early flow_faults; do
       skip_step "$name" "the slice flow failed"
     done
     return
   fi
   run_step floorplan_check floorplan_check
+  # The ECO's hold step at output ports, on the same database
+  run_step eco_hold bash tests/eco_hold.sh
 
   run_step slice_early signoff_run signoff/ciu_slice.toml \
     --early build/ciu_slice/5_1_gpl.odb --out "$LOGS/slice_early" -j "$SIGNOFF_THREADS" &

@@ -164,60 +164,12 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     -skip_gate_cloning -setup_margin $setup_margin
 }
 
-# Hold: delay buffers in front of each failing pin, on the extracted wires
-# and with scan free, so that shift paths are mended too. Added nets carry
-# no wire load until they are routed, which makes their delay look shorter
-# than it will be, never longer. A pin gets no more buffers than its setup
-# slack at the slow corner allows.
+# Hold: delay buffers in front of each pin below the margin, with scan
+# free (eco_hold.tcl)
+source $::env(SCRIPTS_DIR)/eco_hold.tcl
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
-set delay_master BUFx2_ASAP7_75t_$first_tag
-set delay_fast   10.0
-set delay_slow   30.0
-set scan_ports   [get_ports {scan_en scan_mode}]
-set dbu          [expr {double([$block getDbUnitsPerMicron])}]
-set hold_buffers 0
-set hold_skipped {}
-
-for {set round 1} {$round <= 4} {incr round} {
-  unset_case_analysis $scan_ports
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-    lappend failing [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
-  }
-  set_case_analysis 0 $scan_ports
-  utl::info FLW 112 "hold round $round: [llength $failing] pins below $hold_margin ps"
-  if {![llength $failing]} {
-    break
-  }
-
-  foreach item $failing {
-    lassign $item pin_name slack
-    set pin [get_pins $pin_name]
-    set count [expr {min(6, int(ceil(($hold_margin - $slack) / $delay_fast)))}]
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < 1e6} {
-      set count [expr {min($count, int(floor(($setup - 20.0) / $delay_slow)))}]
-    }
-    if {$count < 1} {
-      lappend hold_skipped $pin_name
-      continue
-    }
-    # At the pin, not at the cell's origin: for a slice input the origin is
-    # the slice's lower-left corner, and T24's first ECO left the buffers
-    # there, 1.4 to 2.3 ns of slew and -758.7 ps of setup at SS into
-    # u_slice1's completion inputs at sign-off
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    for {set k 0} {$k < $count} {incr k} {
-      set buffer [insert_buffer -buffer_cell $delay_master -load_pins $pin \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers]
-      [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
-      incr hold_buffers
-    }
-  }
-}
-utl::info FLW 113 "$hold_buffers hold buffers added; [llength $hold_skipped] pins left for lack of setup slack"
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+insert_hold_buffers $hold_margin BUFx2_ASAP7_75t_$first_tag [get_ports {scan_en scan_mode}]
 report_corner_slack $summary "after repair, changed nets unrouted"
 
 # Router violations left by the detailed route: the cells around each are

@@ -204,10 +204,26 @@ Closed:
   routes globally with no overflow; with the rows cut at the foot of the
   elbow, T27's detailed route leaves no violation there.
 - The top's stream turn mutant survivor: caught by the stream_turns run.
-- make signoff, make views and make plan-tables; the integration notes and
-  the collision table of the port specification.
+- make views and make plan-tables; the integration notes and the
+  collision table of the port specification.
+- The ECO's hold step at output ports: an output port takes its buffers at
+  the input of its port buffer, so that it keeps its driver
+  (flow/scripts/eco_hold.tcl). CI runs the step on four output ports of the
+  globally placed slice, and a fault case that looks each endpoint's pin up
+  by name, as the step did before, must fail there (make ci, step
+  eco_hold).
 
 Open (each with its figure in signoff/pending):
+- make signoff has not yet run to its end on this RTL. From a clean
+  checkout of commit 4b3fa26 it stopped in the top's second ECO pass
+  (6_5_eco2), whose hold step found no pin for an output port below its
+  margin (STA-2200). That step now handles output ports (Closed, above),
+  but no top has yet been through the second ECO pass with it: the run of
+  make signoff from an empty build that was started on this commit is
+  described in runs/top_route.rst, section make signoff on the mended
+  hold step. Until it ends, the top's rows of runs/signoff.csv are those
+  of T28's whole sign-off with --record (commit 5304f84's RTL, with the
+  clock fault), which make signoff does not reproduce.
 - The slice's whole sign-off of S36 with --record ends SIGNOFF OPEN with
   24 checks passed (runs/ciu_slice_signoff_s36.txt); the items below are
   its open ones.
