@@ -53,6 +53,23 @@ define openroad_stage
 	@tail -n 1 $(BUILD_ROOT)/$(1)/logs/$(3).log
 endef
 
+# $(call openroad_access_stage,LEVEL,SCRIPT,LOG,SETTINGS,VAR,MODE): one OpenROAD
+# session of a stage that routes again on a routed database, run again by
+# access_retry.sh where the router stops on a pin without an access point
+# (DRT-1231), with the pin (MODE pin) or its instance (MODE instance) added
+# to the list in VAR. The wrapper is in no stage's stamp: a stage that ran
+# through at its first attempt gives the same result without it.
+define openroad_access_stage
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@echo "[$(1)] $(2)"
+	@cd $(ROOT) && env DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $(4) \
+	  bash $(SCRIPTS_DIR)/access_retry.sh $(5) $(6) $(BUILD_ROOT)/$(1)/logs/$(3).log \
+	  /usr/bin/time -f "elapsed %e s, peak %M kB" \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(SCRIPTS_DIR)/$(2) \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/logs/$(3).log; exit 1; }
+	@tail -n 1 $(BUILD_ROOT)/$(1)/logs/$(3).log
+endef
+
 # $(call yosys_stage,LEVEL,SCRIPT,LOG,SETTINGS)
 define yosys_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports

@@ -82,7 +82,8 @@ SLICE_ECO_SETUP_MARGIN ?= 0
 # second iteration on a scan input without an access point beside the new
 # hold buffers (DRT-1231), and S35's on a scan enable in the release queue;
 # they padded u_egress.entries[106] and u_release_queue.entry[11][0] (commit
-# 4c4ab78). S36's netlist has neither.
+# 4c4ab78). An ECO that stops so runs again with the pin's instance added
+# (access_retry.sh), so the list starts empty.
 SLICE_ECO_PAD_INSTANCES ?=
 # Register clock pins further than this (um) from their tree buffer move to
 # the nearest net of the same tree (clock_far.tcl); 0 turns it off. S33's
@@ -97,10 +98,10 @@ $(SLICE_STAMPS)/6_4_eco.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/clock_far.tcl $(SLICE_SDC) $(ROUTE_TCL) $(SLICE_ECO_SPEF))
 
 $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco.md5
-	$(call openroad_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
+	$(call openroad_access_stage,$(SLICE),eco.tcl,6_4_eco,$(SLICE_ROUTE_SETTINGS) \
 	  ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR) ECO_REROUTE=$(SLICE_ECO_REROUTE) \
 	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_PAD_INSTANCES='$(SLICE_ECO_PAD_INSTANCES)' \
-	  ECO_FAR_CLOCK_UM=$(SLICE_ECO_FAR_CLOCK_UM))
+	  ECO_FAR_CLOCK_UM=$(SLICE_ECO_FAR_CLOCK_UM),ECO_PAD_INSTANCES,instance)
 
 # ----------------------------------------------------------------------------
 # Metal repair of the router's last violations
@@ -114,10 +115,11 @@ $(SLICE_BUILD)/6_4_eco.odb: $(SLICE_BUILD)/6_3_route.odb $(SLICE_STAMPS)/6_4_eco
 
 SLICE_FIX_SOURCE    ?= 6_4_eco
 SLICE_FIX_WINDOW_UM ?= 2
-# Pins (instance/pin) whose nets are routed again too: S35's first fix
-# stopped with DRT-1231 on the scan enable pin of u_issue_queue.entries[71]
-# without an access point (commit 4c4ab78). Instance names are the
-# synthesis's, and S36's netlist is a new one.
+# Pins (instance/pin) whose nets are routed again too. A pass that stops
+# with DRT-1231 on a pin without an access point (S35's first fix, on
+# u_issue_queue.entries[71]'s scan enable; S37's on stream_length[92]'s)
+# runs again with that pin added (access_retry.sh), so the list starts
+# empty; instance names are each synthesis's own.
 SLICE_FIX_PIN_NETS  ?=
 
 slice-fix: $(SLICE_BUILD)/6_5_fix.odb
@@ -126,9 +128,9 @@ $(SLICE_STAMPS)/6_5_fix.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(SLICE_SDC) $(ROUTE_TCL))
 
 $(SLICE_BUILD)/6_5_fix.odb: $(SLICE_BUILD)/$(SLICE_FIX_SOURCE).odb $(SLICE_STAMPS)/6_5_fix.md5
-	$(call openroad_stage,$(SLICE),route_fix.tcl,6_5_fix,$(SLICE_ROUTE_SETTINGS) \
+	$(call openroad_access_stage,$(SLICE),route_fix.tcl,6_5_fix,$(SLICE_ROUTE_SETTINGS) \
 	  FIX_SOURCE=$(SLICE_FIX_SOURCE) FIX_STAGE=6_5_fix FIX_WINDOW_UM=$(SLICE_FIX_WINDOW_UM) \
-	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)')
+	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)',FIX_PIN_NETS,pin)
 
 # A second pass on the first one's database, in a narrower window: S35's
 # first pass cleared its ECO's 3 violations and left 1, an M4 spacing
@@ -142,9 +144,9 @@ $(SLICE_STAMPS)/6_5_fix2.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(SLICE_SDC) $(ROUTE_TCL))
 
 $(SLICE_BUILD)/6_5_fix2.odb: $(SLICE_BUILD)/6_5_fix.odb $(SLICE_STAMPS)/6_5_fix2.md5
-	$(call openroad_stage,$(SLICE),route_fix.tcl,6_5_fix2,$(SLICE_ROUTE_SETTINGS) \
+	$(call openroad_access_stage,$(SLICE),route_fix.tcl,6_5_fix2,$(SLICE_ROUTE_SETTINGS) \
 	  FIX_SOURCE=6_5_fix FIX_STAGE=6_5_fix2 FIX_WINDOW_UM=$(SLICE_FIX2_WINDOW_UM) \
-	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)')
+	  FIX_PIN_NETS='$(SLICE_FIX_PIN_NETS)',FIX_PIN_NETS,pin)
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

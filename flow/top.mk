@@ -170,8 +170,8 @@ $(TOP_STAMPS)/6_4_eco.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/clock_eco.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF))
 
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_STAMPS)/6_4_eco.md5
-	$(call openroad_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS) \
-	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SLICE_CLOCKS=1 ECO_EXTRACTED_ELECTRICAL=1)
+	$(call openroad_access_stage,$(TOP),eco.tcl,6_4_eco,$(TOP_ROUTE_SETTINGS) \
+	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SLICE_CLOCKS=1 ECO_EXTRACTED_ELECTRICAL=1,ECO_PAD_INSTANCES,instance)
 
 # A second pass of the same repair on the first one's database and its own
 # sign-off parasitics (TOP_ECO2_SPEF_DIR), without the clock steps: on T24f
@@ -184,9 +184,9 @@ $(TOP_STAMPS)/6_5_eco2.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/eco_electrical.tcl $(TOP_SDC) $(TOP_ROUTE_TCL) $(TOP_ECO2_SPEF))
 
 $(TOP_BUILD)/6_5_eco2.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_STAMPS)/6_5_eco2.md5
-	$(call openroad_stage,$(TOP),eco.tcl,6_5_eco2,$(TOP_ROUTE_SETTINGS) \
+	$(call openroad_access_stage,$(TOP),eco.tcl,6_5_eco2,$(TOP_ROUTE_SETTINGS) \
 	  ECO_SOURCE=6_4_eco ECO_STAGE=6_5_eco2 ECO_SPEF_DIR=$(TOP_ECO2_SPEF_DIR) \
-	  ECO_SLICE_CLOCKS=0 ECO_EXTRACTED_ELECTRICAL=1)
+	  ECO_SLICE_CLOCKS=0 ECO_EXTRACTED_ELECTRICAL=1,ECO_PAD_INSTANCES,instance)
 
 # Metal repair of the router's last violations on TOP_FIX_SOURCE's database
 # (route_fix.tcl, as for the slice), which the final database takes with
@@ -198,8 +198,8 @@ $(TOP_STAMPS)/6_6_fix.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/route_fix.tcl $(TOP_SDC) $(TOP_ROUTE_TCL))
 
 $(TOP_BUILD)/6_6_fix.odb: $(TOP_BUILD)/$(TOP_FIX_SOURCE).odb $(TOP_STAMPS)/6_6_fix.md5
-	$(call openroad_stage,$(TOP),route_fix.tcl,6_6_fix,$(TOP_ROUTE_SETTINGS) \
-	  FIX_SOURCE=$(TOP_FIX_SOURCE) FIX_STAGE=6_6_fix FIX_WINDOW_UM=$(TOP_FIX_WINDOW_UM))
+	$(call openroad_access_stage,$(TOP),route_fix.tcl,6_6_fix,$(TOP_ROUTE_SETTINGS) \
+	  FIX_SOURCE=$(TOP_FIX_SOURCE) FIX_STAGE=6_6_fix FIX_WINDOW_UM=$(TOP_FIX_WINDOW_UM),FIX_PIN_NETS,pin)
 
 $(TOP_STAMPS)/6_final.md5: FORCE
 	+$(call stamp,$(SCRIPTS_DIR)/final.tcl $(COMMON_TCL))

@@ -15,7 +15,7 @@ SIGNOFF_THREADS=${SIGNOFF_THREADS:-4}
 SIDE_THREADS=$((FLOW_THREADS > SIGNOFF_THREADS + 1 ? FLOW_THREADS - SIGNOFF_THREADS : 1))
 
 LOGS=build/ci
-STEPS=(model_tests invariants top_bench slice_bench slice_flow floorplan_check eco_hold
+STEPS=(model_tests access_retry invariants top_bench slice_bench slice_flow floorplan_check eco_hold
        slice_early top_synth top_early flow_faults)
 
 rm -rf "$LOGS"
@@ -119,6 +119,7 @@ flow_chain() {
 # tests, on one thread
 {
   run_step model_tests python3 -m pytest -q -p no:cacheprovider model/test_ciu_model.py
+  run_step access_retry bash tests/access_retry.sh
   run_step invariants make --no-print-directory check-invariants check-invariants-fault
 } &
 run_step top_bench signoff_run signoff/ciu_top.toml --only "$BENCH_CHECKS" \
