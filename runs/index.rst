@@ -119,6 +119,9 @@ S36  slice     queue in the stream table (65ef1ef)    synthesis    -        -   
 S36  slice     S36 placed, tree, global route         global route -35.8    -2.72      -24.1 FF  0          -     -        slice_route.rst
 S36  slice     S36 routed in 14 iterations, sign-off  routed       -69.2    -7.98      -41.8 FF  -          1     -        slice_route.rst
 S36  slice     ECO on those parasitics                routed ECO   -83.0    -8.74      -1.9 FF   -          1     -        slice_route.rst
+S37  slice     make signoff of 39cc565, global route  global route -35.8    -2.72      -24.1 FF  0          -     -        top_route.rst
+S37  slice     S37 routed, sign-off                   routed       -73.5    -8.90      -40.3 FF  -          0     -        top_route.rst
+S37  slice     ECO and metal repair, whole sign-off   routed ECO   -73.2    -4.76      met       -          0     -        top_route.rst
 T29  top       T29 routed in 20 iterations; equiv,    detail route -        -          -         -          3     -        top_route.rst
                rtl and gatesim pass
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
@@ -242,3 +245,9 @@ at 3 shorts, and equiv, rtl and gatesim pass on it, so the mended tree
 stage gives a top that implements its RTL. S36's pins differ from S35's,
 on which T29 was built, so the top is laid out again on S36's views
 (T30).
+
+The eighteenth pass mends make signoff, which stopped in the top's second
+ECO pass on an output port below the hold margin, and in S37's metal
+repair on a pin without an access point, and runs it from an empty build:
+S37 repeats S36's stages to global route, routes clean after its metal
+repair, and passes hold; its top (T31) had not been placed at landing.

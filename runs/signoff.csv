@@ -4,19 +4,19 @@ ciu_slice,bench_cycles,8674
 ciu_slice,bench_egr_chunk_pct,100
 ciu_slice,bench_iss_accept_pct,100
 ciu_slice,bench_latency_cycles,10
-ciu_slice,cell_area_um2,6843.74
+ciu_slice,cell_area_um2,6845.08
 ciu_slice,core_area_um2,23801.7
 ciu_slice,die_area_um2,24136.1
 ciu_slice,excepted_endpoints,1260
 ciu_slice,exceptions,8
-ciu_slice,hold_slack_ns,-0.001914
+ciu_slice,hold_slack_ns,0.003616
 ciu_slice,max_delays_ns,11.176
 ciu_slice,period_ns,1.176
-ciu_slice,power_mw,46.3484
-ciu_slice,setup_slack_ns,-0.082995
+ciu_slice,power_mw,46.3534
+ciu_slice,setup_slack_ns,-0.073189
 ciu_slice,synth_cells,40009
 ciu_slice,timed_endpoints,31036
-ciu_slice,wire_length_um,420731
+ciu_slice,wire_length_um,420882
 ciu_top,bench_cpl_accept_pct,100
 ciu_top,bench_cycles,8674
 ciu_top,bench_egr_chunk_pct,100

@@ -59,7 +59,9 @@ command unless a row says otherwise, and name their run; the run table is
 This README's figures are of commit 65ef1ef's RTL, whose release queue
 keeps its backlog in the stream table's spare rows, unless a row names
 commit 5304f84's (the queue in flops, whose slice was S35 and top T28).
-S36 is the slice of commit 65ef1ef with its flow. The top's synthesized
+S36 is the slice of commit 65ef1ef with its flow, and S37 the same
+slice laid out again by make signoff (commit 39cc565's flow, from an
+empty build). The top's synthesized
 netlist is the same file under both RTLs, so T29 (T28's placement with
 the mended tree stage of commit 32741ba, on S35's views) is a top of this
 RTL too; T30, the top on S36's views, has been placed and taken through
@@ -93,6 +95,28 @@ laid out S36 and routed T29:
   built (make check-pins on S36's and T29's final databases). The top is
   therefore laid out again on S36's views (T30).
 
+The eighteenth pass mended make signoff, which had stopped in the top's
+second ECO pass, and ran it from an empty build:
+
+- The ECO's hold step now buffers an output port at its port buffer's
+  input; it had stopped on the first output port below its margin. The
+  routing stages on a routed database now run again where the router
+  stops on a pin without an access point (DRT-1231), which stopped S37's
+  metal repair once.
+- S37 (make signoff's slice): detailed route with no violation, routed
+  sign-off setup -73.5 ps at SS and hold -40.3 ps at FF, ECO with 783
+  hold buffers, 2 router violations at bank 0's west edge, cleared by the
+  metal repair (0 left). Its whole sign-off with --record ends
+  **SIGNOFF FAIL with 25 checks passed** (runs/ciu_slice_signoff_s37.txt): setup
+  -73.2 ps at SS on 305 endpoints, hold met at every corner, 25, 24 and 27
+  scan-enable slew pins at SS, TT and FF, one clock pin at 72.3 ps at TT,
+  routing, drc and lvs clean. Its one failing item beyond those is the
+  pending row of S36's hold miss, under which nothing fails any more; the
+  row has since been removed (signoff/pending now describes S37).
+- The top of make signoff (T31) had not started its placement when this
+  was written (runs/top_route.rst, section make signoff on the mended
+  hold step).
+
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S35's sign-off bench).
 
@@ -118,12 +142,12 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Cells per slice | about 40,000 planned (limit 48,000, ceiling 72,000) | 40,009 synthesized (104 flops of them the release queue and its count); S35: 43,541 with the queue in flops | synthesis of S36 (commit 65ef1ef) |
 | Slice outline | die area at most 24,200 um2 | 24,136 um2 (held at S31's) | slice sign-off, S36 |
 | Cells of the top's own logic | about 14,000 (ceiling 42,000) | 25,163 after the scan swap, on commit 693a579's RTL | make top-scan |
-| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S36: -13.7 ps at placement, -35.8 ps at global route, -69.2 ps at sign-off routed on 459 endpoints, **-83.0 ps at its whole sign-off** after the ECO, on 415 endpoints (grant_valid to refill_request). S35 (previous RTL) -61.5 ps; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s36.txt; runs/slice_route.rst |
-| Slice hold | met | **S36: -1.9 ps at FF** on 3 endpoints (scan_in[10] into beat_data[384]'s scan input), SS and TT met, after the ECO (-41.8 ps at FF before it); S35: -8.3 ps at FF | runs/ciu_slice_signoff_s36.txt |
-| Slice clock slew at TT | at most 60 ps | **S36: 69.1 ps on 1 pin** (beat_slot[7]); S35: buffer_data[457] at 70.0 ps | runs/ciu_slice_signoff_s36.txt |
-| Slice routing, DRC, LVS | clean | S36: **1 router violation** (an M4 spacing between the buffer_clock net and bank 0's west edge, left by the ECO's route; no metal repair ran), drc and lvs pass | runs/ciu_slice_signoff_s36.txt |
-| Slice slew and capacitance | Liberty's and the SDC's limits | **S36: 7, 12 and 20 pins over 0.32 ns** at SS, TT and FF, all on one scan-enable branch (up to 0.339 ns); no capacitance pin; S35 passed | runs/ciu_slice_signoff_s36.txt |
-| Slice power | - | 46.3 mW (S35: 47.1 mW) | slice sign-off, S36 |
+| Slice setup, SS | WNS no worse than -0.059 ns at placement; met at sign-off | S37: -35.8 ps at global route, -73.5 ps at sign-off routed on 493 endpoints, **-73.2 ps at its whole sign-off** after the ECO, on 305 endpoints (grant_valid to refill_request). S36: -13.7 ps at placement, -83.0 ps at its whole sign-off; S31 before the release queue -44.0 ps | runs/ciu_slice_signoff_s37.txt; runs/top_route.rst; runs/slice_route.rst |
+| Slice hold | met | S37: met at every corner after the ECO (-40.3 ps at FF before it); S36: -1.9 ps at FF on 3 scan-input endpoints | runs/ciu_slice_signoff_s37.txt |
+| Slice clock slew at TT | at most 60 ps | **S37: 72.3 ps on 1 pin** (beat_slot[7]; S36: the same pin at 69.1 ps) | runs/ciu_slice_signoff_s37.txt |
+| Slice routing, DRC, LVS | clean | S37: routing, drc and lvs pass (the ECO's 2 violations at bank 0's west edge cleared by the metal repair); S36: 1 M4 spacing there | runs/ciu_slice_signoff_s37.txt |
+| Slice slew and capacitance | Liberty's and the SDC's limits | **S37: 25, 24 and 27 pins over 0.32 ns** at SS, TT and FF, scan enable pins (up to 0.358 ns, stream_length[140]); no capacitance pin; S36: 7, 12 and 20 | runs/ciu_slice_signoff_s37.txt |
+| Slice power | - | 46.4 mW (S36: 46.3 mW) | slice sign-off, S37 |
 | Top setup, SS | as the slice | T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
 | Top hold | met | T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
 | Top clock slew at TT | at most 60 ps | T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
@@ -212,40 +236,50 @@ Closed:
   globally placed slice, and a fault case that looks each endpoint's pin up
   by name, as the step did before, must fail there (make ci, step
   eco_hold).
+- The routing stages on a routed database (the ECO passes and the metal
+  repairs of both levels) run again where the router stops on a pin
+  without an access point (DRT-1231), with that pin's net routed again
+  too (metal repair) or its cell padded (ECO), up to three times
+  (flow/scripts/access_retry.sh; make ci, step access_retry, on stand-in
+  stages).
 
 Open (each with its figure in signoff/pending):
 - make signoff has not yet run to its end on this RTL. From a clean
   checkout of commit 4b3fa26 it stopped in the top's second ECO pass
   (6_5_eco2), whose hold step found no pin for an output port below its
-  margin (STA-2200). That step now handles output ports (Closed, above),
-  but no top has yet been through the second ECO pass with it: the run of
-  make signoff from an empty build that was started on this commit is
-  described in runs/top_route.rst, section make signoff on the mended
-  hold step. Until it ends, the top's rows of runs/signoff.csv are those
-  of T28's whole sign-off with --record (commit 5304f84's RTL, with the
-  clock fault), which make signoff does not reproduce.
-- The slice's whole sign-off of S36 with --record ends SIGNOFF OPEN with
-  24 checks passed (runs/ciu_slice_signoff_s36.txt); the items below are
-  its open ones.
-- Slice setup: S36 reads -83.0 ps at SS on 415 endpoints (grant_valid to
-  refill_request), -69.2 ps before its ECO, which reached 0.0 ps on its
-  own estimate and lost it in its route; S35 -61.5 ps, S31 before the
+  margin (STA-2200). That step now handles output ports, and the routing
+  stages run again where the router stops on a pin without an access
+  point (both in Closed, above), but no top has yet been through the
+  second ECO pass with them. The run of make signoff from an empty build
+  on commits 2265e8a and 39cc565 (runs/top_route.rst, section make
+  signoff on the mended hold step) took the slice (S37) through its whole
+  sign-off and had reached the top's synthesis at landing. Until a run
+  ends, the top's rows of runs/signoff.csv are those of T28's whole
+  sign-off with --record (commit 5304f84's RTL, with the clock fault),
+  which make signoff does not reproduce; the slice's rows are S37's.
+- The slice's whole sign-off of S37 with --record ends SIGNOFF FAIL with
+  25 checks passed (runs/ciu_slice_signoff_s37.txt); the items below are
+  its open ones, and its FAIL comes from S36's hold row alone, since
+  removed.
+- Slice setup: S37 reads -73.2 ps at SS on 305 endpoints (grant_valid to
+  refill_request), -73.5 ps before its ECO, which reached 0.0 ps on its
+  own estimate and lost it in its route; S36 -83.0 ps, S31 before the
   release queue -44.0 ps. The misses run through the grant loop's shared
   eligibility terms, the tenant search and the 96-way field select, about
   1.2 ns of logic and wire at SS. Four RTL changes moved the path's start,
   not its length, a fifth (S29) made it longer, an ECO margin (S30) made
   it worse, and a sixth (S32, taken back) read -37.5 ps at best at global
   route.
-- Slice hold: S36 misses by 1.9 ps at FF on 3 endpoints, from the scan
-  input port scan_in[10] into beat_data[384]'s scan input; SS and TT pass.
-- Slice slew: S36 has 7, 12 and 20 pins over 0.32 ns at SS, TT and FF, all
-  on one branch of the scan enable (up to 0.339 ns); S35 passed.
-- Slice clock slew at TT: S36 has one pin over 60 ps, beat_slot[7] at
-  69.1 ps (S35: buffer_data[457] at 70.0 ps); not traced.
-- Slice routing: S36's route and its ECO's each left 1 M4 spacing at bank
-  0's west edge, where every route of S35 left its last ones; the metal
-  repair was not run on S36, and a routing keep-out along that edge has
-  not been tried.
+- Slice slew: S37 has 25, 24 and 27 pins over 0.32 ns at SS, TT and FF,
+  all scan enable pins (up to 0.358 ns); S36 had 7, 12 and 20 on one
+  scan-enable branch, S35 none; not traced.
+- Slice clock slew at TT: S37 has one pin over 60 ps, beat_slot[7] at
+  72.3 ps (S36: the same pin at 69.1 ps), which the ECO left on its tree
+  buffer 51.4 um away since every nearer net cost setup; not traced.
+- Slice routing: every ECO route since S35 has left its last violations
+  at bank 0's west edge on M4 (S37's: 2), which the metal repair clears
+  or moves (S37: 0 left); a routing keep-out along that edge has not been
+  tried.
 - The slice's starting utilization has 0.26 points left below 53.5%, and
   synthesis moves it by more than that on changes that leave the function
   alone: four equal RTL texts of commit 65ef1ef's queue gave 53.24 to
@@ -319,7 +353,7 @@ Other targets:
 | make check-scan-slice check-scan-top check-xprop | scan shift through every chain, four-state reset |
 | make check-invariants check-invariants-fault | the slice's duplicated registers under random inputs (tests/invariants), and the same bench failing on RTL with each copy broken; both run in make ci |
 | make check-own | the project's own timing and floorplan checks on the sign-off outputs |
-| make signoff | both levels from a clean checkout to GDS with their ECOs, the sign-off command on each and the project's own checks (hours, outside CI; flow/signoff.sh) |
+| make signoff | both levels from a clean checkout to GDS with their ECOs, the sign-off command on each and the project's own checks (hours, outside CI; flow/signoff.sh); it prints every verdict and exits non-zero unless both whole runs end SIGNOFF PASS and the own checks pass |
 | make views | the hand-off views of both levels in build/views (doc/integration.rst, section 1.1) |
 | make plan-tables | the floorplan and pin tables of the specification from both final databases |
 | make model | both Murphi models, outside CI (about 5 minutes) |
