@@ -237,8 +237,9 @@ states.
 
 The slot of each granted last chunk is registered at edge 8 and written into
 the slice's release queue at edge 9, in grant order. The queue holds up to
-66 slots (section 3.5) and reports its oldest slot on rel_valid and rel_slot
-whenever the top's FIFO of that slice has room, at edge 10 at the earliest.
+66 slots (section 3.5) and reports the oldest slot of its head row on
+rel_valid and rel_slot whenever the top's FIFO of that slice has room, at
+edge 10 at the earliest.
 
 The queue keeps two rows of four slots in flops, the head, from which it
 sends, and the tail, which collects new slots. Its backlog lies between them

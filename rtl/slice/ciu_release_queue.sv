@@ -2,11 +2,12 @@
 // ciu_release_queue.sv: the slice's queue of released slots
 // ============================================================================
 // Every slot whose last chunk the grant loop grants is written here, one
-// cycle after the grant, in grant order. The queue sends its oldest slot to
-// the top's release merge whenever it holds one and the merge has room for
-// it: it keeps one merge credit for each entry of the merge's FIFO of this
-// slice (RELEASE_CREDITS), spends one on each slot sent and gets one back on
-// rel_credit.
+// cycle after the grant, in grant order. The queue sends the oldest slot of
+// its head row to the top's release merge whenever the head row holds one
+// and the merge has room for it: it keeps one merge credit for each entry of
+// the merge's FIFO of this slice (RELEASE_CREDITS), spends one on each slot
+// sent and gets one back on rel_credit. While the head is empty and a row
+// of the backlog is being loaded into it, no slot is sent.
 //
 // The grant loop takes one entry of this queue before it grants a last chunk
 // (u_dwrr's release count, RELEASE_QUEUE at reset), and gets it back through
