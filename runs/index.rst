@@ -124,6 +124,8 @@ S37  slice     S37 routed, sign-off                   routed       -73.5    -8.9
 S37  slice     ECO and metal repair, whole sign-off   routed ECO   -73.2    -4.76      met       -          0     -        top_route.rst
 T29  top       T29 routed in 20 iterations; equiv,    detail route -        -          -         -          3     -        top_route.rst
                rtl and gatesim pass
+T31  top       make signoff of eeb1a8b on S37's       global route -75.7    -0.54      -6.8      0          -     -        top_route.rst
+               views
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -250,4 +252,6 @@ The eighteenth pass mends make signoff, which stopped in the top's second
 ECO pass on an output port below the hold margin, and in S37's metal
 repair on a pin without an access point, and runs it from an empty build:
 S37 repeats S36's stages to global route, routes clean after its metal
-repair, and passes hold; its top (T31) had not been placed at landing.
+repair, and passes hold. Its top, T31, built on S37's views of its
+sign-off parasitics, reaches global route with no overflow at -75.7 ps
+and was in its detailed route at landing.

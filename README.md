@@ -13,7 +13,7 @@ transaction layer's notch.
 
 ![Routed top of run T28 (the 66-entry queue's top with S35's final slice, before any ECO; 1 router violation; its tree stage moved 314 registers across clock gates, see Status), M3 to M7 from its GDS: slices 0 to 3 along the south edge, 4 to 7 up the west edge, the trunks on M6 and M7](runs/ciu_top_route.png)
 
-![Routed slice S35 (the 66-entry release queue, after its ECO and metal repair), M3 to M5 from its GDS](runs/ciu_slice_route.png)
+![Routed slice S37 (make signoff's slice, after its ECO and metal repair), M3 to M5 from its GDS](runs/ciu_slice_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review cases and their tests in
@@ -65,7 +65,8 @@ empty build). The top's synthesized
 netlist is the same file under both RTLs, so T29 (T28's placement with
 the mended tree stage of commit 32741ba, on S35's views) is a top of this
 RTL too; T30, the top on S36's views, has been placed and taken through
-its tree stage.
+its tree stage, and T31 is make signoff's top on S37's views (commit
+eeb1a8b's flow).
 
 The seventeenth pass moved the release queue into the stream table,
 laid out S36 and routed T29:
@@ -113,9 +114,13 @@ second ECO pass, and ran it from an empty build:
   routing, drc and lvs clean. Its one failing item beyond those is the
   pending row of S36's hold miss, under which nothing fails any more; the
   row has since been removed (signoff/pending now describes S37).
-- The top of make signoff (T31) had not started its placement when this
-  was written (runs/top_route.rst, section make signoff on the mended
-  hold step).
+- T31 (make signoff's top, on S37's views written from its sign-off
+  parasitics): setup -211.9 ps at placement, -43.4 ps after the tree's
+  repair, -75.7 ps at global route (the eight egr_ready input ports into
+  their slices), hold -6.8 ps at SS and -2.7 ps at FF, no overflow;
+  its detailed route (iterations 0 to 19) read 25 violations after
+  iteration 8 at landing (runs/top_route.rst, section T31: the top of make
+  signoff).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S35's sign-off bench).
@@ -148,10 +153,10 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice routing, DRC, LVS | clean | S37: routing, drc and lvs pass (the ECO's 2 violations at bank 0's west edge cleared by the metal repair); S36: 1 M4 spacing there | runs/ciu_slice_signoff_s37.txt |
 | Slice slew and capacitance | Liberty's and the SDC's limits | **S37: 25, 24 and 27 pins over 0.32 ns** at SS, TT and FF, scan enable pins (up to 0.358 ns, stream_length[140]); no capacitance pin; S36: 7, 12 and 20 | runs/ciu_slice_signoff_s37.txt |
 | Slice power | - | 46.4 mW (S36: 46.3 mW) | slice sign-off, S37 |
-| Top setup, SS | as the slice | T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
-| Top hold | met | T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
+| Top setup, SS | as the slice | T31 (S37's views) at global route -75.7 ps (egr_ready[5] into u_slice5); T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top hold | met | T31 at global route -6.8 ps at SS, -2.7 ps at FF; T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
 | Top clock slew at TT | at most 60 ps | T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
-| Slice clock pins against top registers | within 5% of the period | T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Slice clock pins against top registers | within 5% of the period | T31 at global route: core_clk within -24.8 to +6.0 ps at SS and +6.7 to +48.4 ps at FF; T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
 | Top port registers against their mean | within 58.8 ps | T28: **fails**, 24 to 26 of 585 core_clk port registers over, up to 66.2 ps at SS, 74.0 ps at TT and 78.5 ps at FF (rel_tag[8]), before the ECO's clock step | runs/ciu_top_signoff_t28.txt |
 | Top routing, DRC, LVS | clean | T28: 1 router violation (M2 spacing at the notch's west edge, left by every route since T20), drc passes, lvs finds no short | runs/ciu_top_signoff_t28.txt |
 | Top slew and capacitance | Liberty's and the SDC's limits | T28 before any ECO: **828 slew pins at SS** (clone32664/A, 1.40 ns), 349 at TT, 343 at FF; 2 capacitance pins (input port buffers input684 and input693) | runs/ciu_top_signoff_t28.txt |
@@ -159,7 +164,7 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice starting utilization | 53% (the floorplan check accepts 52.5 to 53.5%) | 53.2% in the held outline (5,920.6 um2 of cells, 421.3 um2 of hold allowance, 6,330.2 um2 of SRAMs); S35: 55.2% with the queue in flops | floorplan report of S36 (make slice-floorplan, commit 65ef1ef) |
 | SLVT share of cells | at most 32% | slice 15.8%, top 3.8%, unit 14.5% (S35 and T28: 13.8, 3.9 and 12.8%) | make check-slvt on S36's and T29's final databases |
 | Plain channels between slices | at most 12 um | 11.988 um in the row, 10.800 um in the column, spine 28.080 um, no cell in a channel | make check-utilization on S36's and T29's final databases |
-| Port edges | as the floorplan (specification, 5.3 and 5.5) | every slice and top group on its edge, the slice's inbound pins from x 51.957 um; **fails** on the abstract: 762 of S36's 806 signal pins lie elsewhere than in S35's abstract, on which T29 was built (S35 with T28 passed) | make check-pins on S36's and T29's final databases |
+| Port edges | as the floorplan (specification, 5.3 and 5.5) | every slice and top group on its edge, the slice's inbound pins from x 51.957 um; **fails** on the abstract: 762 of S36's 806 signal pins lie elsewhere than in S35's abstract, on which T29 was built (S35 with T28 passed); its row in signoff/pending | make check-pins on S36's and T29's final databases |
 | Setup and hold, flat, both modes | met | not run on this RTL's layout (T28 carries the clock fault; a session on it was stopped after 45 minutes). T27 routed before any ECO with S34 (the previous RTL): func SS setup -63.4 ps on 832 endpoints, none across a slice boundary below -2.8 ps, hold -127.7 ps at SS and -110.1 ps at FF, 1,053 budget faults, registers across each slice spread by 189.6 to 232.0 ps at SS | runs/flat_timing.rst |
 | Static IR drop | 1% top, 2% slice | slice passes (S36 sign-off); top: T28's run stopped, since the workload fails on its final netlist (the clock fault); T20 passed (0.92% VDD, 0.64% VSS) | runs/ciu_top_signoff_t28.txt; runs/top_grid.rst |
 
@@ -253,8 +258,9 @@ Open (each with its figure in signoff/pending):
   second ECO pass with them. The run of make signoff from an empty build
   on commits 2265e8a and 39cc565 (runs/top_route.rst, section make
   signoff on the mended hold step) took the slice (S37) through its whole
-  sign-off and had reached the top's synthesis at landing. Until a run
-  ends, the top's rows of runs/signoff.csv are those of T28's whole
+  sign-off, and its top (T31, section T31: the top of make signoff)
+  was in its detailed route at landing; the top's ECO passes, the second
+  of which had stopped, and its whole sign-off have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
   sign-off with --record (commit 5304f84's RTL, with the clock fault),
   which make signoff does not reproduce; the slice's rows are S37's.
 - The slice's whole sign-off of S37 with --record ends SIGNOFF FAIL with
@@ -287,22 +293,22 @@ Open (each with its figure in signoff/pending):
   its floorplan report read again.
 - The slice's pins are placed anew by each slice run: 762 of S36's 806
   signal pins lie elsewhere than S35's, so a top built on one slice run's
-  abstract does not fit the next (check-pins fails on T29 with S36). A
-  pin plan held from run to run has not been made.
-- Top of this RTL: no top on S36's views has been routed. T30 (S36's
-  views of its ECO'd database on the kit's extraction, from synthesis) is
-  placed (setup -157.8 ps at SS on the flow's estimate) and through its
-  tree stage (+4.2 ps after repair, no clock pin off its root), but those
-  views give the slice 193.3 ps of insertion at SS where S35's views on
-  sign-off parasitics gave 326.9 ps, so its tree stage has to run again on the
-  views written from S36's sign-off (runs/top_route.rst, section T30). T29 (on S35's views) routed to 3 M3 shorts to the supply
-  straps and has had no ECO or whole sign-off; T28's sign-off (the clock
-  fault) is the last whole top run: SIGNOFF FAIL with 17 checks passed,
-  setup -117.1 ps at SS, hold -93.2 ps at FF, 828 slew pins at SS, port
-  skew up to 78.5 ps at FF (runs/ciu_top_signoff_t28.txt). The top's
-  pending rows still describe T28, except those of equiv, rtl and
-  gatesim, which T29 passes. The ECO passes of T24 took 2 to 3 hours
-  each.
+  abstract does not fit the next (check-pins fails on T29 with S36; its
+  row in signoff/pending). A pin plan held from run to run has not been
+  made. T31 is built on S37's own views, so make check-pins at the end of
+  make signoff compares the pair of one run.
+- Top of this RTL: T31, make signoff's top on S37's views written from
+  S37's sign-off parasitics, was in its detailed route at landing (25 violations after
+  iteration 8); its ECO passes and whole
+  sign-off have not run. T30 (S36's views on the kit's extraction) was
+  placed and taken through its tree stage only. T29 (on S35's views)
+  routed to 3 M3 shorts to the supply straps and had no ECO or whole
+  sign-off; T28's sign-off (the clock fault) is the last whole top run:
+  SIGNOFF FAIL with 17 checks passed, setup -117.1 ps at SS, hold
+  -93.2 ps at FF, 828 slew pins at SS, port skew up to 78.5 ps at FF
+  (runs/ciu_top_signoff_t28.txt). The top's pending rows still describe
+  T28, except those of equiv, rtl and gatesim, which T29 passes. The ECO
+  passes of T24 took 2 to 3 hours each.
 - Flat timing, budgets and skew: not run on this RTL's layout. A check-flat
   session on T28 was stopped after 45 minutes, since T28 carries the clock
   fault. On T27 (the previous RTL) routed before any ECO, with S34, all
