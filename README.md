@@ -118,8 +118,8 @@ second ECO pass, and ran it from an empty build:
   parasitics): setup -211.9 ps at placement, -43.4 ps after the tree's
   repair, -75.7 ps at global route (the eight egr_ready input ports into
   their slices), hold -6.8 ps at SS and -2.7 ps at FF, no overflow;
-  its detailed route (iterations 0 to 19) read 25 violations after
-  iteration 8 at landing (runs/top_route.rst, section T31: the top of make
+  detailed route with 2 violations (one M2 spacing at the notch's west
+  edge, reported twice); its routed sign-off was running at landing (runs/top_route.rst, section T31: the top of make
   signoff).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
@@ -259,8 +259,9 @@ Open (each with its figure in signoff/pending):
   on commits 2265e8a and 39cc565 (runs/top_route.rst, section make
   signoff on the mended hold step) took the slice (S37) through its whole
   sign-off, and its top (T31, section T31: the top of make signoff)
-  was in its detailed route at landing; the top's ECO passes, the second
-  of which had stopped, and its whole sign-off have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
+  was routed (2 violations) and in its routed sign-off at landing; the
+  top's ECO passes, the second of which had stopped, and its whole
+  sign-off have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
   sign-off with --record (commit 5304f84's RTL, with the clock fault),
   which make signoff does not reproduce; the slice's rows are S37's.
 - The slice's whole sign-off of S37 with --record ends SIGNOFF FAIL with
@@ -298,8 +299,8 @@ Open (each with its figure in signoff/pending):
   made. T31 is built on S37's own views, so make check-pins at the end of
   make signoff compares the pair of one run.
 - Top of this RTL: T31, make signoff's top on S37's views written from
-  S37's sign-off parasitics, was in its detailed route at landing (25 violations after
-  iteration 8); its ECO passes and whole
+  S37's sign-off parasitics, routed with one M2 spacing at the notch's west edge (reported twice)
+  and in its routed sign-off at landing; its ECO passes and whole
   sign-off have not run. T30 (S36's views on the kit's extraction) was
   placed and taken through its tree stage only. T29 (on S35's views)
   routed to 3 M3 shorts to the supply straps and had no ECO or whole
