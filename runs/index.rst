@@ -127,6 +127,7 @@ T29  top       T29 routed in 20 iterations; equiv,    detail route -        -   
 T31  top       make signoff of eeb1a8b on S37's       global route -75.7    -0.54      -6.8      0          -     -        top_route.rst
                views
 T31  top       T31 routed in 20 iterations            detail route -        -          -         -          2     -        top_route.rst
+T31  top       T31 routed, sign-off                   routed       -101.1   -0.76      -71.7 FF  -          2     -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before
@@ -255,5 +256,6 @@ repair on a pin without an access point, and runs it from an empty build:
 S37 repeats S36's stages to global route, routes clean after its metal
 repair, and passes hold. Its top, T31, built on S37's views of its
 sign-off parasitics, reaches global route with no overflow at -75.7 ps
-and routes with one M2 spacing at the notch's west edge (reported
-twice).
+routes with one M2 spacing at the notch's west edge (reported twice)
+and reads setup -101.1 ps and hold -71.7 ps at FF on its routed
+parasitics, before any ECO.

@@ -119,8 +119,11 @@ second ECO pass, and ran it from an empty build:
   repair, -75.7 ps at global route (the eight egr_ready input ports into
   their slices), hold -6.8 ps at SS and -2.7 ps at FF, no overflow;
   detailed route with 2 violations (one M2 spacing at the notch's west
-  edge, reported twice); its routed sign-off was running at landing (runs/top_route.rst, section T31: the top of make
-  signoff).
+  edge, reported twice); routed sign-off before any ECO: setup -101.1 ps
+  at SS on 11 endpoints (egr_ready ports), hold -71.7 ps at FF on 1,208,
+  one clock pin at 60.53 ps at TT, one port register 82.2 ps off the
+  mean at FF (runs/ciu_top_signoff_t31_routed.txt; runs/top_route.rst,
+  section T31: the top of make signoff).
 
 The drain at full tenancy reads 100% in every slice (the bench's workload
 run, seeds 1 to 4, and S35's sign-off bench).
@@ -153,12 +156,12 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice routing, DRC, LVS | clean | S37: routing, drc and lvs pass (the ECO's 2 violations at bank 0's west edge cleared by the metal repair); S36: 1 M4 spacing there | runs/ciu_slice_signoff_s37.txt |
 | Slice slew and capacitance | Liberty's and the SDC's limits | **S37: 25, 24 and 27 pins over 0.32 ns** at SS, TT and FF, scan enable pins (up to 0.358 ns, stream_length[140]); no capacitance pin; S36: 7, 12 and 20 | runs/ciu_slice_signoff_s37.txt |
 | Slice power | - | 46.4 mW (S36: 46.3 mW) | slice sign-off, S37 |
-| Top setup, SS | as the slice | T31 (S37's views) at global route -75.7 ps (egr_ready[5] into u_slice5); T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
-| Top hold | met | T31 at global route -6.8 ps at SS, -2.7 ps at FF; T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
-| Top clock slew at TT | at most 60 ps | T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
-| Slice clock pins against top registers | within 5% of the period | T31 at global route: core_clk within -24.8 to +6.0 ps at SS and +6.7 to +48.4 ps at FF; T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
-| Top port registers against their mean | within 58.8 ps | T28: **fails**, 24 to 26 of 585 core_clk port registers over, up to 66.2 ps at SS, 74.0 ps at TT and 78.5 ps at FF (rel_tag[8]), before the ECO's clock step | runs/ciu_top_signoff_t28.txt |
-| Top routing, DRC, LVS | clean | T28: 1 router violation (M2 spacing at the notch's west edge, left by every route since T20), drc passes, lvs finds no short | runs/ciu_top_signoff_t28.txt |
+| Top setup, SS | as the slice | T31 (S37's views) at global route -75.7 ps, routed before any ECO **-101.1 ps** at sign-off on 11 endpoints (egr_ready[5] into u_slice5); T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top hold | met | T31 routed before any ECO: **-33.5 ps at SS, -49.9 ps at TT, -71.7 ps at FF** (1,208 endpoints) at sign-off; T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
+| Top clock slew at TT | at most 60 ps | T31 routed: **60.53 ps on 1 pin** (link_data[307]); T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
+| Slice clock pins against top registers | within 5% of the period | T31 routed: passes at sign-off; at global route core_clk within -24.8 to +6.0 ps at SS and +6.7 to +48.4 ps at FF; T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top port registers against their mean | within 58.8 ps | T31 routed: **fails** on 1 of 585, u_counters.chunk_event[0] 73.8 ps at TT and 82.2 ps at FF; T28: **fails**, 24 to 26 of 585 core_clk port registers over, up to 66.2 ps at SS, 74.0 ps at TT and 78.5 ps at FF (rel_tag[8]), before the ECO's clock step | runs/ciu_top_signoff_t28.txt |
+| Top routing, DRC, LVS | clean | T31 routed: 2 router violations (one M2 spacing at the notch's west edge, reported twice), drc and lvs not run; T28: 1 router violation (M2 spacing at the notch's west edge, left by every route since T20), drc passes, lvs finds no short | runs/ciu_top_signoff_t28.txt |
 | Top slew and capacitance | Liberty's and the SDC's limits | T28 before any ECO: **828 slew pins at SS** (clone32664/A, 1.40 ns), 349 at TT, 343 at FF; 2 capacitance pins (input port buffers input684 and input693) | runs/ciu_top_signoff_t28.txt |
 | Four-state outputs after reset | none unknown | 10 of 10 known at the slice, 9 of 9 at the top, after the shortest resets (four core_clk edges, three ring_clk edges) | make check-xprop, de39fe9 |
 | Slice starting utilization | 53% (the floorplan check accepts 52.5 to 53.5%) | 53.2% in the held outline (5,920.6 um2 of cells, 421.3 um2 of hold allowance, 6,330.2 um2 of SRAMs); S35: 55.2% with the queue in flops | floorplan report of S36 (make slice-floorplan, commit 65ef1ef) |
@@ -259,7 +262,7 @@ Open (each with its figure in signoff/pending):
   on commits 2265e8a and 39cc565 (runs/top_route.rst, section make
   signoff on the mended hold step) took the slice (S37) through its whole
   sign-off, and its top (T31, section T31: the top of make signoff)
-  was routed (2 violations) and in its routed sign-off at landing; the
+  was routed (2 violations) and judged on its routed parasitics; the
   top's ECO passes, the second of which had stopped, and its whole
   sign-off have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
   sign-off with --record (commit 5304f84's RTL, with the clock fault),
@@ -300,15 +303,16 @@ Open (each with its figure in signoff/pending):
   make signoff compares the pair of one run.
 - Top of this RTL: T31, make signoff's top on S37's views written from
   S37's sign-off parasitics, routed with one M2 spacing at the notch's west edge (reported twice)
-  and in its routed sign-off at landing; its ECO passes and whole
+  and judged on its routed parasitics (setup -101.1 ps at SS, hold
+  -71.7 ps at FF); its ECO passes and whole
   sign-off have not run. T30 (S36's views on the kit's extraction) was
   placed and taken through its tree stage only. T29 (on S35's views)
   routed to 3 M3 shorts to the supply straps and had no ECO or whole
   sign-off; T28's sign-off (the clock fault) is the last whole top run:
   SIGNOFF FAIL with 17 checks passed, setup -117.1 ps at SS, hold
   -93.2 ps at FF, 828 slew pins at SS, port skew up to 78.5 ps at FF
-  (runs/ciu_top_signoff_t28.txt). The top's pending rows still describe
-  T28, except those of equiv, rtl and gatesim, which T29 passes. The ECO
+  (runs/ciu_top_signoff_t28.txt). The top's pending rows of slack and
+  clocks describe T31 routed; the others still describe T28. The ECO
   passes of T24 took 2 to 3 hours each.
 - Flat timing, budgets and skew: not run on this RTL's layout. A check-flat
   session on T28 was stopped after 45 minutes, since T28 carries the clock
