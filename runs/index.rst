@@ -128,6 +128,7 @@ T31  top       make signoff of eeb1a8b on S37's       global route -75.7    -0.5
                views
 T31  top       T31 routed in 20 iterations            detail route -        -          -         -          2     -        top_route.rst
 T31  top       T31 routed, sign-off                   routed       -101.1   -0.76      -71.7 FF  -          2     -        top_route.rst
+T31  top       T31 after the first ECO, sign-off      eco          -1269.5  -10.12     -30.5 FF  -          12    -        top_route.rst
 ==== ========= ====================================== ============ ======== ========== ========= ========== ===== ======== =====================
 
 Runs S1 to S10 and T1 are of successive RTL and floorplan revisions before

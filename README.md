@@ -156,8 +156,8 @@ the kit's extracted parasitics and on typical-only SRAM views derated by
 | Slice routing, DRC, LVS | clean | S37: routing, drc and lvs pass (the ECO's 2 violations at bank 0's west edge cleared by the metal repair); S36: 1 M4 spacing there | runs/ciu_slice_signoff_s37.txt |
 | Slice slew and capacitance | Liberty's and the SDC's limits | **S37: 25, 24 and 27 pins over 0.32 ns** at SS, TT and FF, scan enable pins (up to 0.358 ns, stream_length[140]); no capacitance pin; S36: 7, 12 and 20 | runs/ciu_slice_signoff_s37.txt |
 | Slice power | - | 46.4 mW (S36: 46.3 mW) | slice sign-off, S37 |
-| Top setup, SS | as the slice | T31 (S37's views) at global route -75.7 ps, routed before any ECO **-101.1 ps** at sign-off on 11 endpoints (egr_ready[5] into u_slice5); T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
-| Top hold | met | T31 routed before any ECO: **-33.5 ps at SS, -49.9 ps at TT, -71.7 ps at FF** (1,208 endpoints) at sign-off; T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
+| Top setup, SS | as the slice | T31 (S37's views) after the first ECO pass **-1,269.5 ps** at sign-off on 52 endpoints (g_stage[7].beat_data[3] to u_slice7/cpl_data[3], not traced; runs/ciu_top_signoff_t31_eco.txt); T31 at global route -75.7 ps, routed before any ECO **-101.1 ps** at sign-off on 11 endpoints (egr_ready[5] into u_slice5); T30 (S36's views) at placement -157.8 ps (T28's placement: -234.8 ps); T28 routed, before any ECO: **-117.1 ps** at sign-off on 54 endpoints (u_counters' chunk_event[1] to its counts); T29 at global route -78.1 ps (link_data[308] into u_counters' holding register); on the previous RTL, T24g after two ECO passes read -6.2 ps | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
+| Top hold | met | T31 after the first ECO pass: **-18.9 ps at SS, -9.3 ps at TT, -30.5 ps at FF** (175 endpoints) at sign-off; T31 routed before any ECO: **-33.5 ps at SS, -49.9 ps at TT, -71.7 ps at FF** (1,208 endpoints) at sign-off; T28 routed, before any ECO: **-52.3 ps at SS, -72.9 ps at TT, -93.2 ps at FF** (1,044 endpoints); T29 at global route -4.7 ps at SS, -14.9 ps at FF; T24g: -13.5 ps at FF after two ECO passes | runs/ciu_top_signoff_t28.txt |
 | Top clock slew at TT | at most 60 ps | T31 routed: **60.53 ps on 1 pin** (link_data[307]); T28: passes (the clocks check's slew items) | runs/ciu_top_signoff_t28.txt |
 | Slice clock pins against top registers | within 5% of the period | T31 routed: passes at sign-off; at global route core_clk within -24.8 to +6.0 ps at SS and +6.7 to +48.4 ps at FF; T28: passes at sign-off; T29 at global route: core_clk within +3.3 to +45.4 ps at FF (limit 58.8) | runs/ciu_top_signoff_t28.txt; runs/top_route.rst |
 | Top port registers against their mean | within 58.8 ps | T31 routed: **fails** on 1 of 585, u_counters.chunk_event[0] 73.8 ps at TT and 82.2 ps at FF; T28: **fails**, 24 to 26 of 585 core_clk port registers over, up to 66.2 ps at SS, 74.0 ps at TT and 78.5 ps at FF (rel_tag[8]), before the ECO's clock step | runs/ciu_top_signoff_t28.txt |
@@ -262,9 +262,13 @@ Open (each with its figure in signoff/pending):
   on commits 2265e8a and 39cc565 (runs/top_route.rst, section make
   signoff on the mended hold step) took the slice (S37) through its whole
   sign-off, and its top (T31, section T31: the top of make signoff)
-  was routed (2 violations) and judged on its routed parasitics; the
-  top's ECO passes, the second of which had stopped, and its whole
-  sign-off have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
+  was routed (2 violations) and judged on its routed parasitics. The
+  first ECO pass then ran (about 4 h 55 min, 12 router violations left)
+  and was judged on its parasitics: setup -1,269.5 ps at SS, hold
+  -30.5 ps at FF (runs/ciu_top_signoff_t31_eco.txt). The second ECO pass
+  had started, had been through one DRT-1231 retry and was still routing
+  when the session ended; the metal repair, the top's whole sign-off
+  and the own checks have not run. Until a run ends, the top's rows of runs/signoff.csv are those of T28's whole
   sign-off with --record (commit 5304f84's RTL, with the clock fault),
   which make signoff does not reproduce; the slice's rows are S37's.
 - The slice's whole sign-off of S37 with --record ends SIGNOFF FAIL with
@@ -304,8 +308,10 @@ Open (each with its figure in signoff/pending):
 - Top of this RTL: T31, make signoff's top on S37's views written from
   S37's sign-off parasitics, routed with one M2 spacing at the notch's west edge (reported twice)
   and judged on its routed parasitics (setup -101.1 ps at SS, hold
-  -71.7 ps at FF); its ECO passes and whole
-  sign-off have not run. T30 (S36's views on the kit's extraction) was
+  -71.7 ps at FF), then through the first ECO pass (setup -1,269.5 ps at
+  SS on 52 endpoints into u_slice7's cpl_data pins, not traced; hold
+  -30.5 ps at FF); its second ECO pass did not finish and its whole
+  sign-off has not run. T30 (S36's views on the kit's extraction) was
   placed and taken through its tree stage only. T29 (on S35's views)
   routed to 3 M3 shorts to the supply straps and had no ECO or whole
   sign-off; T28's sign-off (the clock fault) is the last whole top run:
